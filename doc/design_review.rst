@@ -1,0 +1,180 @@
+Northwich-FMT design review
+===========================
+
+The plan was reviewed against the requirements before design work, and each finding
+below was shown with a failing case and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - With the pattern stopped, a stream fill, a timing-set write to a partition whose
+       two channels are disabled, or a BIST run meets a closed root gate and an SRAM
+       whose memory enable is low. The writes are lost, BIST reports ten passes from
+       collars that were never clocked, and gates without a test enable stop scan shift.
+     - Idle is the pattern stopped with no access pending. An access opens the gates and
+       the memory enable that it needs, and ``vec_ready`` and the acknowledge wait for
+       the three-cycle wake. BIST opens every SRAM branch, and each collar returns a
+       done flag. Every gate's test enable follows ``scan_en`` in test mode.
+     - two_partitions, bist, BIST simulation through the TAP with a stuck bit in each
+       SRAM in turn, scan shift simulation
+   * - R2
+     - high
+     - Channel 2 drives at period 16 and is disabled while running, or ``axi_rst_n`` is
+       asserted mid-pattern. The gate closes three cycles later with 0xFFFF left in the
+       enable mask, so the pin stays driven, and enabling the channel again replays
+       stale vectors.
+     - Period, loop and channel enables are copied at START, and writes made while
+       running act at the next START. An AXI reset stops the core from its own copies.
+       STOP and disable drain and present idle masks before the gate closes. START
+       clears the pipeline and the pending tails.
+     - review_cases, reset_axi
+   * - R3
+     - high
+     - A BIST start from the TAP switches A_BIST_EN on all ten SRAMs at any point of a
+       core cycle while the loop buffer is read every cycle. The kit model muxes the
+       memory clock with that pin, which gives a runt clock and corrupt vectors.
+       ``trst_n`` during the March does the same on exit.
+     - The start bit is synchronized into clk_core and refused unless the pattern is
+       stopped with no access pending. A_BIST_EN comes from a register, both ports'
+       memory enables are low for a cycle before and after each switch on entry, exit
+       and abort, and both SRAM clock pins come from one gated branch.
+     - bist, timing (``mbist`` mode at both corners)
+   * - R4
+     - high
+     - Surround by complement at period 16 with drive 1 then drive 0 needs a rise at
+       slice 0, a fall at slice 4 and a rise at slice 12 in one cycle, and a mask sends
+       one rise code per cycle.
+     - A code belongs to the last transition of its direction in the cycle, and earlier
+       ones fall on slice boundaries. The complement starts at the tester-cycle start
+       with no vernier. The conflict bit is set only when an earlier transition needed a
+       code of its own.
+     - workload (every vernier against the model, no conflict bit), review_cases (a
+       case that sets it)
+   * - R5
+     - medium
+     - With a window of 3 core cycles (64 slices), a strobe close at coarse 58 lands
+       past the window whenever the phase is above 5. The close is lost and the strobe
+       stays open into later vectors without bound.
+     - Coarse slices are limited to 16 x ``MERGE_WINDOW``, checked when a timing set is
+       written (SLVERR and a status bit). Contents that never passed the check are
+       clamped to the window's last slice, which sets a sticky bit.
+     - review_cases (coarse 49 refused, coarse 48 at phase 15 in slice 63), bist (a run
+       after BIST without reloading stays bounded)
+   * - R6
+     - medium
+     - A strobe window of 341 ps inside one slice, or an RZ pulse with its data and
+       return edges in one slice, gives an empty mask and no status.
+     - A pulse shorter than one slice closes in the next slice with its own vernier and
+       sets the widen bit.
+     - review_cases
+   * - R7
+     - medium
+     - ``rst_core_n`` asserted two cycles into a timing-set read clears the bridge, and
+       the AXI master waits for a response that never comes. An AXI reset during a write
+       can let the bridge write set 0 with zeros. An asynchronous clear of the divider
+       can leave a runt clk_axi pulse.
+     - An access in flight at a core reset ends with SLVERR. The bridge captures address
+       and data when it takes a request, and an AXI reset drops a request that has not
+       started. The divider is cleared synchronously, and a core reset leaves clk_axi
+       running.
+     - reset_core, reset_axi (each reset alone in mid-traffic, then an access in the
+       first cycle after it ends)
+   * - R8
+     - high
+     - ``axi_phase`` toggles every core cycle. Held to the 6.5 ns AXI budget it must
+       leave within 0.55 ns of the master's edge, about 0.2 ns short even with balanced
+       clocks.
+     - ``axi_phase`` is a core-clock output with the vector stream's 3.6 ns budget.
+     - timing (the port in ``func`` and ``mbist``), sdc
+   * - R9
+     - medium
+     - With the top's registers balanced to the partitions, the divider is clocked near
+       4.6 ns, and the AXI branch after it (about 1.8 ns) arrives at 6.3 to 6.6 ns,
+       over the 5.1 ns insertion limit.
+     - The divider is clocked from an early tap near the west edge (about 2.8 ns), and
+       the AXI branch has its own row in the insertion budget.
+     - insertion delay (clk_core and clk_axi sinks apart, flat, slow corner)
+   * - R10
+     - medium
+     - An IR split of 1.0% for the top and 0.6% for a partition at 1x gives exactly 2.00%
+       at 1.25x. Nothing is left for the feed from the top's TopMetal2 into the
+       partitions' TopMetal1 pins, which neither level's analysis covers.
+     - The top gets 0.9% and a partition 0.5% at 1x, which is 1.75% at 1.25x.
+     - ir at both levels, summed at 1.25x
+   * - R11
+     - medium
+     - Four partitions of 900,000 um2 and 341,700 um2 of top instances in a 4,930 by
+       1,590 um core is 50.3%, and a 1,200 by 750 um partition with its core inset
+       inside that outline is over 52%.
+     - The partition core is sized at 52% on whole rows with the inset outside it, and
+       the top core at 50% from those outlines. Both are fixed again from the first
+       synthesis.
+     - floorplan check (both utilizations), placement
+
+A second reading of the plan found six more cases. Each was taken into the plan, and the
+specification now states the rule that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - high
+     - A strobe that is still open when the next vector's data edge sets the data mask to
+       that vector's expected level judges the pin against the wrong level.
+     - Strobe cut. A later vector's data takeover forces an earlier strobe low until a
+       later strobe takes over the strobe mask. The fall has vernier 0 and sets the cut
+       bit.
+     - review_cases
+   * - S2
+     - high
+     - With a tester period longer than the window (above 64 slices), the enable of a
+       driving vector must fall at its drive-off edge inside the window, and the pin is
+       undriven for the rest of the tester cycle.
+     - Drive hold (timing-set bit 62). The enable has no fall and holds at 1 until a
+       vector that does not drive turns it off at its drive-off edge.
+     - review_cases
+   * - S3
+     - high
+     - An asynchronous reset assertion clears address and enable registers at any point
+       of a cycle, inside an SRAM's setup window, which corrupts the word being written,
+       and it can clear a request that is half captured.
+     - Reset assertion is synchronized to clk_core. One cycle before the registers
+       clear, new requests are blocked and every memory enable is held low.
+     - reset_core, reset_axi
+   * - S4
+     - high
+     - Nothing locks out stream fills, timing-set accesses or START once BIST runs, so
+       they reach the SRAMs in the middle of the March.
+     - From BIST acceptance until its exit sequence ends, ``vec_ready`` is low,
+       timing-set accesses get SLVERR, and START is refused with a status bit. A BIST
+       start in the same core cycle as a START is refused.
+     - bist
+   * - S5
+     - medium
+     - A pulse that opens and closes in the window's last slice (phase 15, coarse 48 on
+       both edges) is widened into a slice that the window does not have, so it never
+       closes.
+     - The window keeps slice 64 (slice 0 of the core cycle after the window) for a
+       widened close.
+     - review_cases
+   * - S6
+     - medium
+     - A timing-set access started before an AXI reset completes after it, and its
+       acknowledge answers the first request made after the reset.
+     - After an AXI reset a started access runs to its end with its acknowledge
+       discarded, and the bridge takes no new access until it has ended.
+     - reset_axi

@@ -1,0 +1,327 @@
+Northwich-FMT interface
+=======================
+
+This page gives what is seen at the ports and registers of both levels, fully enough
+to verify the design from it. The behaviour of the masks themselves is defined in the
+specification (section "Edge placement and masks"). Bit 0 of every mask is the first
+slice of its core cycle. Channel c of the top uses bits 16c+15 to 16c of each mask port
+and bits 4c+3 to 4c of each vernier port. ``MERGE_WINDOW`` is written W below.
+
+Top level ``fmt_top``
+---------------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============ ==== ===== =========================================================
+port         dir  width description
+============ ==== ===== =========================================================
+clk_core     in   1     core clock, 137.5 MHz (7.272 ns)
+rst_core_n   in   1     core reset, asynchronous, active low
+axi_rst_n    in   1     AXI reset, asynchronous, active low
+tck          in   1     TAP clock, 20 MHz, asynchronous to clk_core
+trst_n       in   1     TAP reset, asynchronous, active low
+============ ==== ===== =========================================================
+
+Each reset is synchronized inside, in assertion and in release, to the clock of its own
+domain, so that registers are cleared a known number of cycles after the pin falls and
+never inside an SRAM's setup window. ``clk_axi`` is ``clk_core`` divided by two inside the
+design. ``axi_phase`` is high in the core cycle at whose end ``clk_axi`` rises, so the AXI
+master samples and drives on the core edges that end those cycles.
+
+Vector stream
+~~~~~~~~~~~~~
+
+============ ==== ===== =========================================================
+port         dir  width description
+============ ==== ===== =========================================================
+vec_valid    in   1     stream word valid, clk_core
+vec_ready    out  1     stream word accepted when both are high at a clk_core edge
+vec_data     in   64    stream word
+axi_phase    out  1     high in the core cycle that ends with a rising clk_axi
+============ ==== ===== =========================================================
+
+Two 96-bit vectors are packed into three stream words, low bits first: the first
+vector is bits 95:0 of the 192-bit triple and the second is bits 191:96. Each vector
+is written to the loop buffer at ``FILL_ADDR`` as soon as its last word is taken, and
+``FILL_ADDR`` then steps by one (255 wraps to 0). Channel c of a vector uses bits
+12c+11 to 12c:
+
+======= =============================================================
+bits    field
+======= =============================================================
+11:4    timing-set index (0 to 255)
+3       compare enable
+2       expected level
+1       drive enable
+0       drive level
+======= =============================================================
+
+``vec_ready`` is low while the pattern runs or drains, while BIST runs, while the core
+is in reset, and for the three cycles in which a stopped design opens the loop-buffer
+clock gate. A triple that is incomplete when a run starts is kept, and the next words
+after the stop complete it. A core reset discards it.
+
+AXI4-Lite
+~~~~~~~~~
+
+All ``s_axi_`` ports are timed against ``clk_axi``. The slave has one transaction in
+flight at a time. If a write (address and data) and a read are both valid in the same
+``clk_axi`` cycle, the write is taken first and the read returns the value after it.
+AWVALID and WVALID may arrive in any order. Addresses are byte addresses of 32-bit
+registers; bits 1:0 are ignored. ``s_axi_wstrb`` selects bytes of every read-write
+register; a command register acts only if byte 0 is written.
+
+============== ==== ===== ==========================================
+port           dir  width
+============== ==== ===== ==========================================
+s_axi_awvalid  in   1
+s_axi_awready  out  1
+s_axi_awaddr   in   8
+s_axi_wvalid   in   1
+s_axi_wready   out  1
+s_axi_wdata    in   32
+s_axi_wstrb    in   4
+s_axi_bvalid   out  1
+s_axi_bready   in   1
+s_axi_bresp    out  2     OKAY (0) or SLVERR (2)
+s_axi_arvalid  in   1
+s_axi_arready  out  1
+s_axi_araddr   in   8
+s_axi_rvalid   out  1
+s_axi_rready   in   1
+s_axi_rdata    out  32
+s_axi_rresp    out  2     OKAY (0) or SLVERR (2)
+============== ==== ===== ==========================================
+
+While ``axi_rst_n`` or its synchronized copy is asserted, AWREADY, WREADY and ARREADY
+are low and BVALID and RVALID are low.
+
+TAP
+~~~
+
+============ ==== ===== =========================================================
+port         dir  width description
+============ ==== ===== =========================================================
+jtag_tms     in   1     test mode select, sampled on rising tck
+jtag_tdi     in   1     test data in, sampled on rising tck
+jtag_tdo     out  1     test data out, changes on falling tck
+============ ==== ===== =========================================================
+
+The instruction register has 4 bits and captures 0001. Unused codes select BYPASS.
+
+========= ============ ====== ==========================================================
+code      instruction  length data register
+========= ============ ====== ==========================================================
+0001      IDCODE       32     0x1F0A8001 (version 1, part 0xF0A8, manufacturer field 0)
+0010      TEST_CTRL    2      bit 0 test mode, bit 1 BIST start; updated on Update-DR
+0011      BIST_STATUS  24     bits 9:0 fail, 19:10 done, 20 running, 21 refused,
+                              22 test mode as seen by the core, 23 zero; read only
+1111      BYPASS       1
+========= ============ ====== ==========================================================
+
+SRAM k of the fail and done fields is 0 and 1 for the loop buffer (channels 0 to 3,
+then 4 to 7) and 2 + c for the timing-set SRAM of channel c. TEST_CTRL and the
+instruction register clear when ``trst_n`` is low or the TAP passes Test-Logic-Reset.
+
+Serializer outputs
+~~~~~~~~~~~~~~~~~~
+
+================= ==== ===== ============================================================
+port              dir  width description
+================= ==== ===== ============================================================
+ser_drive         out  128   data mask, 16 slices per channel
+ser_enable        out  128   driver enable mask
+ser_strobe        out  128   compare strobe mask
+ser_drive_rise    out  32    vernier of the last rising transition of ser_drive
+ser_drive_fall    out  32    vernier of the last falling transition of ser_drive
+ser_enable_rise   out  32
+ser_enable_fall   out  32
+ser_strobe_rise   out  32
+ser_strobe_fall   out  32
+================= ==== ===== ============================================================
+
+All ``ser_`` outputs change only on clk_core and hold their values while a channel is
+idle: enable and strobe masks zero, every vernier zero and the data mask at the level of
+the last slice sent (zero after reset).
+
+Scan
+~~~~
+
+============ ==== ===== ============================================================
+port         dir  width description
+============ ==== ===== ============================================================
+scan_en      in   1     shift enable; acts only while the TAP's test mode bit is set
+scan_in      in   10    chain inputs: chains 0 and 1 are the top's, 2 + 2p and 3 + 2p
+                        those of partition p
+scan_out     out  10    chain outputs; zero in the RTL, driven once chains are stitched
+============ ==== ===== ============================================================
+
+Register map
+~~~~~~~~~~~~
+
+All registers are on ``clk_axi`` and cleared by the AXI reset to the value given.
+Reads of an unmapped address return zero with SLVERR; writes to one are ignored with
+SLVERR.
+
+====== ============== ====== ======== =============================================================
+offset name           access reset    fields
+====== ============== ====== ======== =============================================================
+0x00   CONTROL        W      --       bit 0 START, bit 1 STOP; reads zero
+0x04   STATUS         R      0        bit 0 RUNNING, 1 DRAINING, 2 FILL_PARTIAL (a triple is
+                                      incomplete), 3 TSM_BUSY, 4 BIST_RUNNING, 5 CORE_RESET
+0x08   PERIOD         RW     16       bits 15:0 tester period in slices; a write below 16 is
+                                      refused with SLVERR and leaves the register unchanged
+0x0C   LOOP_START     RW     0        bits 7:0 first loop-buffer address of the loop
+0x10   LOOP_END       RW     255      bits 7:0 last loop-buffer address of the loop
+0x14   LOOP_COUNT     RW     0        bits 15:0 passes of the loop; 0 repeats until STOP
+0x18   CHANNEL_EN     RW     0xFF     bit c enables channel c
+0x1C   FILL_ADDR      RW     0        bits 7:0 loop-buffer address of the next streamed vector
+0x20   TSM_ADDR       RW     0        bits 7:0 timing-set index, bits 10:8 channel
+0x24   TSM_WDATA_LO   RW     0        bits 31:0 of the timing set to write
+0x28   TSM_WDATA_HI   RW     0        bits 63:32 of the timing set to write
+0x2C   TSM_COMMAND    W      --       bit 0 WRITE, bit 1 READ (WRITE wins if both); reads zero
+0x30   TSM_RDATA_LO   R      0        bits 31:0 of the last timing set read
+0x34   TSM_RDATA_HI   R      0        bits 63:32 of the last timing set read
+0x38   STICKY         R      0        bits 7:0 clamp, 15:8 widen, 23:16 vernier conflict,
+                                      31:24 strobe cut, bit c of each field for channel c
+0x3C   ERROR          RW1C   0        bit 0 TSM_RANGE, 1 START_REFUSED, 2 TSM_REFUSED,
+                                      3 TSM_ABORTED, 4 BIST_REFUSED
+0x40   BIST_RESULT    R      0        bits 9:0 fail, 25:16 done (SRAM numbering as the TAP's)
+0x44   ID             R      0x1F0A8001
+====== ============== ====== ======== =============================================================
+
+The core takes copies of PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN at START.
+Writes to them while running are stored at once and take effect at the next START.
+STICKY comes from the channels; every START clears it, so it describes the last run.
+BIST_RESULT and the TAP's BIST_STATUS show the same flags.
+
+Timing-set access
+~~~~~~~~~~~~~~~~~
+
+A write to TSM_COMMAND starts one access to the SRAM of channel TSM_ADDR[10:8] at set
+TSM_ADDR[7:0]. The write response is held until the access ends. The bridge captures
+the address and data when it takes the command, so later register writes do not change
+an access in flight. The response is:
+
+============================================================== ======== ===============
+case                                                           response ERROR bit
+============================================================== ======== ===============
+access done                                                    OKAY     --
+WRITE with any coarse field above 16 x W                       SLVERR   TSM_RANGE
+pattern running or draining, or BIST running                   SLVERR   TSM_REFUSED
+core reset asserted before or during the access                SLVERR   TSM_ABORTED
+============================================================== ======== ===============
+
+A READ that ends with OKAY loads TSM_RDATA_LO and TSM_RDATA_HI.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+========================================= ===============================================================
+case                                      outcome
+========================================= ===============================================================
+START while a stream vector is being      START waits until that loop-buffer write and any timing-set
+written or a timing-set access is in      access have ended (a few cycles), then the run starts; vec_ready
+flight                                    is low from the START on
+START while BIST runs                     refused: START_REFUSED is set and nothing starts
+START while running or draining           ignored
+STOP while stopped                        ignored
+stream words while running, draining,     not taken (vec_ready low)
+or in BIST
+timing-set access while running,          SLVERR and TSM_REFUSED; the SRAM is not touched
+draining or in BIST
+BIST start (TAP) while running, draining, refused: the TAP's refused bit and BIST_REFUSED are set
+a stream vector pending, a timing-set
+access in flight, or in the same core
+cycle as a START
+BIST start while stopped and idle         accepted; the March runs on all ten SRAMs and leaves their
+                                          contents undefined
+BIST start bit cleared mid-March, or      BIST aborts with the SRAM enable sequence of an exit; the done
+trst_n low                                flags of SRAMs not finished stay low
+CHANNEL_EN written while running          stored; the run goes on with the channels latched at START
+same-cycle AXI read and write             write first, then the read (see AXI4-Lite)
+========================================= ===============================================================
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+=============== ===================================================================================
+reset           effect
+=============== ===================================================================================
+rst_core_n      The pattern stops at once with no drain. The pipeline, the pending tails and the
+                stream packer are cleared, every ``ser_`` output goes idle (data mask 0), every
+                root gate closes and every SRAM enable falls. AXI registers keep their values.
+                An access in flight ends with SLVERR and TSM_ABORTED. vec_ready stays low until
+                the reset has been released for one cycle.
+axi_rst_n       Every AXI register returns to its reset value and the slave accepts nothing. The
+                core stops as for STOP, with drain, from its own copies. An access that the
+                bridge has not started is dropped. One that has started runs to its end, its
+                acknowledge is discarded, and no new access is taken until it has ended.
+trst_n          The TAP and TEST_CTRL clear, so test mode ends and a BIST run aborts. Nothing
+                else changes.
+=============== ===================================================================================
+
+The first access after each reset is released (one stream word, one AXI transaction,
+one TAP shift) is taken normally.
+
+Partition ``fmt_part``
+----------------------
+
+Every port is timed against ``clk_core``, which arrives from the top's root gate for the
+partition. Inputs are captured in registers beside the pins; outputs come straight from
+registers. Channel ch of the partition uses the low half of each two-channel field for
+ch 0 and the high half for ch 1. The top's channel c is partition c/2, channel c mod 2.
+
+============== ==== ===== ==================================================================
+port           dir  width description
+============== ==== ===== ==================================================================
+clk_core       in   1     partition clock
+rst_core_n     in   1     core reset, already synchronized at the top
+cyc_start      in   1     one-cycle pulse at a run start: clears pipeline, tails, sticky bits
+cyc_valid      in   1     a tester cycle starts in this core cycle on both channels
+cyc_phase      in   4     slice of the core cycle at which it starts
+cyc_vector     in   24    channel 0 bits 11:0, channel 1 bits 23:12, fields as the stream's
+cyc_active     in   2     channel runs or drains; low gives idle masks and stops its clock
+tsm_req        in   1     one-cycle request for a timing-set access
+tsm_write      in   1     write (1) or read (0)
+tsm_channel    in   1     channel of the access
+tsm_addr       in   8     timing-set index
+tsm_wdata      in   64    timing set to write
+tsm_ack        out  1     one-cycle acknowledge of the access
+tsm_rdata      out  64    read data, valid with tsm_ack and held until the next ack
+bist_mode      in   1     drives A_BIST_EN of both SRAMs
+bist_men       in   1     BIST memory enable
+bist_wen       in   1     BIST write
+bist_ren       in   1     BIST read
+bist_addr      in   8     BIST address
+bist_data      in   1     background bit, written to all 64 bits
+bist_check     in   1     compare the data read by this command
+bist_expect    in   1     expected bit for that compare
+bist_clear     in   1     clears both fail and done flags
+bist_last      in   1     end of the March; sets done for each SRAM whose collar compared
+bist_fail      out  2     sticky fail flag for each SRAM
+bist_done      out  2     done flag for each SRAM
+status_clamp   out  2     sticky: an edge was clamped to the last slice of its window
+status_widen   out  2     sticky: a pulse shorter than one slice was widened
+status_conflict out 2     sticky: a vernier code was lost (see the vernier rule)
+status_cut     out  2     sticky: a strobe was cut by a later vector's data takeover
+ser_drive      out  32
+ser_enable     out  32
+ser_strobe     out  32
+ser_drive_rise out  8
+ser_drive_fall out  8
+ser_enable_rise out 8
+ser_enable_fall out 8
+ser_strobe_rise out 8
+ser_strobe_fall out 8
+scan_mode      in   1     test mode: clock-gate test enables follow scan_en
+scan_en        in   1     shift enable
+scan_in        in   2     chain inputs
+scan_out       out  2     chain outputs; zero in the RTL
+============== ==== ===== ==================================================================
+
+The bist_ command fields take the same path through the partition to both SRAMs, so
+``bist_mode`` and the memory enables keep the relation that the top gives them. A cycle
+in which ``cyc_valid`` is high on the ports shows its first slice on the ``ser_`` ports
+six cycles later. ``tsm_req`` arrives only while ``cyc_active`` is zero and no BIST runs.

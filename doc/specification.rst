@@ -1,0 +1,838 @@
+Northwich-FMT specification
+===========================
+
+Northwich-FMT is the eight-channel edge formatter of the pin-electronics ASIC, built in
+IHP SG13G2 with a 137.5 MHz core clock (7.272 ns). In every core cycle it can start a
+tester cycle on all eight channels. Each channel looks up a timing set, places six edges
+with a resolution of one slice (a sixteenth of a core cycle, 454.5 ps), and sends drive,
+enable and strobe masks of 16 slices per core cycle, with vernier codes, to the
+serializers that abut the block. That is 137.5 Mvectors/s and 2.2 Gb/s per mask.
+
+The design is a top level (``fmt_top``) with four identical hardened partitions
+(``fmt_part``, instances ``u_part0`` to ``u_part3``) of two channels each, and ten SRAMs.
+Every port and register of both levels is listed in the interface page
+(``doc/interface.rst``).
+
+A tester cycle is the usual fixed period inside which the tester forces inputs, places
+pulses and measures outputs at set times. Drive data without a return is a non-return
+format, a pulse is a return format, and the strobe is the measure window. This is the
+view taken in *Tessent scan ATPG(2) ATPG basic flow*, section "1. timeplate" (its force,
+measure and pulse statements).
+
+Data flow
+---------
+
+Vectors arrive on a 64-bit valid/ready stream while the pattern is stopped.
+``stream_fill`` packs them into 96-bit vectors and writes them into the loop buffer (two
+256x48 SRAMs). After START, the sequencer walks the loop buffer and the phase accumulator
+decides in which core cycle, and at which slice of it, each tester cycle begins. An
+issued vector is read from the loop buffer and passes through a distribution register
+placed beside its partition to the partition's ``cyc_`` ports.
+
+Inside a partition each channel reads its timing set from its own 256x64 SRAM. The edge
+unit places the six edges in a window that opens with the tester cycle and turns them
+into events on three masks. The merge unit lays these events over the pending tails of
+earlier vectors, and the output stage registers 16 slices of each mask per core cycle
+beside the south pins.
+
+The AXI4-Lite registers run on ``clk_axi`` (half the core clock) and hold control,
+period, loop, channel enables, fill address, timing-set access and status. Timing sets
+are written and read through ``tsm_bridge`` while the pattern is stopped. ``mbist_ctrl``
+tests all ten SRAMs, and ``jtag_tap`` gives test mode and BIST control.
+
+========================= ========= =============================================================
+unit                      level     job
+========================= ========= =============================================================
+``axi_regs``              top       AXI4-Lite slave and register map
+``stream_fill``           top       packs stream words into vectors, writes the loop buffer
+``loop_buffer``           top       two 256x48 SRAMs, channels 0 to 3 and 4 to 7
+``sequencer``             top       run and stop, loop start, end and count, drain
+``phase_acc``             top       phase accumulator
+``vector_dist``           top       distribution registers, root clock gates and their enables
+``tsm_bridge``            top       timing-set reads and writes to the partitions
+``mbist_ctrl``            top       March C- on all ten SRAMs through their BIST ports
+``jtag_tap``              top       IEEE 1149.1 TAP with test control and BIST status
+``clock_reset``           top       AXI clock divider, test clock mux, reset synchronizers
+``channel``               partition timing-set SRAM, ``edge_unit``, ``merge_unit``, ``output_stage``
+``bist_collar``           partition compares both SRAMs' read data during BIST
+========================= ========= =============================================================
+
+Data formats
+------------
+
+Vector
+~~~~~~
+
+A vector holds 12 bits for each channel, and channel c uses bits 12c+11 to 12c of the
+96-bit vector. The field layout is in the interface page. The two low bits form the drive
+code and the next two the expect code.
+
+=========== ============ ==========================================================
+code        value        meaning
+=========== ============ ==========================================================
+drive       0 or 1       no drive (bit 1, drive enable, is low)
+drive       2            drive 0
+drive       3            drive 1
+expect      0 or 1       no compare (bit 3, compare enable, is low)
+expect      2            compare, expect 0
+expect      3            compare, expect 1
+=========== ============ ==========================================================
+
+The loop buffer holds bits 47:0 (channels 0 to 3) in its first SRAM and bits 95:48
+(channels 4 to 7) in its second.
+
+Stream packing
+~~~~~~~~~~~~~~
+
+Three stream words carry two vectors, low bits first. With words w0, w1 and w2 in the
+order taken, the first vector has w0 in its bits 63:0 and w1[31:0] in its bits 95:64.
+The second vector has w1[63:32] in its bits 31:0 and w2 in its bits 95:32. For example,
+channel 5 of the first vector (bits 71:60) is w0[63:60] in its low four bits and w1[7:0]
+above them. Each vector is written to ``FILL_ADDR`` as soon as its last word is taken, so the
+first vector of a triple is written after w1 and the second after w2.
+
+Timing set
+~~~~~~~~~~
+
+A timing set is one 64-bit word. Edge k (0 to 5) uses bits 10k+9 to 10k, with its coarse
+slice in the upper six bits (10k+9 to 10k+4) and its vernier code in the lower four.
+
+===== ============== ============================================
+edge  name           bits
+===== ============== ============================================
+0     drive on       9:0
+1     drive off      19:10
+2     data           29:20
+3     return         39:30
+4     strobe open    49:40
+5     strobe close   59:50
+===== ============== ============================================
+
+Bits 61:60 give the format: 0 NRZ, 1 return to zero (RZ), 2 return to one (RO), 3
+surround by complement (SBC). Bit 62 is drive hold (see the enable mask). Bit 63 is
+reserved, written as stored and ignored.
+
+Set T1 below is used in the examples of this page. Its edges are drive on at coarse 2
+with vernier 5, drive off at 13 with vernier 9, data at 4 with vernier 3, return at 10
+with vernier 7, strobe open at 6 with vernier 2 and strobe close at 8 with vernier 12.
+With format NRZ the word is ``0x02306229C4336425``, and the other formats change only
+the top digit (``0x1...`` RZ, ``0x2...`` RO, ``0x3...`` SBC).
+
+Pipeline and latency
+--------------------
+
+Latency
+~~~~~~~
+
+A vector issued in core cycle n shows window slices 0 to 15 on the ``ser_`` ports in
+core cycle n + 9, on every channel. Issue n puts the loop-buffer address on the SRAM.
+The read data are captured at n + 2, distributed at n + 3 (the partition's ``cyc_`` ports),
+captured beside the partition pins at n + 4, the timing set is read and captured at
+n + 6, edges are placed at n + 7, merged at n + 8 and registered at the outputs at n + 9.
+
+========= ============ ========= ==================================================================
+cycle     stage        level     work
+========= ============ ========= ==================================================================
+n         issue        top       the accumulator decides a start and its phase, and the sequencer's
+                                 address register drives the loop-buffer SRAM
+n + 1     vector       top       loop-buffer read, data 5.2 to 5.6 ns after the clock
+n + 2     vector       top       read data held in registers at the SRAM pins
+n + 3     distribute   top       one register stage per partition, placed beside it, drives ``cyc_``
+n + 4     input        partition input registers beside the pins, timing-set address on the SRAM
+n + 5     set          partition timing-set read
+n + 6     set          partition timing set held in registers at the SRAM pins
+n + 7     edge         channel   placement, clamp, widening, thermometer masks
+n + 8     merge        channel   format, takeover, strobe cut, pending tails, verniers
+n + 9     output       channel   output registers beside the south pins
+========= ============ ========= ==================================================================
+
+Each SRAM costs two cycles, because its read data arrive late in the cycle after the
+clock and go straight into registers at its pins. The start flag and the phase travel
+beside the loop-buffer read in plain registers, so they reach ``cyc_valid`` and
+``cyc_phase`` together with the vector. Inside the partition a cycle shows on the ``ser_``
+ports six cycles after it is on the ``cyc_`` ports.
+
+The requirement allows 10 cycles, and we plan 9. The spare cycle is kept for a second
+distribution stage, should the hop to the farthest partition not close. Such a stage
+would be added for every partition, because channel deskew is calibrated once and the
+latency must stay the same on all channels.
+
+Phase accumulator and sequencer
+-------------------------------
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+The accumulator A holds the distance, in slices, from the current core cycle's start to
+the next tester-cycle start. START sets A to 0. In each running core cycle, if A < 16 a
+vector issues in this cycle at phase p = A and A becomes A + PERIOD - 16. Otherwise A
+becomes A - 16. PERIOD is the copy taken at START (16 to 65535).
+
+A never exceeds 15 + 65535 - 16 = 65534, so it is 16 bits wide, and the compare, add and
+subtract close in one cycle. Some periods, counted from START in cycle 0:
+
+======== ====================================================== ========================
+PERIOD   starts (core cycle at phase)                           vectors per core cycle
+======== ====================================================== ========================
+16       every cycle at 0                                       1 (137.5 Mvectors/s)
+17       cycles 0 to 15 at phases 0 to 15, none in cycle 16,    16/17
+         then cycle 17 at 0 again
+24       0 at 0, 1 at 8, 3 at 0, 4 at 8, 6 at 0                 2/3
+40       0 at 0, 2 at 8, 5 at 0, 7 at 8                         2/5
+65535    0 at 0, 4095 at 15, 8191 at 14, 12287 at 13            about 1/4096 (33.6 kvectors/s)
+======== ====================================================== ========================
+
+At period 17 the accumulator steps 0, 1, 2 and so on up to 16. It then issues nothing,
+subtracts 16 and starts again from 0.
+
+Sequencer
+~~~~~~~~~
+
+At START the sequencer loads the loop-buffer address with LOOP_START. Each issued vector
+reads the current address, which then steps by one (255 wraps to 0). The vector at
+LOOP_END ends a pass: the address returns to LOOP_START, and when LOOP_COUNT passes are
+done (LOOP_COUNT non-zero) the run ends after that vector. STOP ends the run at once: no
+further vector issues. In both cases the pipeline then drains.
+
+A loop may wrap. With LOOP_START 250 and LOOP_END 3, a pass reads 250 to 255 and then
+0 to 3, which is ten vectors.
+
+Edge placement and masks
+------------------------
+
+Every number here uses W for ``MERGE_WINDOW`` (3 in this design). A slice is one
+sixteenth of a core cycle (454.5 ps).
+
+Window and placement
+~~~~~~~~~~~~~~~~~~~~
+
+A tester cycle that starts in core cycle n at phase p opens a window of 16(W+1)+1 = 65
+slices. Window slice 0 is slice 0 of core cycle n, so window slices 16j to 16j+15 lie in
+core cycle n+j and window slice 64 is slice 0 of cycle n+W+1. Slice 64 is used only by a
+widened close. An edge with coarse slice c is placed at window slice p + c. If p + c is
+above 16(W+1)-1 (63), the edge is placed at slice 63 and the clamp bit of the channel is
+set. The clamp bit is set for any of the six edges of a vector issued on an active
+channel, whether or not the vector's codes use that edge, because it reports stored
+contents that are out of range. The widen bit, by contrast, is set only by a pulse that
+gives events. A timing set written through the register interface never needs the clamp,
+because the write is refused when any coarse slice exceeds 16W (48), and 15 + 48 = 63.
+
+Slice 64 exists for one case. A pulse whose open is placed at slice 63 and whose close
+falls in the same slice is widened to close at slice 64. Without that slice the close
+would have nowhere to go, and the strobe or driver would stay on into later vectors.
+
+Events
+~~~~~~
+
+Each vector gives a list of events for each of its three masks. An event is a window
+slice, a level and a vernier code. Placed edges keep their own vernier codes, clamped ones
+too.
+
+Let dv be the drive enable, dl the drive level, ce the compare enable and el the expected
+level of the channel's field, and pos(k) the placed slice of edge k.
+
+Enable mask:
+
+* dv = 1: rise at pos(0). Unless drive hold is set, fall at the close slice of the pulse
+  that opens at pos(0) and closes at pos(1).
+* dv = 0: fall at pos(1), so that a held driver is turned off by the next vector that
+  does not drive.
+
+Strobe mask:
+
+* ce = 1: rise at pos(4) and fall at the close slice of the pulse from pos(4) to pos(5).
+* ce = 0: no events.
+
+Data mask, with value v = dl when dv = 1:
+
+======= ====================================================================================
+format  events when dv = 1
+======= ====================================================================================
+NRZ     v at pos(2)
+RZ      v at pos(2), 0 at the close slice of the pulse from pos(2) to pos(3)
+RO      v at pos(2), 1 at the close slice of the pulse from pos(2) to pos(3)
+SBC     not v at window slice p with vernier 0, v at pos(2), not v at the close slice of the
+        pulse from pos(2) to pos(3)
+======= ====================================================================================
+
+When dv = 0 and ce = 1, the data mask carries the expected level, whatever the format:
+one event, level el, at the earlier of pos(2) and pos(4) with that edge's vernier (pos(2)
+if they are equal). When dv = 0 and ce = 0 the data mask has no events. A vector that
+drives and compares at once compares against its drive level, and el is not used.
+
+Close slice of a pulse: a pulse that opens at slice a and is meant to close at slice b
+closes at b when b > a. When b <= a (a close in the same slice as its open, or before it)
+it closes at slice a + 1 with the close edge's vernier, and the widen bit of the channel is
+set. A widened close is the only event that can use window slice 64.
+
+Events of one vector on one mask at the same slice: the later one in the lists above wins
+(for SBC: data over complement, return over data).
+
+The complement of SBC starts at the tester-cycle start, which lies on a slice boundary,
+so it needs no vernier. The return formats follow the pulse placement of the tester's
+cycle in *Tessent scan ATPG(2) ATPG basic flow*, section "1. timeplate".
+
+Waveforms
+~~~~~~~~~
+
+The tables below show one vector with set T1 at phase 0 on a channel that was idle with
+its data mask at 0. Each string lists slices 0 to 15 of core cycle n from left to right,
+so the leftmost character is bit 0 of the channel's mask field. As a number,
+``0011111111111000`` is 0x1FFC. Rise and fall are the vernier codes sent in that cycle.
+
+================== ======= ==================== ===== =====
+vector             format  ser_drive            rise  fall
+================== ======= ==================== ===== =====
+drive 1            NRZ     ``0000111111111111`` 3     0
+drive 0            NRZ     ``0000000000000000`` 0     0
+drive 1            RZ      ``0000111111000000`` 3     7
+drive 0            RZ      ``0000000000000000`` 0     0
+drive 1            RO      ``0000111111111111`` 3     0
+drive 0            RO      ``0000000000111111`` 7     0
+drive 1            SBC     ``0000111111000000`` 3     7
+drive 0            SBC     ``1111000000111111`` 7     3
+================== ======= ==================== ===== =====
+
+Every driving row has ``ser_enable`` at ``0011111111111000`` with rise code 5 and fall
+code 9, and ``ser_strobe`` at zero. In the SBC drive 0 row the complement rises at slice
+0 and the return rises again at slice 10. Only the later rise sends its code (7), and the
+rise at slice 0 needs none, so no conflict is flagged.
+
+===================== ==================== ==================== ================
+vector                ser_drive            ser_strobe           strobe codes
+===================== ==================== ==================== ================
+compare, expect 1     ``0000111111111111`` ``0000001100000000`` rise 2, fall 12
+compare, expect 0     ``0000000000000000`` ``0000001100000000`` rise 2, fall 12
+no drive, no compare  unchanged            ``0000000000000000`` none
+===================== ==================== ==================== ================
+
+The compare rows put the expected level at slice 4 (data edge before strobe open) with
+the data vernier 3. Their enable mask is zero, and their fall at pos(1) has no effect on
+an enable that is already low.
+
+Merge and takeover
+~~~~~~~~~~~~~~~~~~
+
+Each mask is a sequence of slice levels over absolute time. For a vector V, let F(V) be
+the first slice of its events on that mask. At absolute slice t, the mask's level is set
+by the latest vector V, in issue order, with an event on that mask and F(V) <= t: the
+level of V's last event at or before t. Where no vector qualifies, the level is the idle
+level (enable 0, strobe 0, data the level at the end of the last run, 0 after reset).
+So a later vector takes over a mask from its first event on it, the earlier tail stands
+before that point, and the final level of a vector holds after its last event.
+
+Strobe cut: where a vector V takes over the data mask at slice F (its data-mask F), an
+earlier vector's strobe that is still high at F is forced low from F onward, until V's
+own strobe events (or a later vector's) take over the strobe mask. When this removes at
+least one high strobe slice, the cut bit of the channel is set. A fall made by a cut has
+vernier 0. A strobe therefore never compares against a later vector's expected level.
+
+A START clears every pending tail. Enable and strobe restart at 0 and the data mask at its
+idle level.
+
+Drive hold lets a driver stay on through a tester cycle longer than the window. Without
+it, the enable of a driving vector must fall at pos(1), which is at most 63 slices after
+the window opens, and a tester cycle of 80 slices would leave the pin undriven for its
+last part. With bit 62 set the enable has no fall, its final level of 1 holds after the
+vector's last event, and the next vector that does not drive turns it off at its own
+drive-off edge. A next vector that drives takes over the enable at its drive-on edge, and
+an idle channel always shows enable 0.
+
+Example of drive hold at period 80 (five core cycles). Vector A drives 1 with drive on at
+coarse 0 and bit 62 set. Vector B, five cycles later, neither drives nor compares, and
+its set has drive off at coarse 4 with vernier 6. ``ser_enable`` is ``1111111111111111``
+in cycles n to n+4 and ``1111000000000000`` in cycle n+5, with fall code 6.
+
+Example of a strobe cut at period 16, with format NRZ and a set that has data at coarse 2
+(vernier 4), strobe open at 10 (vernier 6) and strobe close at 22 (vernier 11). Vector A
+compares against 1 in cycle n and vector B against 0 in cycle n+1. B takes over the data
+mask at window slice 18 of A, which is slice 2 of cycle n+1, while A's strobe is still
+open.
+
+========= ==================== ==================== =======================================
+cycle     ser_drive            ser_strobe           strobe codes
+========= ==================== ==================== =======================================
+n         ``0011111111111111`` ``0000000000111111`` rise 6
+n+1       ``1100000000000000`` ``1100000000111111`` fall 0 (the cut), rise 6 (B opens)
+n+2       ``0000000000000000`` ``1111110000000000`` fall 11
+========= ==================== ==================== =======================================
+
+Without the cut, A's strobe would stay high over slices 2 to 5 of cycle n+1 and judge
+the pin against B's expected 0. The cut bit of the channel is set.
+
+Verniers
+~~~~~~~~
+
+A transition of a mask is a slice whose level differs from the slice before it (slice 0
+of a core cycle is compared with slice 15 of the previous core cycle). Its vernier is the
+code of the event that set the level of that slice. In each core cycle each mask sends one
+rise code and one fall code:
+
+* The code sent is that of the last rising (falling) transition of that mask in the
+  cycle, or 0 when there is none.
+* Every earlier transition of the same direction in the cycle is sent on its slice
+  boundary, and when one of them has a non-zero vernier, the conflict bit of the channel
+  is set.
+
+The full-load workload never sets the conflict bit, because the complement transition at
+the cycle start has vernier 0.
+
+The SBC case at period 16 shows why. The set has drive on at coarse 0, drive off at 16,
+data at 4 (vernier 3) and return at 12 (vernier 7). Vector A drives 1 in cycle n, B drives
+0 in cycle n+1 and A comes again in cycle n+2. Cycle n+1 needs a rise at slice 0, a fall
+at slice 4 and a rise at slice 12, with one rise code.
+
+========= ==================== ===== ===== ========================================
+cycle     ser_drive            rise  fall  transitions
+========= ==================== ===== ===== ========================================
+n         ``0000111111110000`` 3     7     rise 4, fall 12
+n+1       ``1111000000001111`` 7     3     rise 0 (vernier 0), fall 4, rise 12
+n+2       ``0000111111110000`` 3     7     fall 0 (vernier 0), rise 4, fall 12
+========= ==================== ===== ===== ========================================
+
+The rise at slice 0 of cycle n+1 has vernier 0, so sending only the code of the rise at
+slice 12 loses nothing and no conflict is flagged. The enable stays at 1 in all three
+cycles, because each drive-off at coarse 16 meets the next vector's drive-on.
+
+A conflict needs two transitions of one direction in a cycle, with a vernier on the
+earlier one. At period 16 in format RZ, let vector A in cycle n have data at coarse 18
+(vernier 5) and return at 20 (vernier 9), and vector B in cycle n+1 have data at 8
+(vernier 6) and return at 12 (vernier 10). Cycle n+1 then shows ``0011000011110000``.
+Rise code 6 and fall code 10 are sent, the rise at slice 2 and the fall at slice 4 fall
+on their slice boundaries, and the conflict bit is set.
+
+Window size
+~~~~~~~~~~~
+
+``MERGE_WINDOW`` is planned at 3 and may be set to 2 or 4 after trial synthesis. It moves
+the area of the merge unit, which holds the pending tails, and the longest reach of an
+edge. It does not change throughput.
+
+======= ================ ================== ================================================
+W       window slices    largest coarse     note
+======= ================ ================== ================================================
+2       48 + 1           32                 edges reach 14.5 ns past the cycle start
+3       64 + 1           48                 edges reach 21.8 ns
+4       80 + 1           63                 16W = 64 does not fit the 6-bit field, so the
+                                            write check and the clamp never act
+======= ================ ================== ================================================
+
+A timing-set write (TSM_COMMAND WRITE) with any coarse field above 16W is refused with
+SLVERR and sets TSM_RANGE. The SRAM is not written. Contents that never passed this check,
+such as those left by BIST, can still hold larger values, and the clamp keeps every mask
+bounded for them. For example, coarse 63 at phase 15 gives p + c = 78, and the edge is
+placed at slice 63 with the clamp bit set.
+
+Example of a widened close in the last slice. At phase 15 a strobe opens and closes at
+coarse 48 (verniers 3 and 8). Both edges are placed at slice 63, which is slice 15 of
+cycle n+3. The strobe is high in that slice alone (rise code 3) and falls at slice 64,
+slice 0 of cycle n+4, with fall code 8. The widen bit is set.
+
+Idle and drain
+~~~~~~~~~~~~~~
+
+A channel is idle when it is disabled or the pattern is stopped and drained. An idle
+channel shows enable 0, strobe 0, the data mask at the level of the last slice sent, and
+every vernier 0. After the last vector of a run the pipeline drains and the channel's last
+window (up to slice 64) is sent in full before the outputs go idle.
+
+With W = 3, a last vector issued in cycle n fills the ``ser_`` ports in cycles n+9 to
+n+13 (slice 64 is slice 0 of cycle n+13), and the outputs are idle from cycle n+14. A
+driver held on by drive hold is turned off there, by the idle level.
+
+Sticky bits
+~~~~~~~~~~~
+
+The channel bits:
+
+=========== ==================================================================
+bit         set when
+=========== ==================================================================
+clamp       an edge is placed at slice 63 because p + c was above 63
+widen       a pulse closed at or before its open was widened to one slice
+conflict    an earlier transition of the same direction in a cycle had a vernier
+cut         a strobe was cut by a later vector's data takeover
+=========== ==================================================================
+
+The bits are per channel, and every START clears them.
+
+Each partition holds them for its two channels on its ``status_`` ports, which
+``cyc_start`` and the core reset clear. STICKY collects them at the AXI level. It is
+cleared by START and by the AXI reset, and keeps its bits through a core reset alone, as
+every AXI register does.
+
+The other status bits that hold their value:
+
+======================= ======================================================= ==========================
+bit                     set when                                                cleared by
+======================= ======================================================= ==========================
+ERROR.TSM_RANGE         a timing-set write has a coarse field above 16W         writing 1, AXI reset
+ERROR.START_REFUSED     START while BIST runs                                   writing 1, AXI reset
+ERROR.TSM_REFUSED       a timing-set access while running, draining or in BIST  writing 1, AXI reset
+ERROR.TSM_ABORTED       a core reset before or during a timing-set access       writing 1, AXI reset
+ERROR.BIST_REFUSED      a BIST start that is refused                            writing 1, AXI reset
+BIST fail (per SRAM)    a read in the March differs from the expected bit       the next accepted BIST run,
+                                                                                a core reset
+BIST done (per SRAM)    the March ended and that SRAM's collar compared         the next accepted BIST run,
+                                                                                a core reset
+TAP refused (bit 21)    a BIST start that is refused                            the next accepted BIST run,
+                                                                                a core reset
+======================= ======================================================= ==========================
+
+Memories
+--------
+
+All ten SRAMs are single-port kit macros with a BIST port. The wrappers tie A_DLY high
+and the bit masks to all ones, and clock A_CLK and A_BIST_CLK from the same gated branch.
+
+=========== ======================================= ================ ====================== ===========
+SRAM k      macro                                   size (um)        place                  pins face
+=========== ======================================= ================ ====================== ===========
+0           RM_IHPSG13_1P_256x48_c2_bm_bist         596.48 x 118.78  top, channels 0 to 3   south (R0)
+1           RM_IHPSG13_1P_256x48_c2_bm_bist         596.48 x 118.78  top, channels 4 to 7   south (R0)
+2 + 2p      RM_IHPSG13_1P_256x64_c2_bm_bist         784.48 x 118.78  partition p, channel 0 south (R0)
+3 + 2p      RM_IHPSG13_1P_256x64_c2_bm_bist         784.48 x 118.78  partition p, channel 1 north (MX)
+=========== ======================================= ================ ====================== ===========
+
+The numbering k is the one of the BIST fail and done fields. Every signal pin of these
+macros lies on one long edge (the south edge in R0), on Metal2, and the supply pins are
+on Metal4. The macros block Metal1 to Metal4 over their whole area.
+
+At the slow corner (1.08 V, 125 C) read data appear 5.2 to 5.6 ns after the clock, and
+the 256x48 is the slower (5.26 to 5.57 ns against 5.15 to 5.46 ns, over the Liberty
+table's load and slew range). Each SRAM's read data therefore go straight into registers
+at its pins, and nothing stands between them. The budget section gives the slack.
+
+The loop-buffer SRAM of channels 4 to 7 is read only when one of them is enabled, and
+both are written on every fill. A timing-set SRAM is enabled only for the reads of its
+channel's vectors and for timing-set accesses to it. Outside BIST and these accesses,
+every SRAM's memory enable is low.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+========== ========= =========================================================================
+clock      period    source
+========== ========= =========================================================================
+clk_core   7.272 ns  port on the west edge
+clk_axi    14.544 ns clk_core divided by two in ``clock_reset``, generated after the divider
+tck        50 ns     port, asynchronous to clk_core, drives only the TAP
+========== ========= =========================================================================
+
+``clk_axi`` is synchronous to ``clk_core``. The master of the AXI port runs on the core
+clock and uses ``axi_phase`` to find the core edges on which ``clk_axi`` rises.
+``axi_phase`` is a core-clock output with the vector stream's 3.6 ns budget. Every signal
+between ``tck`` and the core passes a two-flop synchronizer or is static in the mode that
+reads it.
+
+Modes
+~~~~~
+
+====== ================================================================================
+mode   what runs
+====== ================================================================================
+func   pattern runs, fills and timing-set accesses, clk_core at 7.272 ns
+shift  scan shift, with clk_core at 40 ns (25 MHz) clocking every scanned register
+mbist  March on all ten SRAMs through their BIST ports, clk_core at 7.272 ns
+====== ================================================================================
+
+In ``shift`` the TAP's test mode bit switches the AXI domain onto clk_core through the
+test clock mux, bypasses the reset synchronizers (the reset pins then act directly), and
+lets every clock gate's test enable follow ``scan_en``.
+
+Resets
+~~~~~~
+
+Each reset pin is asynchronous and acts on its own domain. Assertion and release are
+both synchronized, so that registers clear just after a clock edge and never inside an
+SRAM's setup window. The synchronizer has three stages. When a reset pin falls before
+clock edge k, the quiesce signal falls after edge k+1 and the registers clear after edge
+k+2. In the quiesce cycle new requests are blocked and every memory enable is held low,
+so no SRAM access is cut by the clear. Release is timed the same way. A reset pin must
+stay low for at least two cycles of its synchronizer's clock.
+
+``rst_core_n`` is synchronized to clk_core. The pattern stops at once, without a drain.
+The pipeline, the pending tails and the stream packer clear, every ``ser_`` output goes
+idle with its data mask at 0, every root gate closes and every SRAM enable falls. The AXI
+registers keep their values, and STATUS.CORE_RESET reads 1. A timing-set access in
+flight ends with SLVERR and TSM_ABORTED. ``vec_ready`` stays low until the reset has been
+released for one cycle.
+
+``axi_rst_n`` is synchronized to clk_core as well, because the divider that makes clk_axi
+is a clk_core register. Its synchronized copy clears the AXI registers and holds the
+divider cleared, so clk_axi stays low while the reset lasts and restarts with whole
+pulses. ``axi_phase`` is low meanwhile, and the AXI master must follow it again after the
+release. The slave takes nothing during the reset (AWREADY, WREADY and ARREADY low, BVALID
+and RVALID low). The core stops as for STOP, with a drain, from its own copies of the
+run registers, and a reset of the AXI domain alone leaves the core domain otherwise
+untouched. A timing-set access that the bridge has not started is dropped. One that has
+started runs to its end, its acknowledge is discarded, and the bridge takes no new access
+until it has ended, so an old response never answers a new request.
+
+``trst_n`` is synchronized to tck, so tck must run while it is low. The TAP and
+TEST_CTRL clear, which ends test mode and aborts a BIST run through the core's
+synchronizers. Nothing else changes.
+
+Memory BIST
+~~~~~~~~~~~
+
+A BIST run starts when the TAP's BIST start bit (TEST_CTRL bit 1) rises, as seen through
+its synchronizer on clk_core. It is accepted only while the pattern is stopped, no
+stream vector is pending, no timing-set access is in flight, and no START arrives in the
+same core cycle. Otherwise it is refused, which sets the TAP's refused bit and
+ERROR.BIST_REFUSED.
+
+From acceptance until the exit sequence has ended, the following are locked out:
+
+* ``vec_ready`` is low, so no stream word is taken.
+* A timing-set access ends with SLVERR and TSM_REFUSED, and the SRAM is not touched.
+* START is refused and sets ERROR.START_REFUSED.
+
+An accepted run opens the clock gates of every SRAM branch and then switches the SRAMs
+into BIST. ``mbist_ctrl`` drives A_BIST_EN from a register, and the memory enables of
+both ports (A_MEN and A_BIST_MEN) are low for at least one core cycle before and one
+after each switch of A_BIST_EN. The entry is therefore enables low, A_BIST_EN rises, enables
+low, and then the March. The exit, after the last command, is enables low, A_BIST_EN
+falls, enables low. The kit model muxes the memory clock with A_BIST_EN, and this order
+keeps a runt clock from reaching an SRAM that is enabled. The ``bist_`` signals take the
+same registered path to both SRAMs of a partition, so the order holds at every SRAM's
+pins.
+
+The March is March C- with the background bit written to every data bit, about 10
+operations for each of the 256 addresses. Before it, ``bist_clear`` clears the fail and
+done flags, and ``bist_last`` at its end sets done for each SRAM whose collar compared.
+An SRAM whose collar never ran therefore cannot read as a pass. Clearing the start bit
+during the March, or ``trst_n``, aborts the run with the exit sequence, and the done
+flags stay low. BIST leaves the SRAM contents undefined, so vectors and timing sets must
+be loaded again after it.
+
+Clock structure and gating
+--------------------------
+
+Clock tree
+~~~~~~~~~~
+
+clk_core enters on the west edge and runs as a spine along the north side of the
+partition row. Root gates sit on the spine, one at each partition's clock pin and one at
+the root of each top subsystem: the loop buffer and sequencer, the distribution pipes of
+each partition, and BIST. Inside each partition a channel gate stops one channel, and
+register-bank gates are inferred from register enables at both levels.
+
+Each root gate's enable is made by an enable register in the control logic and then
+registered again by a flop placed beside its gate. That flop is clocked from the spine
+at the gate, so only a short wire is left between a late launch and the early gate
+clock. The long hop across the die ends at an ordinary flop, where it has about 1.7 ns
+of slack (estimate). The cost is wake time. The enable register, the flop beside the gate
+and the gate take three core cycles from a request to the first gated clock edge.
+
+The divider register is clocked from a tap near the west edge at about 2.8 ns, earlier
+than the core registers. The AXI branch after it (divider, test clock mux, gates and its
+own tree) takes about 1.8 ns, so AXI registers are clocked together with the core
+registers at about 4.6 ns.
+
+Gating
+~~~~~~
+
+Idle is the pattern stopped with no access pending. Then every root gate is closed
+except those of the AXI domain and of the control logic that watches for a START and for
+accesses, and every SRAM has its memory enable low. A pending stream word, timing-set
+access or BIST run opens the gates that it needs and raises the memory enable for that
+access alone. ``vec_ready`` and the bridge's acknowledge are held back until the gate is
+open, which takes three core cycles.
+
+While running, a disabled channel is stopped by its channel gate, and a partition whose
+two channels are both disabled is stopped at its root gate with its SRAMs off. On STOP or
+disable the pipeline drains first, the output stage then presents the idle masks, and the
+gate closes after that. The output registers hold the idle masks while their clock is
+stopped. A START clears the pipeline and the pending tails.
+
+At least 90% of all flops, counted flat over the top and the four partitions, must sit
+behind a clock gate (root, channel or bank). The flops that cannot be gated are the
+divider, the reset synchronizers and the synchronizer stages, the root-gate enable
+registers and the flops beside the gates, the control logic that watches for a START or
+an access, and the TAP. They are a few hundred flops against the thousands of the
+channels.
+
+Test
+----
+
+Scan uses mux-D flops in ten chains. Chains 0 and 1 are the top's, and chains 2 + 2p and
+3 + 2p belong to partition p. Shift runs at 25 MHz from clk_core, with the AXI domain
+switched onto clk_core by the test clock mux. The TAP's test mode bit (TEST_CTRL bit 0)
+puts the design into test mode, and ``scan_en`` acts only in test mode. Every clock
+gate's test enable follows ``scan_en`` there, so a shift clocks every chain.
+
+Chains follow the clock trees. Where a chain passes from one tree or root-gated branch
+to another, a lockup latch that is open while the clock is low is placed between the
+two, so that clock skew between the branches cannot cause a hold failure in shift. This
+is the practice of *DFT下release的sdc讨论* (release SDC for DFT), section "1、shift_sdc",
+for chains that cross clocks. TAP registers and synchronizer first stages are not
+scanned, and no chain ends on a synchronizer's first stage.
+
+``scan_en`` reaches every scan flop of its level, so it gets a buffer tree of its own at
+the top and in each partition, with at most 8 loads on a stage as for every other net.
+
+Floorplan
+---------
+
+Utilization at both levels is instance area (standard cells, SRAMs and, at the top, the
+partition outlines) over core area, taken from the synthesized netlist at the
+floorplan. The figures below use the planned cell counts at about 20 um2 a cell. Both
+outlines are fixed again from the first synthesis with the real instance area.
+
+Partition
+~~~~~~~~~
+
+A partition holds 280,000 um2 of cells (14,000 cells) and 186,361 um2 of SRAM (two
+784.48 by 118.78 um macros), which is 466,361 um2. At 52% that needs 896,848 um2 of core.
+At 1.6:1 the core is 1,197.9 um wide, which we round up to 2,496 sites (1,198.08 um).
+The height is then rounded up to 199 whole rows of 3.78 um (752.22 um), and the
+utilization comes to 51.7%. The core inset is two rows (7.56 um) north and south and 16
+sites (7.68 um) east and west, so the outline is 1,213.44 by 767.34 um (931,121 um2).
+
+The channel 0 SRAM lies against the north core edge at the east end with its pins facing
+south (R0). The channel 1 SRAM lies against the south core edge at the west end, mirrored
+(MX) so that its pins face north. Both pin sides face the logic band between them, which
+is 752.22 - 2 x 118.78 = 514.7 um high before halos. The halo is 15.12 um on a macro's
+pin side and 7.68 um on its other sides. The timing-set capture registers sit at each
+SRAM's pins, the input registers at the north pins, and the output registers at the south
+pins.
+
+The inputs and the non-mask outputs (209 pins) leave the north edge west of the channel 0
+SRAM. The 144 mask and vernier outputs leave the south edge east of the channel 1 SRAM.
+That window is the core width less the SRAM, 1,198.08 - 784.48 = 414 um, which is the
+planned 415 um and puts a pin about every 2.9 um (one Metal4 track in six). The pins are
+not the limit here. The limit is the mask logic, which must reach them without crossing
+either SRAM, because both block Metal1 to Metal4.
+
+Partitions route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 stripes over the
+SRAMs that cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry the
+supply pins of the partition.
+
+Top
+~~~
+
+The top holds four partition outlines (3,724,484 um2), 200,000 um2 of its own cells
+(10,000 cells) and 141,700 um2 of loop-buffer SRAM (two 596.48 by 118.78 um macros),
+which is 4.07 mm2. At 50% that is 8.13 mm2 of core. The width follows the partition
+row: four outlines, three 30 um channels and 7.68 um at each end give 4,959.12 um,
+rounded to 10,332 sites (4,959.36 um). The height is 434 rows (1,640.52 um), for a core
+of 8.14 mm2 at 50.0%. The plan's first estimate, 4,930 by 1,600 um for 3.94 mm2, took
+each partition outline as its 900,000 um2 core. The inset adds about 31,000 um2 to each
+outline.
+
+The partitions stand in a row along the south edge, all in the same orientation. Below
+them four rows (15.12 um) of the top's core hold the buffers of the 576 ``ser_`` ports,
+144 under each partition's window. Four-drive buffers fill about a third of the rows
+under a window. Each top port lies on the die's south edge below its partition pin.
+
+The spine and the distribution pipes run along the north side of the partition row. The
+distribution registers (for the ``cyc_`` and ``bist_`` ports) and the root gate of each
+partition sit on its north side, beside its input window. The two loop-buffer SRAMs lie side by
+side against the north core edge at the west end, with their pins facing south onto the
+top's logic. The top's logic sits at the west end of the band between them and the
+partition row, near the ports. Every other port (194 of them) enters on the west edge
+above the partition row.
+
+The top routes up to TopMetal1 under a TopMetal2 grid. Each rail (VDD and VSS) is fed by
+six taps, three on the north edge and three on the south, at a sixth, half and five
+sixths of the die width. These taps are the grid's sources in the IR analysis.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers. Because the other end
+of each port is balanced to the same insertion delay, a budget of D leaves the period less
+D and the 0.22 ns setup uncertainty for our side of the path.
+
+=============================== ========================================================
+budget                          value
+=============================== ========================================================
+clock insertion at slow         5.1 ns (spine and root gate 2.6, partition 2.0, margin 0.5)
+AXI branch                      tap at about 2.8 ns, then about 1.8 ns to the registers
+static IR drop at 1x full load  top 0.9%, partition 0.5% (1.75% at 1.25x against 2%)
+partition inputs                the top spends up to 60% of the period (4.36 ns)
+partition non-mask outputs      the top spends up to 60% of the period (4.36 ns)
+partition mask outputs          2.9 ns (the top's 2.6 ns and 0.3 ns of top wiring)
+``axi_phase`` output            3.6 ns against clk_core
+vector to first slice           9 cycles planned, 10 allowed
+idle standard-cell power        at most 15% of full load, no SRAM enabled
+two partitions enabled          at most 65% of full load
+flops behind clock gates        at least 90%, counted flat
+=============================== ========================================================
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The limit of 5.1 ns from the clk_core port to any register or SRAM clock pin, at the slow
+corner, exists to balance with the serializers. We plan 2.6 ns for the spine and a root
+gate, 2.0 ns inside a partition and 0.5 ns of margin. The top's registers are balanced to
+the partitions' internal arrival, about 4.6 ns. Clocking the divider at that point would
+put the AXI registers at 4.6 + 1.8 = 6.4 ns, over the limit. The divider is therefore
+clocked from the early tap at about 2.8 ns, and the AXI branch brings its registers in at
+2.8 + 1.8 = 4.6 ns. The insertion-delay script reports clk_core and clk_axi sinks apart,
+flat, at the slow corner.
+
+IR drop
+~~~~~~~
+
+The drops of the two levels add, and the feed from the top's TopMetal2 into the
+partitions' TopMetal1 pins is covered by neither level's analysis. The 2% limit holds at
+1.25 times full-load power. We give the top 0.9% and a partition 0.5% at 1x, which is
+1.4% at 1x and 1.75% at 1.25x. The remaining 0.25% is left for the feed. At the 1.2 V
+nominal supply these are 10.8 mV and 6.0 mV against a 24 mV limit. The SRAMs enter the
+analysis as abstracts, with their current at their pins, so their own internal drop is
+not part of these figures.
+
+Ports and SRAMs
+~~~~~~~~~~~~~~~
+
+Mask outputs leave the partition's output registers and reach the serializers through
+the top's port buffers. The top has 2.6 ns against the serializers, and the partition
+gets 2.9 ns so that 0.3 ns is left for the top's buffer and wire. A partition must
+deliver its masks within 7.272 - 2.9 - 0.22 = 4.15 ns of its clock.
+
+``axi_phase`` toggles in every core cycle. Against the 6.5 ns AXI budget it would have to
+leave within 7.272 - 6.5 - 0.22 = 0.55 ns of the master's edge, about 0.2 ns short even
+with balanced clocks. As a core-clock output with the stream's 3.6 ns budget it has
+3.45 ns.
+
+The distribution hop, from the loop-buffer registers at the west end to the register
+beside the farthest partition, is about 3.1 ns of wire and buffers (estimate) and has a
+whole period. The partition's inputs are registered beside its pins, and the top may
+spend 60% of the period (4.36 ns) getting a signal there. The ``cyc_`` and ``bist_``
+signals come from a distribution register and use little of it. The timing-set request
+from the bridge, and the partition outputs read back at the west end, cross the same
+distance within the 60%, which leaves them about 0.8 ns (estimate).
+
+An SRAM read leaves 7.272 - 0.22 - 5.6 = 1.45 ns before OCV and setup. The 5% late derate
+on the read (0.28 ns), the capture flop's setup and the short wire to it leave about
+0.7 ns at the slow corner (estimate, from the SRAM's Liberty view before extraction).
+
+Power
+~~~~~
+
+Full load is the sustained run of the testbench: all channels enabled, a new vector and
+timing set every cycle (period 16) and six edges per vector in format SBC. In idle the
+power that remains comes from the clk_core spine up to the root gates, the AXI domain,
+the watch logic and leakage. Its standard-cell part must stay within 15% of full load
+with no SRAM enabled. We expect the spine to be the largest part, and the idle run
+measures it.
+
+With two partitions' channels enabled the other two partitions are stopped at their root
+gates with their SRAMs off. The partitions hold about 85% of the cells and nearly all of
+the mask activity, so we expect 52 to 58% of full load (estimate) against 65%. The case
+with channels 4 to 7 enabled is the larger, because it also reads the second loop-buffer
+SRAM. All power figures rest on the SRAMs' Liberty power tables and are estimates until
+measured on the routed design.
+
+Cell counts
+-----------
+
+We plan 14,000 cells per partition and 10,000 at the top, which is 66,000 cells as
+placed with the four partitions. The merge unit is the part that grows with W, because it
+holds the pending tails. The partition outline and the top core are fixed again from the first
+synthesis, with the same utilization targets and the same derivation as above.
