@@ -1,0 +1,61 @@
+# Northwich-FMT build. The tool commands live in tools/tools.mk.
+
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+all: synth-part synth-top
+
+# Kit views for synthesis at the slow corner
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEFS := \
+  $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(KIT_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Levels
+RTL_LIST_fmt_part := rtl/part.f
+RTL_LIST_fmt_top := rtl/part.f rtl/top.f
+SYNTH_SDC_fmt_part := constraints/fmt_part_func.sdc
+SYNTH_SDC_fmt_top := constraints/fmt_top_func.sdc
+SYNTH_BOXES_fmt_top := fmt_part
+
+# Stage checkpoints
+PART_SYNTH := $(BUILD)/fmt_part/synth.v
+PART_FLOORPLAN := $(BUILD)/fmt_part/1_floorplan.odb
+PART_GPLACE := $(BUILD)/fmt_part/6_gplace.odb
+PART_PLACED := $(BUILD)/fmt_part/7_dplace.odb
+TOP_SYNTH := $(BUILD)/fmt_top/synth.v
+TOP_FLOORPLAN := $(BUILD)/fmt_top/1_floorplan.odb
+TOP_GPLACE := $(BUILD)/fmt_top/6_gplace.odb
+TOP_PLACED := $(BUILD)/fmt_top/7_dplace.odb
+EQUIV_PART_NETLIST := $(BUILD)/fmt_part/equivalence_netlist.v
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+
+# Synthesis reruns when the content of its inputs changes, not their dates. The sum of
+# the inputs stands beside the netlist and is replaced only when it differs.
+$(BUILD)/%/synth.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTH_VERSION)' $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS); \
+	  for file in tools/synth.tcl $(RTL_LIST_$*) $$(sed -e 's@//.*@@' $(RTL_LIST_$*)) \
+	    $(sort $(wildcard constraints/$*_*.sdc)); do \
+	    echo "$$file"; cat "$$file"; \
+	  done; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PRECIOUS: $(BUILD)/%/synth.sha256
+
+synth-part: $(PART_SYNTH)
+synth-top: $(TOP_SYNTH)
+
+.PHONY: all synth-part synth-top FORCE
+FORCE:
