@@ -1,0 +1,53 @@
+# Tool commands: gatesyn for synthesis, laypnr for layout, poppy for simulation,
+# eqcheck for equivalence
+
+GATESYN := gatesyn
+PNR := laypnr -no_init -no_splash -exit
+POPPY := poppy
+EQCHECK := eqcheck
+
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+
+# The version goes into the synthesis sum, so a new release reruns synthesis
+SYNTH_VERSION = $(shell $(GATESYN) --version)
+
+# Simulation; the kit's SRAM models carry no time unit of their own
+BENCH_SIM = $(POPPY) sim --top fmt_tb --seed $(BENCH_SEED) --timescale 1ns/1ps -f
+
+# Synthesis of one level from its file lists and functional constraints
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha256
+	@rm -rf $(@D)/stages $(@D)/hints
+	@echo "synthesis of $*"
+	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
+	  $(GATESYN) tools/synth.tcl $* $(SYNTH_SDC_$*) $(@D) "$(SYNTH_BOXES_$*)" $(RTL_LIST_$*) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/synth_counts.txt
+
+# Equivalence of the partition's netlist after global placement with its RTL. The
+# checker refuses links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down.
+EQ_PART_DIR = $(abspath $(realpath $(BUILD)))/fmt_part/eqcheck
+
+$(BUILD)/fmt_part/equivalence_netlist.v: $(PART_GPLACE) tools/eqcheck_netlist.tcl
+	INPUT_DB=$< OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/eqcheck_netlist.log 2>&1 \
+	  || { tail -n 30 $(@D)/eqcheck_netlist.log; exit 1; }
+
+$(BUILD)/fmt_part/eqcheck/ref/ref.v: $(BUILD)/fmt_part/synth.v
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) ref --top fmt_part $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ -f $(RTL_LIST_fmt_part) > $(@D)/ref.log 2>&1 \
+	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+equiv-part: $(BUILD)/fmt_part/eqcheck/ref/ref.v $(EQUIV_PART_NETLIST) tools/eqcheck_part.yaml
+	@rm -rf $(EQ_PART_DIR)/net $(EQ_PART_DIR)/hints
+	@mkdir -p $(EQ_PART_DIR)/net
+	cp $(EQUIV_PART_NETLIST) $(EQ_PART_DIR)/net/netlist.v
+	cp -r $(BUILD)/fmt_part/hints $(EQ_PART_DIR)/hints
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,]|]|' \
+	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck_part.yaml > $(EQ_PART_DIR)/job.yaml
+	cd $(EQ_PART_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -n 1 eqcheck.log; exit $$status
+
+.PHONY: equiv-part
