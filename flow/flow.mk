@@ -1,0 +1,102 @@
+# Layout stages of both levels, through detailed placement; $(PNR) comes from tools/tools.mk
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_THREADS ?= 8
+STRICT_CONSTRAINTS ?= 1
+
+PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_gplace 7_dplace
+
+fmt_part_NETLIST ?= $(BUILD)/fmt_part/synth.v
+fmt_part_SDC ?= constraints/fmt_part_func.sdc
+fmt_top_NETLIST ?= $(BUILD)/fmt_top/synth.v
+fmt_top_SDC ?= constraints/fmt_top_func.sdc
+
+level_of = $(patsubst %/,%,$(dir $(1)))
+stage_script = flow/$(word 2,$(subst _, ,$(notdir $(1)))).tcl
+stage_name = $(word 2,$(subst _, ,$(notdir $(1))))
+
+# Stage inputs beyond the scripts and the level's settings
+stage_files = $(if $(filter 1_floorplan,$(notdir $(1))),$($(call level_of,$(1))_NETLIST) \
+  $(if $(filter fmt_top,$(call level_of,$(1))),$(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_slow.lib)) \
+  $(if $(filter 6_gplace 7_dplace,$(notdir $(1))),$(wildcard constraints/$(call level_of,$(1))_*.sdc) flow/timing.tcl)
+
+# One session per stage, with the previous stage's database as input
+define run_stage
+	$(if $(PNR),,$(error PNR is not set; tools/tools.mk sets it))
+	@mkdir -p $(@D)/logs
+	@echo "$* $(notdir $(basename $@))"
+	@LEVEL=$* RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=$(STRICT_CONSTRAINTS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$($*_NETLIST) SDC_FILE=$($*_SDC) \
+	  $(if $(1),INPUT_DB=$(1)) OUTPUT_DB=$@ \
+	  /usr/bin/time -f "$(notdir $(basename $@)): %e s, %M kB" \
+	  $(PNR) $(call stage_script,$(basename $@)) > $(@D)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/$(notdir $(basename $@)).log; exit 1; }
+	@tail -n 1 $(@D)/logs/$(notdir $(basename $@)).log
+endef
+
+.PRECIOUS: $(foreach stage,$(PLACE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib
+
+# A stage reruns when the content of its inputs changes, not their dates
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(PNR_VERSION)'; cat flow/setup.tcl flow/kit.tcl $(call stage_script,$*) $(call stage_files,$*); \
+	  tclsh scripts/stage_settings.tcl flow/$(call level_of,$*).tcl design $(call stage_name,$*); } \
+	  | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/fmt_part/1_floorplan.sum: $(fmt_part_NETLIST)
+$(BUILD)/fmt_top/1_floorplan.sum: $(fmt_top_NETLIST) $(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_slow.lib
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sum
+	$(call run_stage)
+
+$(BUILD)/%/2_macros.odb: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_macros.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/3_pins.odb: $(BUILD)/%/2_macros.odb $(BUILD)/%/3_pins.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pins.odb $(BUILD)/%/4_scan.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/5_grid.odb: $(BUILD)/%/4_scan.odb $(BUILD)/%/5_grid.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/6_gplace.odb: $(BUILD)/%/5_grid.odb $(BUILD)/%/6_gplace.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/7_dplace.odb: $(BUILD)/%/6_gplace.odb $(BUILD)/%/7_dplace.sum
+	$(call run_stage,$<)
+
+# Partition views for the top, one corner per session
+$(BUILD)/fmt_part/fmt_part_%.lib: $(BUILD)/fmt_part/7_dplace.odb flow/view.tcl $(wildcard constraints/fmt_part_*.sdc)
+	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(fmt_part_SDC) FMT_VIEW_SDC=1 CORNER=$* INPUT_DB=$< VIEW=$@ \
+	  $(PNR) flow/view.tcl > $(@D)/logs/view_$*.log 2>&1 || { tail -n 30 $(@D)/logs/view_$*.log; exit 1; }
+
+$(BUILD)/fmt_part/fmt_part.lef: $(BUILD)/fmt_part/7_dplace.odb flow/view.tcl
+	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$< VIEW=$@ \
+	  $(PNR) flow/view.tcl > $(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $(@D)/logs/view_lef.log; exit 1; }
+
+# Floorplan rules and pictures
+$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/7_dplace.odb scripts/check_floorplan.tcl flow/%.tcl signoff/%.limits.toml
+	@LEVEL=$* DEF=$(basename $<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  $(PNR) scripts/check_floorplan.tcl > $@.new 2>&1 || { grep -v '^ok:' $@.new; exit 1; }
+	@grep -E "^(FAIL|check_floorplan)" $@.new; mv $@.new $@
+
+$(BUILD)/%/placed.png: $(BUILD)/%/7_dplace.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1200
+
+floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
+gplace-part: $(BUILD)/fmt_part/6_gplace.odb
+place-part: $(BUILD)/fmt_part/7_dplace.odb $(BUILD)/fmt_part/floorplan_check.txt
+views-part: $(BUILD)/fmt_part/fmt_part.lef $(foreach corner,slow typ fast,$(BUILD)/fmt_part/fmt_part_$(corner).lib)
+floorplan-top: $(BUILD)/fmt_top/1_floorplan.odb
+place-top: $(BUILD)/fmt_top/7_dplace.odb $(BUILD)/fmt_top/floorplan_check.txt
+pictures: $(BUILD)/fmt_part/placed.png $(BUILD)/fmt_top/placed.png
+
+.PHONY: floorplan-part gplace-part place-part views-part floorplan-top place-top pictures FORCE
+FORCE:

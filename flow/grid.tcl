@@ -1,0 +1,100 @@
+# power grid: rails, top stripes with the supply pins, macro grids over SRAMs and partitions
+
+source flow/setup.tcl
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins $grid(pins)
+add_pdn_stripe -grid core -layer Metal1 -width $grid(rail_width) -followpins
+foreach stripe $grid(core_stripes) {
+  lassign $stripe layer width pitch offset
+  if {$offset ne "channels"} {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+    continue
+  }
+
+  # A pair in every channel of the partition row: the pitch divides the row's pitch and
+  # one pair is centred on the first channel. Pieces over the partitions are dropped.
+  set extents {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $design(blocks)} {
+      lappend extents [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  lassign [lsort -integer -index 0 $extents] first second
+  set row_pitch [expr {([lindex $second 0] - [lindex $first 0]) / double($dbu)}]
+  set channel_centre [expr {([lindex $first 1] + [lindex $second 0]) / 2.0 / $dbu}]
+  set pitch [expr {round(100.0 * $row_pitch / round($row_pitch / $pitch)) / 100.0}]
+  set spacing [expr {$width / 2.0}]
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set offset [expr {round(100.0 * fmod($channel_centre - $width - $spacing / 2.0 - $core_left, $pitch)) / 100.0}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach pair $grid(core_connects) {
+  add_pdn_connect -grid core -layers $pair
+}
+
+# SRAMs: Metal5 stripes across their Metal4 supply pins
+foreach master $design(srams) {
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE
+  foreach stripe $grid(sram_stripes) {
+    lassign $stripe layer width pitch offset
+    add_pdn_stripe -grid $master -layer $layer -width $width -pitch $pitch -offset $offset
+  }
+  foreach pair $grid(sram_connects) {
+    add_pdn_connect -grid $master -layers $pair
+  }
+}
+
+# partitions: their TopMetal1 pins joined from above, with no wires of our own
+foreach master $design(blocks) {
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE
+  foreach pair $grid(block_connects) {
+    add_pdn_connect -grid $master -layers $pair
+  }
+}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Supply taps: on the northmost and southmost stripe of each rail, at fractions of the
+# die's width, written for sign-off's power.sources
+if {[info exists grid(taps)]} {
+  lassign $grid(taps) tap_layer fractions
+  set die [$block getDieArea]
+  set sources [open $results/power_sources.toml w]
+  foreach net_name {VDD VSS} {
+    set centres {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $tap_layer} {
+          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    set centres [lsort -integer -unique $centres]
+    set points {}
+    foreach y [list [lindex $centres end] [lindex $centres 0]] {
+      foreach fraction $fractions {
+        set x [expr {[$die xMin] + $fraction * [$die dx]}]
+        lappend points [format {["%s", %.3f, %.3f]} $tap_layer [expr {$x / $dbu}] [expr {$y / double($dbu)}]]
+      }
+    }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+    puts "grid: $net_name taps [join $points {, }]"
+  }
+  close $sources
+}
+
+save_stage
