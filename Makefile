@@ -59,3 +59,26 @@ synth-top: $(TOP_SYNTH)
 
 .PHONY: all synth-part synth-top FORCE
 FORCE:
+
+# Continuous integration: the sign-off command on sources, the partition's flow through
+# global placement with its equivalence proof, early constraint checks on both placed
+# levels, and the floorplan rules of both levels.
+SIGNOFF_JOBS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_part
+	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top
+
+ci-layout:
+	$(MAKE) gplace-part
+	$(MAKE) equiv-part
+	$(MAKE) place-part place-top
+
+ci-early: ci-layout
+	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
+	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_top/6_gplace.def --out $(BUILD)/signoff/early_fmt_top
+
+.PHONY: ci ci-function ci-layout ci-early

@@ -64,6 +64,10 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
 
 # Resets
 set resets [get_ports {rst_core_n axi_rst_n trst_n}]
+# The reset pins are referred to the clock of the synchronizer that takes them, so the
+# first stages are timed endpoints; the bound below replaces the budget
+set_input_delay -clock clk_core 0.0 [get_ports {rst_core_n axi_rst_n}]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 
 # Each reset pin is asynchronous and enters a reset synchronizer, so it keeps a bound of
 # one core period instead of a budget against a clock

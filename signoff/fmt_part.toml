@@ -1,0 +1,40 @@
+include = "signoff/fmt_part.limits.toml"
+design = "designs/fmt_part.json"
+
+# The locked cells figure is twice the planned 14,000; this ratio holds the netlist to
+# 1.5 times the planned size, as the specification intends.
+[limits]
+size_ratio = 0.75
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[files]
+synth = "build/fmt_part/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fmt_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmt_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fmt_part_mbist.sdc"]
+
+# Mask outputs: the top's 2.6 ns budget plus 0.3 ns of its wiring
+[[timing.port]]
+name = "ser_*"
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every other port is registered beside its pin, and the top spends 60% of the period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.363]
+output_ns = [0.0, 4.363]
+driver = "sg13g2_buf_4"
+load_ff = 10
