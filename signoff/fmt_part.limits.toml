@@ -1,0 +1,30 @@
+# Channel partition (fmt_part): two formatter channels, hardened once and
+# placed four times at the top. Limits from the block specification.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000                  # ceiling: twice the planned 14,000 cells
+
+[limits]
+ir_drop_pct = 0.5              # partition share of 2% at 1.25x full load: 0.5 + 0.9 at 1x is 1.75% at 1.25x
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 7.272              # 137.5 MHz
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "mbist"]
+period_ns = 7.272              # any other clock of these modes runs at the core rate
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0               # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.22]

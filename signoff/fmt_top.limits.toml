@@ -1,0 +1,71 @@
+# Formatter top level (fmt_top) with four fmt_part partitions.
+# Limits from the block specification.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 20000                  # ceiling: twice the planned 10,000 top-level cells
+
+[limits]
+ir_drop_pct = 0.9              # top share of 2% at 1.25x full load: 0.9 + 0.5 at 1x is 1.75% at 1.25x
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 7.272              # 137.5 MHz
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "clk_axi"
+modes = ["func", "mbist"]
+period_ns = 14.544             # clk_core divided by two
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "shift", "mbist"]
+period_ns = 50.0               # 20 MHz, asynchronous
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "mbist"]
+period_ns = 7.272              # any other clock of these modes runs at the core rate
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0               # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.22]
+
+# vector stream from the pattern generator across the die
+[[timing.port]]
+name = "vec_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# drive, enable, strobe and vernier outputs to the abutting serializers
+[[timing.port]]
+name = "ser_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "jtag_*"
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[goal]]
+figure = "bench_mvectors_per_s"
+min = 137.5
