@@ -51,3 +51,8 @@ equiv-part: $(BUILD)/fmt_part/eqcheck/ref/ref.v $(EQUIV_PART_NETLIST) tools/eqch
 	  tail -n 1 eqcheck.log; exit $$status
 
 .PHONY: equiv-part
+
+# Simulation checks (sim/owncheck.mk): the scripts fill in %TOP%, %FILES% and %VCD%.
+# Gate-level runs take the kit's cell models without their specify blocks, four threads a run.
+CHECK_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 4 -nospecify --top %TOP% -f %FILES%
+CHECK_SIM_DUMP = -vcd %VCD%
