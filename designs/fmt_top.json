@@ -13,6 +13,7 @@
     "rtl/common/clock_mux.sv",
     "rtl/common/sync_cell.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/reset_sync_async.sv",
     "rtl/common/sram_256x48.sv",
     "rtl/top/root_gate.sv",
     "rtl/top/clock_reset.sv",

@@ -38,17 +38,14 @@ module clock_reset (
     .rst_n(axi_rst_n)
   );
 
-  // The TAP reset is never bypassed, because test mode itself is a TAP register and
-  // the bypass would loop through its own clear.
-  /* verilator lint_off PINCONNECTEMPTY */
-  reset_sync u_tap_reset (
+  // The TAP reset asserts straight from the pin and is never bypassed, because test
+  // mode itself is a TAP register. Test mode is therefore cleared as soon as trst_n
+  // falls, whether tck runs or not.
+  reset_sync_async u_tap_reset (
     .clk(tck),
     .rst_in_n(trst_pin_n),
-    .test_mode(1'b0),
-    .quiesce_n(),
     .rst_n(tap_rst_n)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // The partitions leave reset one cycle after the top. Their input registers then
   // see the BIST memory enable low for a cycle before their bist_mode clears.
