@@ -40,6 +40,7 @@ EQUIV_PART_NETLIST := $(BUILD)/fmt_part/equivalence_netlist.v
 include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+include sim/owncheck.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs.
