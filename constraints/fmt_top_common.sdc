@@ -1,4 +1,4 @@
-# fmt_top constraints shared by all modes
+# fmt_top constraints common to all modes
 
 # Clock margins
 set_clock_uncertainty -setup 0.22 [all_clocks]

@@ -1,4 +1,4 @@
-# Shared steps of the simulation checks: options, file lists and simulator runs
+# Common steps of the simulation checks: options, file lists and simulator runs
 
 # Options as -name value pairs, with the required names checked
 proc read_options {arguments required} {
