@@ -94,8 +94,11 @@ s_axi_rdata    out  32
 s_axi_rresp    out  2     OKAY (0) or SLVERR (2)
 ============== ==== ===== ==========================================
 
-While ``axi_rst_n`` or its synchronized copy is asserted, AWREADY, WREADY and ARREADY
-are low and BVALID and RVALID are low.
+The AXI reset is synchronized to clk_core in assertion too. AWREADY, WREADY, ARREADY,
+BVALID and RVALID fall with the clear of the AXI registers, just after the third clk_core
+edge after ``axi_rst_n`` falls, and stay low until the synchronized reset is released. A
+handshake completed in the cycles before the clear is dropped by the reset, as the AXI
+protocol allows.
 
 TAP
 ~~~
@@ -121,8 +124,9 @@ code      instruction  length data register
 ========= ============ ====== ==========================================================
 
 SRAM k of the fail and done fields is 0 and 1 for the loop buffer (channels 0 to 3,
-then 4 to 7) and 2 + c for the timing-set SRAM of channel c. TEST_CTRL and the
-instruction register clear when ``trst_n`` is low or the TAP passes Test-Logic-Reset.
+then 4 to 7) and 2 + c for the timing-set SRAM of channel c. TEST_CTRL clears and the
+instruction register selects IDCODE when ``trst_n`` is low or the TAP passes
+Test-Logic-Reset. ``trst_n`` clears the TAP at once, without tck.
 
 Serializer outputs
 ~~~~~~~~~~~~~~~~~~

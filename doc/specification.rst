@@ -323,8 +323,11 @@ before that point, and the final level of a vector holds after its last event.
 
 Strobe cut: where a vector V takes over the data mask at slice F (its data-mask F), an
 earlier vector's strobe that is still high at F is forced low from F onward, until V's
-own strobe events (or a later vector's) take over the strobe mask. When this removes at
-least one high strobe slice, the cut bit of the channel is set. A fall made by a cut has
+own strobe events (or a later vector's) take over the strobe mask. The cut bit of the
+channel is set when this forces low at least one slice at which the strobe left by the
+earlier vectors is high, judged when V is merged. It is set even if a still later
+vector's strobe then takes that slice over, because the earlier vector has lost its
+compare either way. A fall made by a cut has
 vernier 0. A strobe therefore never compares against a later vector's expected level.
 
 A START clears every pending tail. Enable and strobe restart at 0 and the data mask at its

@@ -155,6 +155,16 @@ module merge_unit
       merged_drive_code <= '0;
       merged_enable_code <= '0;
       merged_strobe_code <= '0;
+    end else if (!edge_active) begin
+      // An inactive channel holds idle levels, so a held driver or an open strobe of
+      // the last run can never reappear when the channel becomes active again
+      merge_active <= 1'b0;
+      merged_drive <= {MASK_SLICES{idle_data_level}};
+      merged_enable <= '0;
+      merged_strobe <= '0;
+      merged_drive_code <= '0;
+      merged_enable_code <= '0;
+      merged_strobe_code <= '0;
     end else begin
       merge_active <= edge_active;
       merged_drive <= next_drive;
