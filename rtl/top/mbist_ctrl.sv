@@ -147,7 +147,9 @@ module mbist_ctrl (
       case (state)
         IDLE: begin
           quiet <= '0;
-          if (active && !abort) begin
+          if (active && abort) begin
+            state <= FINISHED;
+          end else if (active) begin
             bist_clear <= 1'b1;
             state <= ENTRY;
           end

@@ -37,10 +37,13 @@ module sequencer (
   output logic [7:0]  read_addr
 );
 
-  // cyc_active stays high for DRAIN_ACTIVE cycles after the last issue, which covers
-  // the 9-cycle latency and the 5 cycles of the last window. The gates stay open to
-  // DRAIN_CYCLES so that the partitions present idle masks before their clocks stop.
-  localparam int DRAIN_ACTIVE = 16;
+  // cyc_active falls for the partitions' slot that follows the last window of the
+  // last vector issued (slice 64 included), so a held driver is released exactly 14
+  // cycles after that issue. It is cleared once DRAIN_ACTIVE cycles have passed since
+  // the last issue.
+  // The gates stay open to DRAIN_CYCLES so that the partitions present idle masks
+  // before their clocks stop.
+  localparam int DRAIN_ACTIVE = 5;
   localparam int DRAIN_CYCLES = 32;
   localparam int PREP_CYCLES = 4;
   localparam int STICKY_HOLD = 7;
@@ -65,6 +68,7 @@ module sequencer (
   logic        gates_open;
   logic        last_vector;
   logic [15:0] passes_left;
+  logic [2:0]  since_issue;
 
   assign stop_request = stop_pulse | ~axi_rst_n;
   assign gates_open = lbs_open & (&(dist_open | ~part_needed)) & (&(part_open | ~part_needed));
@@ -125,7 +129,7 @@ module sequencer (
         end
         DRAIN: begin
           count <= count + 5'd1;
-          if (count == 5'(DRAIN_ACTIVE - 1)) begin
+          if (since_issue >= 3'(DRAIN_ACTIVE)) begin
             channel_active <= '0;
           end
           if (count == 5'(DRAIN_CYCLES - 1)) begin
@@ -200,6 +204,19 @@ module sequencer (
       end else begin
         read_addr <= read_addr + 8'd1;
       end
+    end
+  end
+
+  // Cycles since the last issue, saturating; a run with no issue counts as drained
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      since_issue <= '1;
+    end else if (issue) begin
+      since_issue <= '0;
+    end else if (state == IDLE) begin
+      since_issue <= '1;
+    end else if (since_issue != '1) begin
+      since_issue <= since_issue + 3'd1;
     end
   end
 
