@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 include sim/owncheck.mk
+include sta/owncheck.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs.

@@ -1,0 +1,186 @@
+# Own timing and power checks across the hierarchy, beside the sign-off command's
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+OWNCHECK_DIR ?= $(BUILD)/owncheck_sta
+OWNCHECK_THREADS ?= 4
+OWNCHECK_STA ?= sta -no_init -exit -threads $(OWNCHECK_THREADS)
+OWNCHECK_OPENROAD ?= openroad -no_init -exit -threads $(OWNCHECK_THREADS)
+OWNCHECK_PYTHON ?= python3
+
+OWNCHECK_PARTITIONS ?= u_part0 u_part1 u_part2 u_part3
+OWNCHECK_GATE_CELLS ?= sg13g2_slgcp_1 sg13g2_lgcp_1
+OWNCHECK_SRAMS ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+OWNCHECK_MODES ?= func shift mbist
+
+# Limits
+INSERTION_LIMIT_NS ?= 5.1
+GATING_LIMIT_PCT ?= 90
+IDLE_LIMIT_PCT ?= 15
+TWO_PARTITIONS_LIMIT_PCT ?= 65
+IR_PART_LIMIT_PCT ?= 0.5
+IR_TOP_LIMIT_PCT ?= 0.9
+IR_LIMIT_PCT ?= 2.0
+IR_BUDGET_PCT ?= 1.75
+IR_SCALE ?= 1.25
+
+# Corners as the sign-off command names them
+OWNCHECK_CORNER_slow := slow_1p08V_125C
+OWNCHECK_CORNER_typ := typ_1p20V_25C
+OWNCHECK_CORNER_fast := fast_1p32V_m40C
+OWNCHECK_SUPPLY_typ := 1.2
+
+# Inputs. OWNCHECK_DATA=final takes what the sign-off command exported for each level,
+# and OWNCHECK_DATA=placed takes the placed databases with estimated parasitics.
+OWNCHECK_DATA ?= final
+OWNCHECK_SIGNOFF_fmt_top ?= $(BUILD)/signoff/fmt_top
+OWNCHECK_SIGNOFF_fmt_part ?= $(BUILD)/signoff/fmt_part
+
+ifeq ($(OWNCHECK_DATA),placed)
+owncheck_netlist = $(OWNCHECK_DIR)/placed/$(1).v
+owncheck_spef = $(OWNCHECK_DIR)/placed/$(1).spef
+owncheck_def = $(BUILD)/$(1)/7_dplace.def
+OWNCHECK_CLOCKS ?= ideal
+else
+owncheck_netlist = $(OWNCHECK_SIGNOFF_$(1))/layout/final.v
+owncheck_spef = $(OWNCHECK_SIGNOFF_$(1))/parasitics/$(OWNCHECK_CORNER_$(2)).spef
+owncheck_def = $(OWNCHECK_SIGNOFF_$(1))/layout/final.def
+OWNCHECK_CLOCKS ?= propagated
+endif
+
+OWNCHECK_TOP_NETLIST ?= $(call owncheck_netlist,fmt_top)
+OWNCHECK_PART_NETLIST ?= $(call owncheck_netlist,fmt_part)
+OWNCHECK_TOP_DEF ?= $(call owncheck_def,fmt_top)
+OWNCHECK_PART_DEF ?= $(call owncheck_def,fmt_part)
+OWNCHECK_TOP_SOURCES ?= $(BUILD)/fmt_top/power_sources.toml
+$(foreach corner,slow typ fast,$(eval OWNCHECK_TOP_SPEF_$(corner) ?= $(call owncheck_spef,fmt_top,$(corner))))
+$(foreach corner,slow typ fast,$(eval OWNCHECK_PART_SPEF_$(corner) ?= $(call owncheck_spef,fmt_part,$(corner))))
+
+# Activity of the testbench runs on the final netlists, each with its window
+OWNCHECK_VCD_DIR ?= $(BUILD)/power
+OWNCHECK_VCD_SCOPE ?= fmt_tb.dut
+OWNCHECK_WINDOW_SUFFIX ?= .window.txt
+OWNCHECK_FULL_RUN ?= workload
+OWNCHECK_IDLE_RUN ?= idle
+OWNCHECK_TWO_RUN ?= two_partitions
+OWNCHECK_RUNS := $(OWNCHECK_FULL_RUN) $(OWNCHECK_IDLE_RUN) $(OWNCHECK_TWO_RUN)
+OWNCHECK_POWER_CORNER ?= typ
+OWNCHECK_MIN_ANNOTATED_PCT ?= 95
+
+owncheck_env = PLATFORM_DIR=$(PLATFORM_DIR) PARTITIONS="$(OWNCHECK_PARTITIONS)" \
+  TOP_NETLIST=$(OWNCHECK_TOP_NETLIST) PART_NETLIST=$(OWNCHECK_PART_NETLIST)
+owncheck_parasitics = TOP_SPEF=$(OWNCHECK_TOP_SPEF_$(1)) PART_SPEF=$(OWNCHECK_PART_SPEF_$(1))
+
+# One session into its log, showing the lines with figures. The session's own status
+# decides, so a Tcl error or a crash fails the check too.
+define owncheck_session
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; \
+	  grep -E '^(insertion|gating|flat timing|power|ir|vcd|owncheck):|^Error|^\[ERROR|rror:' $(2); \
+	  if [ $$status -ne 0 ]; then echo "owncheck: failed, see $(2)"; exit $$status; fi
+endef
+
+.PHONY: check-insertion check-gating check-flat-timing check-power check-ir owncheck-placed owncheck-power-files
+
+# Placed levels as netlists with estimated parasitics
+$(OWNCHECK_DIR)/placed/%.v $(OWNCHECK_DIR)/placed/%.spef: $(BUILD)/%/7_dplace.def scripts/sta/placed_views.tcl
+	@mkdir -p $(@D)
+	@LEVEL=$* DEF=$< BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST_OUT=$(@D)/$*.v SPEF_OUT=$(@D)/$*.spef \
+	  $(OWNCHECK_OPENROAD) scripts/sta/placed_views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+owncheck-placed: $(foreach level,fmt_top fmt_part,$(OWNCHECK_DIR)/placed/$(level).v)
+
+ifeq ($(OWNCHECK_DATA),placed)
+check-insertion check-gating check-flat-timing check-power check-ir: owncheck-placed
+endif
+
+# Clock insertion at the slow corner, flat, clk_axi sinks apart
+check-insertion:
+	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,slow) CORNER=slow \
+	  SDC=constraints/fmt_top_func.sdc LIMIT_NS=$(INSERTION_LIMIT_NS) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
+	  REPORT=$(OWNCHECK_DIR)/insertion.tsv $(OWNCHECK_STA) scripts/sta/insertion.tcl,$(OWNCHECK_DIR)/insertion.log)
+
+# Flops behind clock gates, counted flat
+check-gating:
+	$(call owncheck_session,$(owncheck_env) CORNER=slow SDC=constraints/fmt_top_func.sdc \
+	  LIMIT_PCT=$(GATING_LIMIT_PCT) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
+	  $(OWNCHECK_STA) scripts/sta/gating.tcl,$(OWNCHECK_DIR)/gating.log)
+
+# Flat setup and hold in every mode at the slow and fast corners, one session each
+OWNCHECK_FLAT_RESULTS := $(foreach mode,$(OWNCHECK_MODES),$(foreach corner,slow fast,$(OWNCHECK_DIR)/flat/$(mode)_$(corner).result))
+
+$(OWNCHECK_DIR)/flat/%.result: scripts/sta/flat_timing.tcl scripts/sta/flat_design.tcl \
+    $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST) $(wildcard constraints/fmt_top_*.sdc) \
+    $(OWNCHECK_TOP_SPEF_slow) $(OWNCHECK_PART_SPEF_slow) $(OWNCHECK_TOP_SPEF_fast) $(OWNCHECK_PART_SPEF_fast)
+	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(lastword $(subst _, ,$*))) \
+	  CORNER=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) \
+	  SDC=constraints/fmt_top_$(firstword $(subst _, ,$*)).sdc CLOCKS=$(OWNCHECK_CLOCKS) \
+	  REPORT=$(@D)/$*.rpt RESULT=$@ $(OWNCHECK_STA) scripts/sta/flat_timing.tcl,$(@D)/$*.log)
+
+check-flat-timing: $(OWNCHECK_FLAT_RESULTS)
+	@cat $(OWNCHECK_FLAT_RESULTS) | awk ' \
+	  NF != 6 { print "flat timing: can not read " $$0; bad = 1; next } \
+	  { count++; printf "flat timing: %-6s %-5s setup WNS %8.3f TNS %9.3f, hold WNS %8.3f TNS %9.3f ns\n", \
+	      $$1, $$2, $$3, $$4, $$5, $$6; for (i = 3; i <= 6; i++) if ($$i < 0) negative++ } \
+	  END { \
+	    if (bad || count != $(words $(OWNCHECK_FLAT_RESULTS))) { print "flat timing: " count " results, FAIL"; exit 1 } \
+	    verdict = negative ? "FAIL" : "PASS"; \
+	    print "flat timing: " negative + 0 " negative figures in " count " mode and corner pairs, limit 0, " verdict; \
+	    exit negative ? 1 : 0 }'
+
+# Activity: each run's window cut from its dump, with the SRAM enables watched
+$(OWNCHECK_DIR)/power/%.vcd: $(OWNCHECK_VCD_DIR)/%.vcd $(OWNCHECK_VCD_DIR)/%$(OWNCHECK_WINDOW_SUFFIX) \
+    scripts/sta/vcd_window.py $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST)
+	@mkdir -p $(@D)
+	@$(OWNCHECK_PYTHON) scripts/sta/vcd_window.py $< $(word 2,$^) $@.new --scope $(OWNCHECK_VCD_SCOPE) \
+	  --enables $(@D)/$*.enables --top-netlist $(OWNCHECK_TOP_NETLIST) --part-netlist $(OWNCHECK_PART_NETLIST) \
+	  --partitions "$(OWNCHECK_PARTITIONS)" --masters "$(OWNCHECK_SRAMS)"
+	@mv $@.new $@
+
+# Flat power of a run, and its per-instance power split by level for the grid
+$(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.vcd scripts/sta/power.tcl scripts/sta/flat_design.tcl \
+    $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST) \
+    $(OWNCHECK_TOP_SPEF_$(OWNCHECK_POWER_CORNER)) $(OWNCHECK_PART_SPEF_$(OWNCHECK_POWER_CORNER))
+	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(OWNCHECK_POWER_CORNER)) \
+	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=constraints/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$< \
+	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
+	  $(OWNCHECK_STA) scripts/sta/power.tcl,$(@D)/$*.power.log)
+
+$(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power: $(OWNCHECK_DIR)/power/%.groups.json \
+    scripts/sta/summary.py
+	@$(OWNCHECK_PYTHON) scripts/sta/summary.py split --dir $(@D) --run $* --partitions "$(OWNCHECK_PARTITIONS)"
+
+.PRECIOUS: $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_DIR)/power/%.groups.json \
+  $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power
+
+owncheck-power-files: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).fmt_top.power)
+
+check-power: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).groups.json)
+	@$(OWNCHECK_PYTHON) scripts/sta/summary.py power --dir $(OWNCHECK_DIR)/power \
+	  --full $(OWNCHECK_FULL_RUN) --idle $(OWNCHECK_IDLE_RUN) --two $(OWNCHECK_TWO_RUN) \
+	  --idle-enables $(OWNCHECK_DIR)/power/$(OWNCHECK_IDLE_RUN).enables \
+	  --corner $(OWNCHECK_CORNER_$(OWNCHECK_POWER_CORNER)) --idle-limit $(IDLE_LIMIT_PCT) \
+	  --two-limit $(TWO_PARTITIONS_LIMIT_PCT) --min-annotated $(OWNCHECK_MIN_ANNOTATED_PCT)
+
+# Static IR drop of each level for each run
+$(OWNCHECK_DIR)/ir/fmt_top.%.result: $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_TOP_DEF) \
+    $(OWNCHECK_TOP_SOURCES) scripts/sta/ir.tcl
+	$(call owncheck_session,LEVEL=fmt_top RUN=$* DEF=$(OWNCHECK_TOP_DEF) POWER=$< SOURCES=$(OWNCHECK_TOP_SOURCES) \
+	  BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=$(OWNCHECK_SUPPLY_$(OWNCHECK_POWER_CORNER)) \
+	  SCRATCH=$(@D)/fmt_top.$* RESULT=$@ $(OWNCHECK_OPENROAD) scripts/sta/ir.tcl,$(@D)/fmt_top.$*.log)
+
+$(OWNCHECK_DIR)/ir/fmt_part.%.result: $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_PART_DEF) scripts/sta/ir.tcl
+	$(call owncheck_session,LEVEL=fmt_part RUN=$* DEF=$(OWNCHECK_PART_DEF) POWER=$< SOURCES= \
+	  BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=$(OWNCHECK_SUPPLY_$(OWNCHECK_POWER_CORNER)) \
+	  SCRATCH=$(@D)/fmt_part.$* RESULT=$@ $(OWNCHECK_OPENROAD) scripts/sta/ir.tcl,$(@D)/fmt_part.$*.log)
+
+OWNCHECK_IR_RESULTS := $(foreach level,fmt_top fmt_part,$(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/ir/$(level).$(run).result))
+
+check-ir: $(OWNCHECK_IR_RESULTS)
+	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) \
+	  --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) --total-limit $(IR_LIMIT_PCT) \
+	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) $(OWNCHECK_IR_RESULTS)
