@@ -146,10 +146,26 @@ module axi_regs
       view_fill_partial <= fill_partial;
       view_bridge_busy <= bridge_busy;
       view_bist_running <= bist_running;
-      view_sticky <= sticky;
+      if (!sticky_frozen) begin
+        view_sticky <= sticky;
+      end
       view_fail <= bist_fail;
       view_done <= bist_done;
       view_fill_addr <= fill_addr;
+    end
+  end
+
+  // A core reset clears the channels' sticky bits, but STICKY keeps the last run's
+  // bits until the next START
+  logic sticky_frozen;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky_frozen <= 1'b0;
+    end else if (!core_rst_n) begin
+      sticky_frozen <= 1'b1;
+    end else if (start_pulse) begin
+      sticky_frozen <= 1'b0;
     end
   end
 
