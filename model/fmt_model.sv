@@ -194,9 +194,8 @@ package fmt_model_pkg;
 
   // One channel: pending tails, merge, verniers and sticky bits
   class fmt_channel_model;
-    // Core cycles after the last issue in which the channel still shows its levels. The
-    // last window ends W + 1 cycles after the issue; the design may hold its levels longer
-    // before it goes idle, which shows only with drive hold.
+    // Core cycles after the last issue in which the channel still shows its levels: the
+    // last window, including slice 64
     static int drain_cycles = MERGE_WINDOW + 1;
 
     fmt_vector live[$];
@@ -281,11 +280,34 @@ package fmt_model_pkg;
       if (!enabled) return;
       vector = new(next_order, cycle, phase, field, timing_set);
       next_order++;
+      if (cuts_strobe(vector)) sticky_cut = 1'b1;
       live.push_back(vector);
       has_issue = 1'b1;
       last_issue = cycle;
       if (vector.clamp) sticky_clamp = 1'b1;
       if (vector.widen) sticky_widen = 1'b1;
+    endfunction
+
+    // The cut bit is judged against the strobe that the earlier vectors leave, before a
+    // later vector can take any of its slices over
+    function bit cuts_strobe(fmt_vector vector);
+      longint window_end;
+      if (!vector.has_events(MASK_DATA)) return 1'b0;
+      window_end = longint'(SLICES) * vector.cycle + longint'(MASK_SLICES - 1);
+      for (longint t = vector.first(MASK_DATA); t <= window_end; t++) begin
+        int strobe_owner;
+        int data_owner;
+        bit strobe_level;
+        bit data_level;
+        bit has_event;
+        logic [3:0] vernier;
+        if (vector.has_events(MASK_STROBE) && t >= vector.first(MASK_STROBE)) break;
+        owner_at(MASK_STROBE, t, strobe_owner, strobe_level, has_event, vernier);
+        owner_at(MASK_DATA, t, data_owner, data_level, has_event, vernier);
+        if (strobe_owner != NO_OWNER && data_owner > strobe_owner) strobe_level = 1'b0;
+        if (strobe_level) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function bit active(longint cycle);
@@ -356,7 +378,6 @@ package fmt_model_pkg;
         if (trace && cut) $display("model cycle %0d slice %0d cut, strobe owner %0d level %0d, data owner %0d",
                                    cycle, i, owner[MASK_STROBE], value[MASK_STROBE], owner[MASK_DATA]);
         if (cut && value[MASK_STROBE]) begin
-          sticky_cut = 1'b1;
           value[MASK_STROBE] = 1'b0;
           has_event[MASK_STROBE] = 1'b1;
           vernier[MASK_STROBE] = 4'd0;

@@ -109,7 +109,7 @@ package fmt_bench_pkg;
               if (sequencer.running) begin
                 sequencer.stop();
                 model.finish();
-              end else begin
+              end else if (!cancel_start(cycle)) begin
                 stop_delay = actions[a].prior;
               end
             end
@@ -117,7 +117,7 @@ package fmt_bench_pkg;
               if (sequencer.running) begin
                 sequencer.stop();
                 model.finish();
-              end else begin
+              end else if (!cancel_start(cycle)) begin
                 axi_stop_delay = actions[a].prior;
               end
             end
@@ -145,6 +145,19 @@ package fmt_bench_pkg;
       end
       if (was_running && !sequencer.running) model.finish();
       return model.step(cycle);
+    endfunction
+
+    // A stop that comes after a START but before its first vector ends the run with no
+    // vector. The START still clears the sticky bits.
+    function bit cancel_start(longint cycle);
+      for (int a = 0; a < actions.size(); a++) begin
+        if (actions[a].kind == ACTION_START && actions[a].cycle > cycle) begin
+          actions.delete(a);
+          for (int c = 0; c < CHANNELS; c++) model.channel[c].clear_sticky();
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function bit busy(longint cycle);

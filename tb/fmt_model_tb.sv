@@ -139,6 +139,30 @@ module fmt_model_tb;
     expect_lane("partial cut", MASK_DATA, 16'h000F, 4'd0, 4'd9);
     expect_sticky("partial cut", 4'b1000);
 
+    // Cut judged when B merges: C's strobe later covers the cut slices, and the bit stays
+    channel = new();
+    channel.start(1'b1);
+    channel.issue(0, 0, field(1, 1, 0, 0), timing_set(0, 15, 0, 0, 40, 44, 0, 0, 1, 0, 6, 7, FORMAT_NRZ));
+    channel.step(0, lane);
+    channel.issue(1, 0, field(0, 0, 1, 0), timing_set(0, 15, 1, 0, 0, 0, 0, 0, 5, 0, 0, 0, FORMAT_NRZ));
+    channel.step(1, lane);
+    channel.issue(2, 0, field(1, 0, 0, 0), timing_set(0, 15, 8, 0, 8, 12, 0, 0, 2, 0, 9, 10, FORMAT_NRZ));
+    channel.finish();
+    channel.step(2, lane);
+    expect_lane("covered cut cycle 2", MASK_STROBE, 16'h0F00, 4'd9, 4'd10);
+    expect_sticky("covered cut", 4'b1000);
+
+    // A later vector that takes data and strobe in one slice cuts nothing
+    channel = new();
+    channel.start(1'b1);
+    channel.issue(0, 0, field(1, 1, 0, 0), timing_set(0, 4, 0, 0, 20, 24, 0, 0, 1, 0, 5, 6, FORMAT_NRZ));
+    channel.step(0, lane);
+    channel.issue(1, 0, field(1, 0, 0, 0), timing_set(0, 4, 2, 0, 2, 6, 0, 0, 3, 0, 4, 7, FORMAT_NRZ));
+    channel.finish();
+    channel.step(1, lane);
+    expect_lane("no cut", MASK_STROBE, 16'h003C, 4'd4, 4'd7);
+    expect_sticky("no cut", 4'b0000);
+
     // Vernier conflict: a tail rise at 2 and a new rise at 10 in one cycle
     channel = new();
     channel.start(1'b1);

@@ -59,8 +59,6 @@ module fmt_tb;
   // vector. The serializer deskew is calibrated against it, so a change must show.
   localparam int FIRST_SLICE_FROM_START = 21;
 
-  // Core cycles after the last issue before a channel goes idle (at least W + 1)
-  localparam int DRAIN_CYCLES = 14;
   localparam int AXI_TIMEOUT = 4000;
   localparam int MAX_CANDIDATES = 256;
 
@@ -253,7 +251,31 @@ module fmt_tb;
     return text;
   endfunction
 
-  bit axi_reset_seen;
+  // AXI reset as seen at the ports: clk_core edges since axi_rst_n fell and since it rose.
+  // The registers clear after the third edge from the fall and are released after the
+  // third edge from the rise.
+  bit axi_reset_pending = 1'b0;
+  int axi_fall_edges = 0;
+  int axi_rise_edges = 0;
+
+  always @(negedge axi_rst_n) begin
+    axi_reset_pending = 1'b1;
+    axi_fall_edges = 0;
+    axi_rise_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (axi_reset_pending) begin
+      axi_fall_edges++;
+      if (axi_rst_n) axi_rise_edges++;
+      if (axi_rise_edges > 2) axi_reset_pending = 1'b0;
+    end
+  end
+
+  function automatic bit axi_reset_clear();
+    return axi_reset_pending && axi_fall_edges >= 3;
+  endfunction
+
   int core_reset_length = 0;
   bit bench_started = 1'b0;
   bit keep_going;
@@ -318,14 +340,14 @@ module fmt_tb;
       remove_duplicates();
     end
 
-    // AXI outputs while the AXI reset is asserted, and responses nobody asked for
-    if (checking && !axi_rst_n && axi_reset_seen) begin
+    // AXI outputs from the clear of the AXI registers to the synchronized release, and
+    // responses nobody asked for
+    if (checking && axi_reset_clear()) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
-        fail($sformatf("AXI ready or valid high while axi_rst_n is asserted: awready %b wready %b arready %b bvalid %b rvalid %b",
-                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+        fail($sformatf("AXI ready or valid high %0d clk_core edges after axi_rst_n fell: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       axi_fall_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
     end
-    axi_reset_seen = !axi_rst_n;
 
     // no stream word is taken while the core is in reset and in the cycle after it
     if (!rst_core_n) core_reset_length++;
@@ -479,6 +501,9 @@ module fmt_tb;
       bit response_done;
       bit phase;
       longint limit;
+      logic [1:0] address_wait;
+      logic [1:0] data_wait;
+      logic [1:0] response_wait;
 
       wait (write_requests != write_completions);
       write_slot_aborted = 1'b0;
@@ -488,11 +513,21 @@ module fmt_tb;
         @(negedge clk_core);
         phase = axi_phase && axi_rst_n;
       end
+      // address or data may come up to two clk_axi cycles late, and the response is
+      // taken after up to two cycles
+      case ($urandom % 6)
+        0: {address_wait, data_wait} = {2'd1, 2'd0};
+        1: {address_wait, data_wait} = {2'd0, 2'd1};
+        2: {address_wait, data_wait} = {2'd2, 2'd0};
+        3: {address_wait, data_wait} = {2'd0, 2'd2};
+        default: {address_wait, data_wait} = {2'd0, 2'd0};
+      endcase
+      response_wait = 2'($urandom % 3);
       @(negedge clk_core);
       write_waiting = 1'b1;
-      s_axi_awvalid = 1'b1;
+      s_axi_awvalid = address_wait == 0;
       s_axi_awaddr = write_slot_address;
-      s_axi_wvalid = 1'b1;
+      s_axi_wvalid = data_wait == 0;
       s_axi_wdata = write_slot_data;
       s_axi_wstrb = write_slot_strobe;
       address_done = 1'b0;
@@ -524,11 +559,20 @@ module fmt_tb;
             data_done = 1'b1;
           end
           if (address_taken || data_taken) write_handshake_cycle = cycle;
+          if (!address_done && !s_axi_awvalid) begin
+            address_wait--;
+            s_axi_awvalid = address_wait == 0;
+          end
+          if (!data_done && !s_axi_wvalid) begin
+            data_wait--;
+            s_axi_wvalid = data_wait == 0;
+          end
           if (response_taken) begin
             s_axi_bready = 1'b0;
             response_done = 1'b1;
           end else if (address_done && data_done) begin
-            s_axi_bready = 1'b1;
+            if (response_wait == 0) s_axi_bready = 1'b1;
+            else response_wait--;
           end
         end
         if (cycle > limit) begin
@@ -556,8 +600,10 @@ module fmt_tb;
       bit response_done;
       bit phase;
       longint limit;
+      logic [1:0] response_wait;
 
       wait (read_requests != read_completions);
+      response_wait = 2'($urandom % 3);
       read_slot_aborted = 1'b0;
       read_slot_response = 2'b11;
       read_slot_data = 'x;
@@ -593,11 +639,13 @@ module fmt_tb;
           if (address_taken) begin
             s_axi_arvalid = 1'b0;
             address_done = 1'b1;
-            s_axi_rready = 1'b1;
           end
           if (response_taken) begin
             s_axi_rready = 1'b0;
             response_done = 1'b1;
+          end else if (address_done) begin
+            if (response_wait == 0) s_axi_rready = 1'b1;
+            else response_wait--;
           end
         end
         if (cycle > limit) begin
@@ -665,7 +713,7 @@ module fmt_tb;
     if (field_mask(address) != 0) begin
       merged = (register_image[address >> 2] & ~byte_mask(strobe)) | (data & byte_mask(strobe));
       register_image[address >> 2] = merged & field_mask(address);
-      if (address == REG_FILL_ADDR) fill_address = int'(merged[7:0]);
+      if (address == REG_FILL_ADDR && strobe[0]) fill_address = int'(merged[7:0]);
     end else if (address == REG_ERROR && strobe != 0) begin
       expected_error &= ~(data & byte_mask(strobe));
     end
@@ -991,6 +1039,43 @@ module fmt_tb;
     data_out = 32'(tdo >> head);
   endtask
 
+  // Scan that stops after split bits, waits in Pause and resumes through Exit2
+  task automatic tap_paused_scan(input bit instruction, input int length, input int split,
+                                 input logic [31:0] data_in, output logic [31:0] data_out);
+    logic [63:0] tms;
+    logic [63:0] tdi;
+    logic [63:0] tdo;
+    int step;
+    int first;
+    int resume;
+    tms = '0;
+    tdi = '0;
+    step = 0;
+    tms[step++] = 1'b1;
+    if (instruction) tms[step++] = 1'b1;
+    tms[step++] = 1'b0;
+    tms[step++] = 1'b0;
+    first = step;
+    for (int i = 0; i < split; i++) begin
+      tdi[step] = data_in[i];
+      tms[step++] = (i == split - 1);
+    end
+    tms[step++] = 1'b0;
+    tms[step++] = 1'b0;
+    tms[step++] = 1'b1;
+    tms[step++] = 1'b0;
+    resume = step;
+    for (int i = split; i < length; i++) begin
+      tdi[step] = data_in[i];
+      tms[step++] = (i == length - 1);
+    end
+    tms[step++] = 1'b1;
+    tms[step++] = 1'b0;
+    tap_sequence(step, tms, tdi, tdo);
+    data_out = '0;
+    for (int i = 0; i < length; i++) data_out[i] = (i < split) ? tdo[first + i] : tdo[resume + i - split];
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [31:0] captured;
     tap_scan(1'b1, 4, {28'd0, code}, captured);
@@ -1020,7 +1105,7 @@ module fmt_tb;
     tap_data(IR_TEST_CTRL, 2, {30'd0, value}, unused);
   endtask
 
-  // Stimulus helpers
+  // Stimulus
   function automatic logic [63:0] timing_set(int c0, int c1, int c2, int c3, int c4, int c5,
                                              int v0, int v1, int v2, int v3, int v4, int v5,
                                              logic [1:0] format, bit hold = 1'b0);
@@ -1089,14 +1174,21 @@ module fmt_tb;
     check_sticky();
   endtask
 
-  // Bench start: all resets together
+  // Bench start: the resets are released for a while and then asserted together, so
+  // that the asynchronous clears see a falling edge from any start state. clk_axi is held
+  // during an AXI reset, and a reset that is low from time zero would never act in a
+  // two-state simulation.
   task automatic reset_all();
+    repeat (5) @(posedge tck);
+    @(negedge clk_core);
     rst_core_n = 1'b0;
     axi_rst_n = 1'b0;
     trst_n = 1'b0;
     wait_cycles(RESET_GRACE);
     checking = 1'b1;
     wait_cycles(reset_cycles - RESET_GRACE);
+    repeat (5) @(posedge tck);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
     axi_rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1267,6 +1359,20 @@ module fmt_tb;
     write_register(REG_CONTROL, 32'h0000_0101, 4'b0010);
     wait_cycles(20);
     expect_register(REG_STATUS, 32'h0);
+    begin
+      logic [1:0] response;
+      bit aborted;
+      axi_write(REG_TSM_COMMAND, 32'h0000_0303, 4'b1110, response, aborted);
+    end
+    expect_register(REG_STATUS, 32'h0);
+    expect_register(REG_TSM_RDATA_LO, 32'h0);
+
+    // registers of one byte ignore a write without byte 0
+    write_register(REG_LOOP_START, 32'h1111_1111, 4'b1110);
+    write_register(REG_LOOP_END, 32'h2222_2222, 4'b1110);
+    write_register(REG_CHANNEL_EN, 32'h0, 4'b1110);
+    write_register(REG_FILL_ADDR, 32'h3333_3333, 4'b1110);
+    check_register_image();
 
     // write and read in the same clk_axi cycle: the write goes first
     fork
@@ -1298,6 +1404,7 @@ module fmt_tb;
     check_set(5, 200);
     expect_error_bits();
     write_register(REG_ERROR, 32'h0);
+    write_register(REG_ERROR, 32'hFFFF_FFFF, 4'b1110);
     expect_error_bits();
     clear_errors();
 
@@ -1446,23 +1553,121 @@ module fmt_tb;
     sticky = model_sticky();
     if (sticky[7:0] != 0 || sticky[11:8] != 4'hF) fail($sformatf("model sticky %08h at phase 15", sticky));
 
-    // a strobe that opens after the next vector's data takeover is cut; one that a later
-    // strobe covers at the same slice is not
-    load_set(0, 0, timing_set(0, 15, 0, 0, 30, 34, 0, 0, 1, 0, 3, 4, FORMAT_NRZ));
-    load_set(0, 1, timing_set(0, 15, 2, 0, 0, 0, 0, 0, 5, 0, 0, 0, FORMAT_NRZ));
-    load_set(1, 0, timing_set(0, 15, 0, 0, 40, 44, 0, 0, 1, 0, 6, 7, FORMAT_NRZ));
-    load_set(1, 1, timing_set(0, 15, 1, 0, 0, 0, 0, 0, 5, 0, 0, 0, FORMAT_NRZ));
-    load_set(1, 2, timing_set(0, 15, 8, 0, 8, 12, 0, 0, 2, 0, 9, 10, FORMAT_NRZ));
+    // A strobe that opens after the next vector's data takeover is cut. The cut counts
+    // even where a later vector's strobe then covers the cut slices.
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c % 2 == 0) begin
+        load_set(c, 0, timing_set(0, 15, 0, 0, 30, 34, 0, 0, 1, 0, 3, 4, FORMAT_NRZ));
+        load_set(c, 1, timing_set(0, 15, 2, 0, 0, 0, 0, 0, 5, 0, 0, 0, FORMAT_NRZ));
+      end else begin
+        load_set(c, 0, timing_set(0, 15, 0, 0, 40, 44, 0, 0, 1, 0, 6, 7, FORMAT_NRZ));
+        load_set(c, 1, timing_set(0, 15, 1, 0, 0, 0, 0, 0, 5, 0, 0, 0, FORMAT_NRZ));
+        load_set(c, 2, timing_set(0, 15, 8, 0, 8, 12, 0, 0, 2, 0, 9, 10, FORMAT_NRZ));
+      end
+    end
     vectors.delete();
     for (int v = 0; v < 4; v++) vectors.push_back('0);
-    vectors[0][23:0] = {field(0, 1, 1, 0, 0), field(0, 1, 1, 0, 0)};
-    vectors[1][23:0] = {field(1, 0, 0, 1, 0), field(1, 0, 0, 1, 0)};
-    vectors[2][23:0] = {field(2, 1, 0, 0, 0), field(1, 0, 0, 0, 0)};
-    vectors[3][23:0] = {field(1, 0, 0, 0, 0), field(1, 0, 0, 0, 0)};
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      vectors[0][12*c +: 24] = {field(0, 1, 1, 0, 0), field(0, 1, 1, 0, 0)};
+      vectors[1][12*c +: 24] = {field(1, 0, 0, 1, 0), field(1, 0, 0, 1, 0)};
+      vectors[2][12*c +: 24] = {field(2, 1, 0, 0, 0), field(1, 0, 0, 0, 0)};
+      vectors[3][12*c +: 24] = {field(1, 0, 0, 0, 0), field(1, 0, 0, 0, 0)};
+    end
     fill_vectors(0, vectors);
-    run_pattern(16, 0, 3, 1, 8'h03);
+    run_pattern(16, 0, 3, 1, 8'hFF);
     sticky = model_sticky();
-    if (sticky[25:24] != 2'b01) fail($sformatf("model sticky %08h for the strobe cut cases", sticky));
+    if (sticky[31:24] != 8'hFF) fail($sformatf("model sticky %08h for the strobe cut cases", sticky));
+
+    // a cut of an open strobe falls with vernier 0, on every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      load_set(c, 4, timing_set(0, 15, 0, 0, 14, 24, 0, 0, 1, 0, 3, 4, FORMAT_NRZ));
+      load_set(c, 5, timing_set(0, 15, 2, 0, 0, 0, 0, 0, 5, 0, 0, 0, FORMAT_NRZ));
+    end
+    vectors.delete();
+    for (int v = 0; v < 4; v++) vectors.push_back('0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      vectors[0][12*c +: 12] = field(4, 1, 1, 0, 0);
+      vectors[1][12*c +: 12] = field(5, 0, 0, 1, c[0]);
+      vectors[2][12*c +: 12] = field(4, 1, c[1], 0, 0);
+      vectors[3][12*c +: 12] = field(5, 0, 0, 1, 0);
+    end
+    fill_vectors(0, vectors);
+    run_pattern(16, 0, 3, 1, 8'hFF);
+    sticky = model_sticky();
+    if (sticky[31:24] != 8'hFF) fail($sformatf("model sticky %08h for the open strobe cuts", sticky));
+
+    // two transitions of one direction in a cycle, the earlier with vernier 0, on every
+    // mask: no conflict
+    for (int c = 0; c < CHANNELS; c++) begin
+      load_set(c, 6, timing_set(16, 20, 18, 20, 18, 20, 0, 0, 0, 0, 0, 0, FORMAT_RZ));
+      load_set(c, 7, timing_set(8, 14, 10, 12, 10, 12, 2, 9, 3, 4, 6, 7, FORMAT_RZ));
+    end
+    vectors.delete();
+    for (int v = 0; v < 4; v++) begin
+      logic [95:0] vector;
+      for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(6 + v % 2, 1, 1, 1, 1);
+      vectors.push_back(vector);
+    end
+    fill_vectors(0, vectors);
+    run_pattern(16, 0, 3, 1, 8'hFF);
+    sticky = model_sticky();
+    if (sticky != 32'h0) fail($sformatf("model sticky %08h for transitions after a vernier 0", sticky));
+
+    // the earlier transition at every slice: rises at k and 14, falls at k + 1 and 15,
+    // on all three masks
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k <= 12; k++) begin
+        load_set(c, 20 + k, timing_set(16 + k, 17 + k, 16 + k, 17 + k, 16 + k, 17 + k, 0, 0, 0, 0, 0, 0, FORMAT_RZ));
+      end
+      load_set(c, 33, timing_set(14, 15, 14, 15, 14, 15, 2, 9, 3, 4, 6, 7, FORMAT_RZ));
+    end
+    vectors.delete();
+    for (int k = 0; k <= 12; k++) begin
+      logic [95:0] vector;
+      for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(20 + k, 1, 1, 1, 1);
+      vectors.push_back(vector);
+      for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(33, 1, 1, 1, 1);
+      vectors.push_back(vector);
+    end
+    fill_vectors(0, vectors);
+    run_pattern(16, 0, 25, 1, 8'hFF);
+    sticky = model_sticky();
+    if (sticky != 32'h0) fail($sformatf("model sticky %08h for the transition sweep", sticky));
+
+    // cuts at every slice of the window: a long strobe, then a vector that takes the
+    // data mask at phase + 0, 16 or 30, at every phase. The cut at phase + 30 shows only
+    // where no later strobe opens first, so three idle vectors follow it.
+    for (int c = 0; c < CHANNELS; c++) begin
+      load_set(c, 40, timing_set(0, 15, 0, 0, 0, 48, 0, 0, 1, 0, 3, 4, FORMAT_NRZ));
+      load_set(c, 41, timing_set(0, 15, 0, 0, 0, 0, 2, 5, 6, 0, 0, 0, FORMAT_NRZ));
+      load_set(c, 42, timing_set(0, 15, 16, 0, 0, 0, 2, 5, 6, 0, 0, 0, FORMAT_NRZ));
+      load_set(c, 43, timing_set(0, 15, 30, 0, 0, 0, 2, 5, 6, 0, 0, 0, FORMAT_NRZ));
+    end
+    vectors.delete();
+    for (int taker = 41; taker <= 42; taker++) begin
+      for (int block = 0; block < 2; block++) begin
+        logic [95:0] vector;
+        for (int pair = 0; pair < 8; pair++) begin
+          for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(40, 1, 1, 0, 0);
+          vectors.push_back(vector);
+          for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(taker, 0, 0, 1, c[0]);
+          vectors.push_back(vector);
+        end
+        for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(40, 0, 0, 0, 0);
+        vectors.push_back(vector);
+      end
+    end
+    for (int group = 0; group < 16; group++) begin
+      logic [95:0] vector;
+      for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(40, 1, 1, 0, 0);
+      vectors.push_back(vector);
+      for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(43, 0, 0, 1, c[0]);
+      vectors.push_back(vector);
+      for (int c = 0; c < CHANNELS; c++) vector[12*c +: 12] = field(40, 0, 0, 0, 0);
+      repeat (3) vectors.push_back(vector);
+    end
+    fill_vectors(0, vectors);
+    run_pattern(17, 0, vectors.size() - 1, 1, 8'hFF);
 
     // period 160 with drive hold: enable stays high until a vector that does not drive
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1524,6 +1729,21 @@ module fmt_tb;
     logic [95:0] vectors[$];
     logic [1:0] response;
     bit aborted;
+    logic [31:0] sticky;
+
+    // STICKY keeps the bits of the last run through a core reset alone
+    for (int c = 0; c < CHANNELS; c++) load_set(c, 0, timing_set(0, 4, 0, 0, 5, 5, 0, 0, 0, 0, 2, 9, FORMAT_NRZ));
+    for (int v = 0; v < 2; v++) vectors.push_back({CHANNELS{field(0, 1, 1, 0, 0)}});
+    fill_vectors(100, vectors);
+    run_pattern(16, 100, 101, 1, 8'hFF);
+    read_register(REG_STICKY, sticky);
+    if (sticky == 32'h0) fail("the run before the core reset set no sticky bit");
+    rst_core_n = 1'b0;
+    wait_cycles(8);
+    rst_core_n = 1'b1;
+    wait_cycles(8);
+    expect_register(REG_STICKY, sticky);
+    vectors.delete();
 
     load_workload(8, 8'hFF);
     program_run(20, 0, 255, 0, 8'hFF);
@@ -1587,9 +1807,14 @@ module fmt_tb;
     clear_errors();
     write_register(REG_TSM_ADDR, 32'h0000_0107);
 
-    // first cycle after the reset: a timing-set access
-    rst_core_n = 1'b1;
-    write_register(REG_TSM_COMMAND, 32'h1);
+    // a timing-set access that starts in the cycle in which the reset ends
+    fork
+      write_register(REG_TSM_COMMAND, 32'h1);
+      begin
+        wait (s_axi_awvalid || s_axi_wvalid);
+        rst_core_n = 1'b1;
+      end
+    join
     set_image[1][7] = {32'h0000_0ABC, 32'h1234_5678};
     set_known[1][7] = 1'b1;
     check_set(1, 7);
@@ -1636,6 +1861,18 @@ module fmt_tb;
 
     // restart after the AXI reset: idle masks, no stale slice
     run_pattern(16, 0, 40, 1, 8'hFF);
+
+    // an AXI reset just after START, before the first vector
+    program_run(16, 0, 255, 0, 8'hFF);
+    start_run();
+    axi_rst_n = 1'b0;
+    push_event(ACTION_AXI_STOP, cycle);
+    axi_idle_outputs();
+    wait_cycles(4);
+    axi_rst_n = 1'b1;
+    reset_register_image();
+    wait_stopped();
+    check_sticky();
 
     // a short reset during a started timing-set read, then another read at once
     set_access(2, 5, 2'b10, OKAY);
@@ -1697,6 +1934,7 @@ module fmt_tb;
   task automatic test_reset_tap();
     logic [31:0] value;
     logic [23:0] status;
+    logic [63:0] unused;
 
     check_idcode();
 
@@ -1706,8 +1944,23 @@ module fmt_tb;
     tap_data(4'b0111, 8, 32'h3C, value);
     if (value[7:0] !== 8'h78) fail($sformatf("unused instruction shifts out %02h", value[7:0]));
 
-    // test mode as seen by the core, cleared by trst_n
+    // shifts that pause, and Capture straight to Exit1 with nothing shifted
+    tap_paused_scan(1'b1, 4, 2, {28'd0, IR_BYPASS}, value);
+    if (value[3:0] !== 4'b0001) fail($sformatf("instruction register captured %04b", value[3:0]));
+    tap_paused_scan(1'b0, 8, 3, 32'hA5, value);
+    if (value[7:0] !== 8'h4A) fail($sformatf("paused BYPASS shifts out %02h", value[7:0]));
+    tap_sequence(8, 64'h6B, 64'h0, unused);
+    tap_scan(1'b0, 32, 32'h0, value);
+    if (value !== IDCODE) fail($sformatf("unshifted instruction update selects %08h, expected IDCODE", value));
+    tap_data(IR_BYPASS, 8, 32'h0, value);
+    tap_paused_scan(1'b1, 4, 3, {28'd0, IR_IDCODE}, value);
+    tap_paused_scan(1'b0, 32, 13, 32'h0, value);
+    if (value !== IDCODE) fail($sformatf("paused IDCODE shifts out %08h", value));
+
+    // test mode as seen by the core, cleared by trst_n; an update with nothing shifted
+    // keeps TEST_CTRL
     write_test_control(2'b01);
+    tap_sequence(5, 64'h0D, 64'h0, unused);
     repeat (4) tap_idle(4);
     read_bist_status(status);
     if (status !== 24'h40_0000) fail($sformatf("BIST_STATUS %06h with test mode set", status));
@@ -1770,6 +2023,7 @@ module fmt_tb;
   // Memory BIST through the TAP and what it locks out
   task automatic test_bist();
     logic [23:0] status;
+    logic [23:0] last_status;
     logic [31:0] value;
     logic [95:0] vectors[$];
 
@@ -1784,6 +2038,17 @@ module fmt_tb;
     expected_error |= ERROR_BIST_REFUSED;
     expect_error_bits();
     write_test_control(2'b00);
+
+    // more refusals, each at another point of the clk_axi cycle
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      clear_errors();
+      tap_idle(1 + attempt);
+      write_test_control(2'b10);
+      tap_idle(8);
+      expected_error |= ERROR_BIST_REFUSED;
+      expect_error_bits();
+      write_test_control(2'b00);
+    end
     stop_run();
     wait_stopped();
     check_sticky();
@@ -1817,6 +2082,35 @@ module fmt_tb;
     expect_register(REG_BIST_RESULT, 32'h03FF_0000);
     write_test_control(2'b00);
     clear_errors();
+
+    // trst_n at times from the start bit's update to the first March operations. A start
+    // bit that the core never saw leaves the flags of the last March, and an accepted run
+    // that is aborted leaves them clear. Either way BIST must end.
+    read_bist_status(last_status);
+    for (int delay_ns = 0; delay_ns <= 120; delay_ns += 10) begin
+      logic [31:0] unused;
+      tap_instruction(IR_TEST_CTRL);
+      fork
+        tap_scan(1'b0, 2, 32'h2, unused);
+        begin
+          @(negedge tck);
+          repeat (7) @(posedge tck);
+          #(delay_ns * 1.0);
+          trst_n = 1'b0;
+        end
+      join
+      repeat (2) @(negedge tck);
+      trst_n = 1'b1;
+      wait_bist_end(200);
+      tap_idle(2);
+      read_bist_status(status);
+      if (status[20] !== 1'b0 || (status[19:0] !== 20'h0 && status[19:0] !== last_status[19:0])) begin
+        fail($sformatf("BIST_STATUS %06h after trst_n %0d ns after the start bit, %06h before",
+                       status, delay_ns, last_status));
+      end
+      expect_register(REG_BIST_RESULT, {6'd0, status[19:10], 6'd0, status[9:0]});
+      last_status = status;
+    end
 
     // trst_n in the middle of a March
     write_test_control(2'b10);
@@ -1867,12 +2161,11 @@ module fmt_tb;
     write_waiting = 1'b0;
     read_waiting = 1'b0;
     write_handshake_cycle = 0;
-    axi_reset_seen = 1'b0;
     fill_words = 0;
     fill_triple = '0;
-    rst_core_n = 1'b0;
-    axi_rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_core_n = 1'b1;
+    axi_rst_n = 1'b1;
+    trst_n = 1'b1;
     vec_valid = 1'b0;
     vec_data = '0;
     s_axi_awaddr = '0;
@@ -1889,7 +2182,6 @@ module fmt_tb;
     foreach (loop_image[a]) loop_image[a] = '0;
     foreach (set_image[c, a]) set_image[c][a] = '0;
     reset_register_image();
-    fmt_channel_model::drain_cycles = DRAIN_CYCLES;
     begin
       fmt_candidate initial_candidate;
       initial_candidate = new();
