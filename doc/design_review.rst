@@ -35,7 +35,7 @@ below was shown with a failing case and fixed in the plan.
        running act at the next START. An AXI reset stops the core from its own copies.
        STOP and disable drain and present idle masks before the gate closes. START
        clears the pipeline and the pending tails.
-     - review_cases, reset_axi
+     - control, edges, reset_axi
    * - R3
      - high
      - A BIST start from the TAP switches A_BIST_EN on all ten SRAMs at any point of a
@@ -56,8 +56,8 @@ below was shown with a failing case and fixed in the plan.
        ones fall on slice boundaries. The complement starts at the tester-cycle start
        with no vernier. The conflict bit is set only when an earlier transition needed a
        code of its own.
-     - workload (every vernier against the model, no conflict bit), review_cases (a
-       case that sets it)
+     - workload (every vernier against the model, no conflict bit), edges (a case
+       that sets it)
    * - R5
      - medium
      - With a window of 3 core cycles (64 slices), a strobe close at coarse 58 lands
@@ -66,7 +66,7 @@ below was shown with a failing case and fixed in the plan.
      - Coarse slices are limited to 16 x ``MERGE_WINDOW``, checked when a timing set is
        written (SLVERR and a status bit). Contents that never passed the check are
        clamped to the window's last slice, which sets a sticky bit.
-     - review_cases (coarse 49 refused, coarse 48 at phase 15 in slice 63), bist (a run
+     - control (coarse 49 refused), edges (coarse 48 at phase 15 in slice 63), bist (a run
        after BIST without reloading stays bounded)
    * - R6
      - medium
@@ -74,7 +74,7 @@ below was shown with a failing case and fixed in the plan.
        return edges in one slice, gives an empty mask and no status.
      - A pulse shorter than one slice closes in the next slice with its own vernier and
        sets the widen bit.
-     - review_cases
+     - edges
    * - R7
      - medium
      - ``rst_core_n`` asserted two cycles into a timing-set read clears the bridge, and
@@ -138,7 +138,7 @@ specification now states the rule that closes it.
      - Strobe cut. A later vector's data takeover forces an earlier strobe low until a
        later strobe takes over the strobe mask. The fall has vernier 0 and sets the cut
        bit.
-     - review_cases
+     - edges, random
    * - S2
      - high
      - With a tester period longer than the window (above 64 slices), the enable of a
@@ -146,7 +146,7 @@ specification now states the rule that closes it.
        undriven for the rest of the tester cycle.
      - Drive hold (timing-set bit 62). The enable has no fall and holds at 1 until a
        vector that does not drive turns it off at its drive-off edge.
-     - review_cases
+     - edges, random
    * - S3
      - high
      - An asynchronous reset assertion clears address and enable registers at any point
@@ -162,7 +162,7 @@ specification now states the rule that closes it.
      - From BIST acceptance until its exit sequence ends, ``vec_ready`` is low,
        timing-set accesses get SLVERR, and START is refused with a status bit. A BIST
        start in the same core cycle as a START is refused.
-     - bist
+     - bist (a BIST start in the same core cycle as a START is not exercised yet)
    * - S5
      - medium
      - A pulse that opens and closes in the window's last slice (phase 15, coarse 48 on
@@ -170,7 +170,7 @@ specification now states the rule that closes it.
        closes.
      - The window keeps slice 64 (slice 0 of the core cycle after the window) for a
        widened close.
-     - review_cases
+     - edges
    * - S6
      - medium
      - A timing-set access started before an AXI reset completes after it, and its
