@@ -85,7 +85,8 @@
   "model": "model/fmt_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "fmt_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,4 +1,4 @@
-# Layout stages of both levels, through detailed placement; $(PNR) comes from tools/tools.mk
+# Layout stages of both levels, from the netlist to GDS; $(PNR) comes from tools/tools.mk
 
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -6,6 +6,9 @@ PNR_THREADS ?= 8
 STRICT_CONSTRAINTS ?= 1
 
 PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_gplace 7_dplace
+ROUTE_STAGES := 8_cts 9_groute 10_route 11_eco
+# Hold is repaired at the slow and fast corners together
+MULTI_CORNER_STAGES := 8_cts 9_groute 11_eco
 
 fmt_part_NETLIST ?= $(BUILD)/fmt_part/synth.v
 fmt_part_SDC ?= constraints/fmt_part_func.sdc
@@ -16,10 +19,18 @@ level_of = $(patsubst %/,%,$(dir $(1)))
 stage_script = flow/$(word 2,$(subst _, ,$(notdir $(1)))).tcl
 stage_name = $(word 2,$(subst _, ,$(notdir $(1))))
 
+# Setting arrays that a stage reads beyond its own
+stage_arrays_dplace := stitch
+stage_arrays_cts := dplace
+stage_arrays_groute := dplace
+stage_arrays_eco := dplace groute route
+
 # Stage inputs beyond the scripts and the level's settings
 stage_files = $(if $(filter 1_floorplan,$(notdir $(1))),$($(call level_of,$(1))_NETLIST) \
   $(if $(filter fmt_top,$(call level_of,$(1))),$(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_slow.lib)) \
-  $(if $(filter 6_gplace 7_dplace,$(notdir $(1))),$(wildcard constraints/$(call level_of,$(1))_*.sdc) flow/timing.tcl)
+  $(if $(filter 7_dplace,$(notdir $(1))),flow/stitch.tcl) \
+  $(if $(filter 6_gplace 7_dplace $(ROUTE_STAGES),$(notdir $(1))),$(wildcard constraints/$(call level_of,$(1))_*.sdc) flow/timing.tcl) \
+  $(if $(filter fmt_top,$(call level_of,$(1))),$(if $(filter $(MULTI_CORNER_STAGES),$(notdir $(1))),$(BUILD)/fmt_part/fmt_part_fast.lib))
 
 # One session per stage, with the previous stage's database as input
 define run_stage
@@ -28,6 +39,7 @@ define run_stage
 	@echo "$* $(notdir $(basename $@))"
 	@LEVEL=$* RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=$(STRICT_CONSTRAINTS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$($*_NETLIST) SDC_FILE=$($*_SDC) \
+	  $(if $(filter $(MULTI_CORNER_STAGES),$(notdir $(basename $@))),CORNERS="slow fast") \
 	  $(if $(1),INPUT_DB=$(1)) OUTPUT_DB=$@ \
 	  /usr/bin/time -f "$(notdir $(basename $@)): %e s, %M kB" \
 	  $(PNR) $(call stage_script,$(basename $@)) > $(@D)/logs/$(notdir $(basename $@)).log 2>&1 \
@@ -35,18 +47,20 @@ define run_stage
 	@tail -n 1 $(@D)/logs/$(notdir $(basename $@)).log
 endef
 
-.PRECIOUS: $(foreach stage,$(PLACE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib
+.PRECIOUS: $(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib
 
 # A stage reruns when the content of its inputs changes, not their dates
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(PNR_VERSION)'; cat flow/setup.tcl flow/kit.tcl $(call stage_script,$*) $(call stage_files,$*); \
-	  tclsh scripts/stage_settings.tcl flow/$(call level_of,$*).tcl design $(call stage_name,$*); } \
+	  tclsh scripts/stage_settings.tcl flow/$(call level_of,$*).tcl design $(call stage_name,$*) \
+	    $(stage_arrays_$(call stage_name,$*)); } \
 	  | md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/fmt_part/1_floorplan.sum: $(fmt_part_NETLIST)
 $(BUILD)/fmt_top/1_floorplan.sum: $(fmt_top_NETLIST) $(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_slow.lib
+$(foreach stage,$(MULTI_CORNER_STAGES),$(BUILD)/fmt_top/$(stage).sum): $(BUILD)/fmt_part/fmt_part_fast.lib
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sum
 	$(call run_stage)
@@ -69,13 +83,45 @@ $(BUILD)/%/6_gplace.odb: $(BUILD)/%/5_grid.odb $(BUILD)/%/6_gplace.sum
 $(BUILD)/%/7_dplace.odb: $(BUILD)/%/6_gplace.odb $(BUILD)/%/7_dplace.sum
 	$(call run_stage,$<)
 
-# Partition views for the top, one corner per session
-$(BUILD)/fmt_part/fmt_part_%.lib: $(BUILD)/fmt_part/7_dplace.odb flow/view.tcl $(wildcard constraints/fmt_part_*.sdc)
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/7_dplace.odb $(BUILD)/%/8_cts.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/9_groute.odb: $(BUILD)/%/8_cts.odb $(BUILD)/%/9_groute.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/10_route.odb: $(BUILD)/%/9_groute.odb $(BUILD)/%/10_route.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(BUILD)/%/11_eco.sum
+	$(call run_stage,$<)
+
+# GDS: the routed DEF with the cells', SRAMs' and partitions' own layouts
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+gds_cells_fmt_part = $(KIT_GDS) $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+gds_cells_fmt_top = $(BUILD)/fmt_part/fmt_part.gds $(KIT_GDS) \
+  $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+# The SRAMs' GDS holds empty placeholder cells
+GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
+
+$(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/11_eco.odb scripts/stream_gds.py
+	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_fmt_part)" "$(GDS_EMPTY_CELLS)" \
+	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+	@tail -n 1 $(@D)/logs/stream.log
+
+$(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.gds scripts/stream_gds.py
+	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_fmt_top)" "$(GDS_EMPTY_CELLS)" \
+	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+	@tail -n 1 $(@D)/logs/stream.log
+
+# Partition views for the top from the routed partition, one corner per session
+$(BUILD)/fmt_part/fmt_part_%.lib: $(BUILD)/fmt_part/11_eco.odb flow/view.tcl $(wildcard constraints/fmt_part_*.sdc)
 	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=$(fmt_part_SDC) FMT_VIEW_SDC=1 CORNER=$* INPUT_DB=$< VIEW=$@ \
 	  $(PNR) flow/view.tcl > $(@D)/logs/view_$*.log 2>&1 || { tail -n 30 $(@D)/logs/view_$*.log; exit 1; }
 
-$(BUILD)/fmt_part/fmt_part.lef: $(BUILD)/fmt_part/7_dplace.odb flow/view.tcl
+$(BUILD)/fmt_part/fmt_part.lef: $(BUILD)/fmt_part/11_eco.odb flow/view.tcl
 	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  INPUT_DB=$< VIEW=$@ \
 	  $(PNR) flow/view.tcl > $(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $(@D)/logs/view_lef.log; exit 1; }
@@ -90,13 +136,43 @@ $(BUILD)/%/placed.png: $(BUILD)/%/7_dplace.odb scripts/layout_picture.sh scripts
 	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
 	  scripts/layout_picture.sh $(basename $<).def $@ 1200
 
+$(BUILD)/%/routed.png: $(BUILD)/%/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1200
+
 floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
 gplace-part: $(BUILD)/fmt_part/6_gplace.odb
 place-part: $(BUILD)/fmt_part/7_dplace.odb $(BUILD)/fmt_part/floorplan_check.txt
 views-part: $(BUILD)/fmt_part/fmt_part.lef $(foreach corner,slow typ fast,$(BUILD)/fmt_part/fmt_part_$(corner).lib)
 floorplan-top: $(BUILD)/fmt_top/1_floorplan.odb
 place-top: $(BUILD)/fmt_top/7_dplace.odb $(BUILD)/fmt_top/floorplan_check.txt
+route-part: $(BUILD)/fmt_part/11_eco.odb
+gds-part: $(BUILD)/fmt_part/fmt_part.gds
+route-top: $(BUILD)/fmt_top/11_eco.odb
+gds-top: $(BUILD)/fmt_top/fmt_top.gds
 pictures: $(BUILD)/fmt_part/placed.png $(BUILD)/fmt_top/placed.png
+routed-pictures: $(BUILD)/fmt_part/routed.png $(BUILD)/fmt_top/routed.png
 
 .PHONY: floorplan-part gplace-part place-part views-part floorplan-top place-top pictures FORCE
+.PHONY: route-part gds-part route-top gds-top routed-pictures
 FORCE:
+
+# Sign-off: both levels from the netlists to GDS, then the checks, the partition first,
+# because the top reads its views and the result of its run. A failed level does not stop
+# the other; the target fails at the end if either did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+# The project's own sign-off scripts (scan and BIST simulations, insertion delay, gated
+# share, power ratios, IR, flat timing) are make targets added to this list.
+SIGNOFF_SCRIPTS ?=
+
+signoff: gds-part views-part gds-top
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
+	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top.status
+	$(MAKE) signoff-scripts
+	@! grep -qv '^0$$' $(BUILD)/signoff/fmt_part.status $(BUILD)/signoff/fmt_top.status
+
+signoff-scripts: $(SIGNOFF_SCRIPTS)
+
+.PHONY: signoff signoff-scripts

@@ -40,6 +40,22 @@ set scan(enable_pin) {*u_clock_gate.u_cell/SCE}
 set scan(clock_gate) sg13g2_slgcp_1
 set scan(exclude) {}
 
+# scan stitching
+# Each chain is {scan_in scan_out branches}, and clk_core/K:N is the K-th of N slices of
+# the ungated flops, cut along x. Channel 1 lies west, so it takes the west slice. The
+# ungated flops come last, because most of them stand at the north pins beside scan_out.
+set stitch(branch_roots) {*u_clock_gate.u_cell}
+set stitch(lockup) sg13g2_dllrq_1
+# The top holds the partition's scan outputs low outside shift, so they need no gate here.
+set stitch(output_gate) {}
+set stitch(band) 20
+set stitch(chains) {
+  {scan_in[0] scan_out[0] {g_channel?0?.u_clock_gate.u_cell clk_core/1:2}}
+  {scan_in[1] scan_out[1] {g_channel?1?.u_clock_gate.u_cell clk_core/0:2}}
+}
+set stitch(tapped) {}
+set stitch(block_chains) {}
+
 # grid
 # Stripes are {layer width pitch offset}; the top level joins the TopMetal1 pins.
 set grid(rail_width) 0.44
@@ -64,3 +80,37 @@ set gplace(density) 0.60
 
 # detailed placement
 set dplace(max_displacement) {100 20}
+
+# clock tree
+set cts(cluster_size) 8
+set cts(buffer_distance) 160
+set cts(skew_bound) 0.15
+set cts(options) {}
+set cts(small_clock_nets) {}
+set cts(taps) {}
+set cts(tap_buffer) sg13g2_buf_4
+set cts(block_clock) clk_core
+set cts(setup_margin) 0.05
+# Hold into the SRAMs needs this margin at the fast corner.
+set cts(hold_margin) 0.1
+
+# global route
+# Metal2 is kept emptier for pin access, which shortens detailed routing.
+set groute(adjustments) {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set groute(setup_margin) 0.0
+set groute(hold_margin) 0.1
+set groute(diode) sg13g2_antennanp
+set groute(block_diode) sg13g2_antennanp
+set groute(antenna_margin) 10
+set groute(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed route
+set route(end_iteration) 64
+# The platform's extraction rules, as sign-off uses them
+set route(rcx_rules) IHP_rcx_patterns.rules
+set route(netlist_skip) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO after routing
+# Hold is repaired on nominal extraction with this margin, which covers sign-off's slow
+# corner with 12% more capacitance.
+set eco(hold_margin) 0.15

@@ -14,29 +14,34 @@ set floorplan(row_of_blocks) {fmt_part 4 30 0}
 set floorplan(core_inset) {0 10.08 10.08 10.08}
 
 # macros
-# Each entry: role, instance pattern, core edges or the macro it follows, orientation, gap.
-# The loop buffer stays on the north edge, so that the band along the partition row,
-# where the spine and the distribution pipes run, is not blocked on Metal1 to Metal4.
+# Each entry: role, instance pattern, core edges or the macro it follows, orientation, gap
+# and lift off the edge. The loop buffer stays on the north edge, so that the band along
+# the partition row, where the spine and the distribution pipes run, is not blocked on
+# Metal1 to Metal4. The partitions stand four rows above the south edge, where the rows
+# hold the port buffers of the serializer outputs.
 set macros(place) {
-  {part0 u_part0 {south west} R0}
-  {part1 u_part1 {south part0} R0 30}
-  {part2 u_part2 {south part1} R0 30}
-  {part3 u_part3 {south part2} R0 30}
+  {part0 u_part0 {south west} R0 0 15.12}
+  {part1 u_part1 {south part0} R0 30 15.12}
+  {part2 u_part2 {south part1} R0 30 15.12}
+  {part3 u_part3 {south part2} R0 30 15.12}
   {loop0 {u_loop_buffer[./]u_sram_low[./]u_macro} {north west} R0}
   {loop1 {u_loop_buffer[./]u_sram_high[./]u_macro} {north loop0} R0 15.36}
 }
-# Halo on the pin side and on the other sides. The partitions' side halos fill the
-# channels, which are left to routing.
+# Halo on the pin side, on the other sides and toward the core edge. The partitions'
+# side halos fill the channels, which are left to routing, and they keep no halo toward
+# the south edge. The last row under them is cut, so that no rail touches them.
 set macros(halo) {
   RM_IHPSG13_1P_256x48_c2_bm_bist {15.12 7.68}
-  fmt_part {11.34 15.0}
+  fmt_part {11.34 15.0 0}
 }
+set macros(row_halo_y) 1.0
 
 # pins
 set pins(place) {
   {left {clk_core rst_core_n axi_rst_n tck trst_n vec_* axi_phase s_axi_* jtag_* scan_*} part0 north}
 }
-# Each serializer port sits on the die edge right at its partition's pin.
+# Each serializer port sits on the die edge right below its partition's pin, and its
+# buffer stands in the rows between them.
 set pins(at_block_pins) {ser_*}
 set pins(hor_layers) {Metal3 Metal5}
 set pins(ver_layers) Metal4
@@ -46,7 +51,34 @@ set pins(corner_avoidance) 10
 set scan(enable_pin) {*u_gate.u_cell/SCE}
 set scan(clock_gate) sg13g2_slgcp_1
 # TAP registers and the first stages of synchronizers stay plain flops (? stands for a bracket).
-set scan(exclude) {*u_jtag_tap.* *.first_stage* *.stages?0?*}
+# The TAP's reset synchronizer runs on tck, which shift does not pulse.
+set scan(exclude) {*u_jtag_tap.* *.first_stage* *.stages?0?* *u_clock_reset.u_tap_reset.*}
+
+# scan stitching
+# Each chain is {scan_in scan_out branches}; a branch is a root gate, the AXI clock mux or
+# the clk_core port. Partition p's chains run from scan_in[2+2p] and [3+2p] through its
+# own scan ports.
+set stitch(branch_roots) {*u_gate.u_cell *u_axi_clock_mux.u_cell}
+set stitch(lockup) sg13g2_dllrq_1
+# Every scan output, the partitions' too, is held low outside shift, as the RTL ties it.
+set stitch(output_gate) sg13g2_and2_1
+set stitch(band) 20
+# The divider is clocked from an early tap of the tree, so it is a branch of its own.
+set stitch(tapped) {u_clock_reset.divider* early_tap}
+set stitch(chains) {
+  {scan_in[0] scan_out[0] {early_tap clk_core u_clock_reset.u_axi_clock_mux.u_cell u_vector_dist.u_gate_bist.u_gate.u_cell}}
+  {scan_in[1] scan_out[1] {u_vector_dist.u_gate_lbs.u_gate.u_cell u_vector_dist.g_partition?*?.u_gate_dist.u_gate.u_cell}}
+}
+set stitch(block_chains) {
+  {scan_in[2] u_part0/scan_out[0] scan_out[2]}
+  {scan_in[3] u_part0/scan_out[1] scan_out[3]}
+  {scan_in[4] u_part1/scan_out[0] scan_out[4]}
+  {scan_in[5] u_part1/scan_out[1] scan_out[5]}
+  {scan_in[6] u_part2/scan_out[0] scan_out[6]}
+  {scan_in[7] u_part2/scan_out[1] scan_out[7]}
+  {scan_in[8] u_part3/scan_out[0] scan_out[8]}
+  {scan_in[9] u_part3/scan_out[1] scan_out[9]}
+}
 
 # grid
 # Stripes are {layer width pitch offset}. TopMetal1 pairs run down every channel of the
@@ -90,3 +122,56 @@ set gplace(regions) {
 
 # detailed placement
 set dplace(max_displacement) {100 20}
+# Timing repair removed the buffers of two input ports once; their nets are kept.
+set dplace(keep_port_nets) 1
+
+# clock tree
+set cts(cluster_size) 8
+set cts(buffer_distance) 160
+set cts(skew_bound) 0.2
+set cts(options) {}
+set cts(small_clock_nets) {}
+# The AXI branch behind the divider (its clock to output, the clock mux and the AXI tree)
+# took 2.2 ns after routing, so the divider is tapped near 1.0 ns, about that much before
+# the core registers. The AXI phase register drives a port, so it is held to the mean
+# arrival of the core registers; its tap is taken 0.4 ns early, because the tap's own
+# buffer and wire take about that much.
+set cts(taps) {
+  {u_clock_reset.divider$_DFF_P_/CLK 1.0}
+  {u_clock_reset.axi_phase$_DFF_P_/CLK mean-0.4}
+}
+set cts(tap_buffer) sg13g2_buf_4
+# Partition clock pins are delayed until the registers inside arrive with the top's own.
+set cts(block_clock) clk_core
+set cts(block_clock_pin) clk_core
+set cts(block_trim_buffer) sg13g2_buf_8
+set cts(block_trim_tolerance) 0.05
+# Routing made the top's registers 0.58 ns later than the placement estimate and the
+# partition pins only 0.35 ns, and the serializer outputs need the partitions no earlier
+# than the top's mean arrival for hold.
+set cts(block_trim_offset) 0.45
+set cts(block_trim_limit) 8
+set cts(setup_margin) 0.05
+# Hold into the SRAMs needs this margin at the fast corner.
+set cts(hold_margin) 0.1
+
+# global route
+# Metal2 is kept emptier for pin access, which shortens detailed routing.
+set groute(adjustments) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set groute(setup_margin) 0.0
+set groute(hold_margin) 0.1
+set groute(diode) sg13g2_antennanp
+set groute(block_diode) sg13g2_antennanp
+set groute(antenna_margin) 10
+set groute(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed route
+set route(end_iteration) 64
+# The platform's extraction rules, as sign-off uses them
+set route(rcx_rules) IHP_rcx_patterns.rules
+set route(netlist_skip) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO after routing
+# Hold is repaired on nominal extraction with this margin, which covers sign-off's slow
+# corner with 12% more capacitance.
+set eco(hold_margin) 0.15

@@ -6,7 +6,10 @@ set core [$block getCoreArea]
 lassign [box_microns $core] core_left core_bottom core_right core_top
 
 foreach entry $macros(place) {
-  lassign $entry role pattern edges orientation gap
+  lassign $entry role pattern edges orientation gap lift
+  if {$lift eq ""} {
+    set lift 0
+  }
 
   # one instance per entry; names are matched without their escapes
   set found {}
@@ -27,8 +30,8 @@ foreach entry $macros(place) {
   # position on the site and row grid
   lassign $edges vertical horizontal
   switch $vertical {
-    north { set y [expr {$core_top - $height}] }
-    south { set y $core_bottom }
+    north { set y [expr {$core_top - $height - $lift}] }
+    south { set y [expr {$core_bottom + $lift}] }
   }
   switch $horizontal {
     east { set x [expr {$core_right - $width}] }
@@ -57,7 +60,9 @@ foreach entry $macros(place) {
       }
     }
   }
-  lassign [dict get $macros(halo) [$master getName]] pin_halo side_halo
+  # An optional third halo applies on the side that faces the core edge the macro is
+  # pushed to, where a lifted macro leaves rows for cells of its own.
+  lassign [dict get $macros(halo) [$master getName]] pin_halo side_halo edge_halo
   lassign $placed($role) left bottom right top
   set halo_left [expr {max($core_left, $left - $side_halo)}]
   set halo_right [expr {min($core_right, $right + $side_halo)}]
@@ -67,6 +72,12 @@ foreach entry $macros(place) {
   } else {
     set halo_bottom [expr {max($core_bottom, $bottom - $pin_halo)}]
     set halo_top [expr {min($core_top, $top + $side_halo)}]
+  }
+  if {$edge_halo ne "" && $vertical eq "south"} {
+    set halo_bottom [expr {max($core_bottom, $bottom - $edge_halo)}]
+  }
+  if {$edge_halo ne "" && $vertical eq "north"} {
+    set halo_top [expr {min($core_top, $top + $edge_halo)}]
   }
   create_blockage -region [list $halo_left $halo_bottom $halo_right $halo_top] -inst [$inst getName]
 }
@@ -93,7 +104,13 @@ foreach inst [$block getInsts] {
 }
 
 # Rows end at the widest side halo, so no rail runs under a macro or through a channel.
+# Above and below macros they stop at macros(row_halo_y) where that is set, so that a
+# lifted macro keeps the rows beneath it.
 set row_halo [tcl::mathfunc::max {*}[lmap {master halos} $macros(halo) {lindex $halos 1}]]
-cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
+set row_halo_y $row_halo
+if {[info exists macros(row_halo_y)]} {
+  set row_halo_y $macros(row_halo_y)
+}
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo_y
 
 save_stage

@@ -46,8 +46,7 @@ foreach entry $pins(place) {
   set_io_pin_constraint -region $edge:$low-$high -pin_names $port_list
 }
 
-# Ports that meet a block's pin at the die edge take the same place and layer, and
-# their nets stay a bare joint that no later step buffers.
+# Ports that meet a block's pin take the same x and layer on the die edge below it.
 if {[info exists pins(at_block_pins)]} {
   set die_bottom [lindex $die_box 1]
   foreach port [get_ports $pins(at_block_pins)] {
@@ -59,7 +58,6 @@ if {[info exists pins(at_block_pins)]} {
         set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
         set x [microns [lindex [$iterm getAvgXY] 1]]
         place_pin -pin_name $name -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
-        $net setDoNotTouch 1
       }
     }
   }

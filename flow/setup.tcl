@@ -6,16 +6,25 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
+# One corner, or several for the stages that repair hold
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-read_liberty $cell_libs($corner)
-foreach master $design(srams) {
-  read_liberty $platform_dir/lib/${master}_$sram_corners($corner).lib
+set corners [list $corner]
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
 }
-foreach block $design(blocks) {
-  read_liberty $::env(BLOCKS_DIR)/$block/${block}_$corner.lib
+foreach library_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  read_liberty {*}$corner_option $cell_libs($library_corner)
+  foreach master $design(srams) {
+    read_liberty {*}$corner_option $platform_dir/lib/${master}_$sram_corners($library_corner).lib
+  }
+  foreach block $design(blocks) {
+    read_liberty {*}$corner_option $::env(BLOCKS_DIR)/$block/${block}_$library_corner.lib
+  }
 }
 
 if {[info exists ::env(INPUT_DB)]} {

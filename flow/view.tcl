@@ -5,8 +5,10 @@ source flow/setup.tcl
 if {[file extension $::env(VIEW)] eq ".lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW)
 } else {
+  # The routed tree and the extracted wires of the routing stage
+  set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  source $rc_script
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  read_spef $results/final.spef
   write_timing_model -library_name ${level}_$corner $::env(VIEW)
 }

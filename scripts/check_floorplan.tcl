@@ -86,7 +86,10 @@ if {![info exists floorplan(row_of_blocks)]} {
 # macros: place, orientation and halo
 set tolerance 0.5
 foreach entry $macros(place) {
-  lassign $entry role pattern edges orientation gap
+  lassign $entry role pattern edges orientation gap lift
+  if {$lift eq ""} {
+    set lift 0
+  }
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "^($pattern)\$" [string map {\\ {}} [$inst getName]]]} {
@@ -105,9 +108,9 @@ foreach entry $macros(place) {
 
   lassign $edges vertical horizontal
   if {$vertical eq "north"} {
-    verdict [expr {$core_top - $top < $row_height}] "$role: against the north edge of the core"
+    verdict [expr {abs($core_top - $top - $lift) < $row_height}] "$role: $lift um below the north edge of the core"
   } else {
-    verdict [expr {$bottom - $core_bottom < $tolerance}] "$role: against the south edge of the core"
+    verdict [expr {abs($bottom - $core_bottom - $lift) < $tolerance}] "$role: $lift um above the south edge of the core"
   }
   switch $horizontal {
     east { verdict [expr {$core_right - $right < $site_width}] "$role: against the east edge of the core" }
@@ -134,11 +137,20 @@ foreach entry $macros(place) {
   if {$north_pins > $south_pins} {
     set pin_side north
   }
-  lassign [dict get $macros(halo) [[$inst getMaster] getName]] pin_halo side_halo
+  lassign [dict get $macros(halo) [[$inst getMaster] getName]] pin_halo side_halo edge_halo
+  set south_halo [expr {$pin_side eq "south" ? $pin_halo : $side_halo}]
+  set north_halo [expr {$pin_side eq "north" ? $pin_halo : $side_halo}]
+  if {$edge_halo ne ""} {
+    if {$vertical eq "south"} {
+      set south_halo $edge_halo
+    } else {
+      set north_halo $edge_halo
+    }
+  }
   set wanted [list [expr {max($core_left, $left - $side_halo)}] \
-    [expr {max($core_bottom, $bottom - ($pin_side eq "south" ? $pin_halo : $side_halo))}] \
+    [expr {max($core_bottom, $bottom - $south_halo)}] \
     [expr {min($core_right, $right + $side_halo)}] \
-    [expr {min($core_top, $top + ($pin_side eq "north" ? $pin_halo : $side_halo))}]]
+    [expr {min($core_top, $top + $north_halo)}]]
   set halo_box {}
   foreach blockage [$block getBlockages] {
     if {[$blockage getInstance] ne "NULL" && [[$blockage getInstance] getName] eq [$inst getName]} {
@@ -213,7 +225,7 @@ foreach entry $pins(place) {
     "pins: $count ports ($patterns) on the $edge edge between $from and $to[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 9]" : ""}]"
 }
 
-# ports at a block's pin: same x, on the south edge
+# ports at a block's pin: same x, on the south edge, directly or through their buffer
 if {[info exists pins(at_block_pins)]} {
   set misplaced {}
   set count 0
@@ -224,7 +236,16 @@ if {[info exists pins(at_block_pins)]} {
     incr count
     lassign [box_of [$bterm getBBox]] left bottom right top
     set matched 0
-    foreach iterm [[$bterm getNet] getITerms] {
+    set iterms [[$bterm getNet] getITerms]
+    foreach iterm $iterms {
+      if {![[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend iterms {*}[[$input getNet] getITerms]
+        }
+      }
+    }
+    foreach iterm $iterms {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         lassign [box_of [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
         if {abs($bottom - $die_bottom) < $tolerance && $left < $pin_right && $right > $pin_left} {
