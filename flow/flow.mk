@@ -162,16 +162,17 @@ FORCE:
 # the other; the target fails at the end if either did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-# The project's own sign-off scripts (scan and BIST simulations, insertion delay, gated
-# share, power ratios, IR, flat timing) are make targets added to this list.
-SIGNOFF_SCRIPTS ?=
+# The project's own sign-off scripts, in order: the activity runs come before the power
+# and IR checks that read them
+SIGNOFF_SCRIPTS ?= check-xprop check-scan check-bist activity check-insertion check-gating \
+  check-flat-timing check-power check-ir
 
 signoff: gds-part views-part gds-top
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top.status
-	$(MAKE) signoff-scripts
-	@! grep -qv '^0$$' $(BUILD)/signoff/fmt_part.status $(BUILD)/signoff/fmt_top.status
+	$(MAKE) -k signoff-scripts; echo $$? > $(BUILD)/signoff/scripts.status
+	@! grep -qv '^0$$' $(BUILD)/signoff/fmt_part.status $(BUILD)/signoff/fmt_top.status $(BUILD)/signoff/scripts.status
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
