@@ -66,7 +66,7 @@ FORCE:
 # global placement with its equivalence proof, early constraint checks on both placed
 # levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function ci-layout ci-early
 
