@@ -839,3 +839,27 @@ We plan 14,000 cells per partition and 10,000 at the top, which is 66,000 cells 
 placed with the four partitions. The merge unit is the part that grows with W, because it
 holds the pending tails. The partition outline and the top core are fixed again from the first
 synthesis, with the same utilization targets and the same derivation as above.
+
+At the first synthesis the partition came to 14,025 cells with ``MERGE_WINDOW`` at 3
+(11,184 at 2 and 16,642 at 4), so the planned window stands. The top alone came to 5,501
+cells, about half of the plan, because its units needed less logic than estimated; nothing
+was added to reach the plan, and the top's outline follows its real size.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a5427a4. Later RTL changes need a reason from a report, a
+review or a failing test, named in their commit. The outlines that the utilization
+targets give with the frozen netlists are:
+
+========= =================== =================== ============================
+level     die (um)            core (um)           instances at the floorplan
+========= =================== =================== ============================
+fmt_part  1153.44 x 729.54    1138.08 x 714.42    51.8% of the core
+fmt_top   4724.16 x 1548.54   4704.00 x 1538.46   49.9% of the core
+========= =================== =================== ============================
+
+The partitions stand 15.12 um (four rows) above the die's south edge rather than on it.
+The rows below them hold the top's 576 serializer port buffers, one under each partition
+pin, because the sign-off rules want a buffer at every switching port and a partition pin
+on the die edge leaves no room for one.
