@@ -77,7 +77,7 @@ ci-function:
 ci-layout:
 	$(MAKE) gplace-part
 	$(MAKE) equiv-part
-	$(MAKE) place-part place-top
+	$(MAKE) place-part views-part place-top
 
 ci-early: ci-layout
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
