@@ -81,16 +81,22 @@ set stitch(block_chains) {
 }
 
 # grid
-# Stripes are {layer width pitch offset}. TopMetal1 pairs run down every channel of the
-# partition row and join the TopMetal2 stripes over the row to those of the band above
-# it; they stay under 5 um wide, because wider TopMetal1 needs 5 um of spacing and a pair
-# would no longer fit a channel. TopMetal2 carries no signals, so its stripes are wide;
-# they cross the partitions' TopMetal1 pins. Six taps a rail feed the grid, three on
-# each long edge.
+# Stripes are {layer width pitch offset ?pairs?}. TopMetal1 pairs run down every channel
+# of the partition row and join the TopMetal2 stripes over the row to those of the band
+# above it; they stay under 5 um wide, because wider TopMetal1 needs 5 um of spacing and
+# a pair would no longer fit a channel. TopMetal2 carries no signals, so its stripes are
+# wide; they cross the partitions' TopMetal1 pins. Six taps a rail feed the grid, three
+# on each long edge, on the wide stripes.
+# The port-buffer rows under the partitions (y 0 to 15.12) get one narrow TopMetal2 pair
+# of their own over the TopMetal1 stubs there. Without it their VDD came only through
+# Metal1 from the channels, over 1 mm apart. The pair stays under 5 um wide, and its
+# 13 um pitch only sets the 2 um gap between them. The wide pattern starts 5 um above
+# it, because wide TopMetal2 needs that much spacing.
 set grid(rail_width) 0.44
 set grid(core_stripes) {
   {TopMetal1 4.5 50.0 channels}
-  {TopMetal2 20.0 50.0 10.0}
+  {TopMetal2 4.5 13.0 2.75 1}
+  {TopMetal2 20.0 50.0 26.5}
 }
 set grid(core_connects) {
   {Metal1 TopMetal1}

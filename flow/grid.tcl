@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid(pins)
 add_pdn_stripe -grid core -layer Metal1 -width $grid(rail_width) -followpins
 foreach stripe $grid(core_stripes) {
-  lassign $stripe layer width pitch offset
+  lassign $stripe layer width pitch offset pairs
   if {$offset ne "channels"} {
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+    set count {}
+    if {$pairs ne ""} {
+      set count [list -number_of_straps $pairs]
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$count
     continue
   }
 
@@ -68,19 +72,26 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Supply taps: on the northmost and southmost stripe of each rail, at fractions of the
-# die's width, written for sign-off's power.sources
+# Supply taps: on the northmost and southmost wide stripe of each rail, at fractions of
+# the die's width, written for sign-off's power.sources
 if {[info exists grid(taps)]} {
   lassign $grid(taps) tap_layer fractions
   set die [$block getDieArea]
   set sources [open $results/power_sources.toml w]
   foreach net_name {VDD VSS} {
-    set centres {}
+    set stripes {}
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getName] eq $tap_layer} {
-          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend stripes [list [$box dy] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
+      }
+    }
+    set widest [lindex [lsort -integer -decreasing -index 0 $stripes] 0 0]
+    set centres {}
+    foreach stripe $stripes {
+      if {[lindex $stripe 0] == $widest} {
+        lappend centres [lindex $stripe 1]
       }
     }
     set centres [lsort -integer -unique $centres]

@@ -25,15 +25,16 @@ synth = "build/fmt_top/synth.v"
 def = "build/fmt_top/11_eco.def"
 gds = "build/fmt_top/fmt_top.gds"
 
-# Six taps a rail on the TopMetal2 grid: on the northmost and southmost stripe of each
-# rail at a sixth, half and five sixths of the width (build/fmt_top/power_sources.toml)
+# Six taps a rail on the TopMetal2 grid: on the northmost and southmost wide stripe of
+# each rail at a sixth, half and five sixths of the width
+# (build/fmt_top/power_sources.toml)
 [power]
 # Full load is the sustained window of the workload run, which the run prints
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 783.677, 1485.000], ["TopMetal2", 2350.560, 1485.000], ["TopMetal2", 3917.443, 1485.000], ["TopMetal2", 783.677, 35.000], ["TopMetal2", 2350.560, 35.000], ["TopMetal2", 3917.443, 35.000]]
-sources.VSS = [["TopMetal2", 783.677, 1510.000], ["TopMetal2", 2350.560, 1510.000], ["TopMetal2", 3917.443, 1510.000], ["TopMetal2", 783.677, 10.000], ["TopMetal2", 2350.560, 10.000], ["TopMetal2", 3917.443, 10.000]]
+sources.VDD = [["TopMetal2", 787.517, 1501.500], ["TopMetal2", 2362.080, 1501.500], ["TopMetal2", 3936.643, 1501.500], ["TopMetal2", 787.517, 51.500], ["TopMetal2", 2362.080, 51.500], ["TopMetal2", 3936.643, 51.500]]
+sources.VSS = [["TopMetal2", 787.517, 1526.500], ["TopMetal2", 2362.080, 1526.500], ["TopMetal2", 3936.643, 1526.500], ["TopMetal2", 787.517, 26.500], ["TopMetal2", 2362.080, 26.500], ["TopMetal2", 3936.643, 26.500]]
 
 # The top is over 10,000 cells, so its DRC runs as at a release, without the kit's extra
 # rules, which took over 40 minutes on the 7.2 mm2 core
