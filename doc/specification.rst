@@ -740,9 +740,15 @@ top's logic. The top's logic sits at the west end of the band between them and t
 partition row, near the ports. Every other port (194 of them) enters on the west edge
 above the partition row.
 
-The top routes up to TopMetal1 under a TopMetal2 grid. Each rail (VDD and VSS) is fed by
-six taps, three on the north edge and three on the south, at a sixth, half and five
-sixths of the die width. These taps are the grid's sources in the IR analysis.
+The top routes up to TopMetal1 under a TopMetal2 grid of 20 um stripes at a 50 um
+pitch, VSS and VDD in turn, which crosses the partitions' TopMetal1 supply pins.
+TopMetal1 pairs run down every channel between partitions and join the grid over the
+band with the grid over the row. The rows under the partitions, which hold the port
+buffers, get a narrow TopMetal2 pair of their own (4.5 um each, VSS at 0.5 to 5.0 um and
+VDD at 7.0 to 11.5 um). The wide pattern starts 16.5 um up, so that wide TopMetal2 keeps
+the 5 um spacing that the kit asks of it. Each rail (VDD and VSS) is fed by six taps on
+its wide stripes, three on the north edge and three on the south, at a sixth, half and
+five sixths of the die width. These taps are the grid's sources in the IR analysis.
 
 Budgets
 -------
