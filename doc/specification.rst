@@ -841,15 +841,17 @@ measured on the routed design.
 Cell counts
 -----------
 
-We plan 14,000 cells per partition and 10,000 at the top, which is 66,000 cells as
-placed with the four partitions. The merge unit is the part that grows with W, because it
+We plan 14,000 cells per partition and 5,500 at the top, which is 61,500 cells as
+placed with the four partitions. The first estimate for the top was 10,000 cells; its
+plan is corrected to the first synthesis below, since the top has no sizing parameter. The merge unit is the part that grows with W, because it
 holds the pending tails. The partition outline and the top core are fixed again from the first
 synthesis, with the same utilization targets and the same derivation as above.
 
 At the first synthesis the partition came to 14,025 cells with ``MERGE_WINDOW`` at 3
 (11,184 at 2 and 16,642 at 4), so the planned window stands. The top alone came to 5,501
-cells, about half of the plan, because its units needed less logic than estimated; nothing
-was added to reach the plan, and the top's outline follows its real size.
+cells, about half of the first estimate, because its units needed less logic than
+estimated. Nothing was added to reach the estimate. The top's plan is 5,500 cells and its
+outline follows its real size.
 
 RTL freeze
 ----------

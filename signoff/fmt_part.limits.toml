@@ -2,7 +2,7 @@
 # placed four times at the top. Limits from the block specification.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000                  # ceiling: twice the planned 14,000 cells
+cells = 14000                  # planned cells; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 0.5              # partition share of 2% at 1.25x full load: 0.5 + 0.9 at 1x is 1.75% at 1.25x
@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.22]
+
+# outline at RTL freeze: 52% starting utilization at 1.6:1 on whole rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 841500                   # 1153.44 x 729.54 um

@@ -2,7 +2,7 @@
 # Limits from the block specification.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 20000                  # ceiling: twice the planned 10,000 top-level cells
+cells = 5500                   # planned top-level cells, from the first synthesis (5,501); the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 0.9              # top share of 2% at 1.25x full load: 0.9 + 0.5 at 1x is 1.75% at 1.25x
@@ -69,3 +69,8 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_mvectors_per_s"
 min = 137.5
+
+# outline at RTL freeze: four partitions in a row with 30 um channels, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7316000                  # 4724.16 x 1548.54 um

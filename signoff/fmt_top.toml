@@ -1,11 +1,6 @@
 include = "signoff/fmt_top.limits.toml"
 design = "designs/fmt_top.json"
 
-# The locked cells figure is twice the planned 10,000; this ratio holds the netlist to
-# 1.5 times the planned size, as the specification intends.
-[limits]
-size_ratio = 0.75
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
