@@ -22,6 +22,10 @@ FINAL_TOP_NETLIST ?= $(BUILD)/fmt_top/final.v
 FINAL_NETLISTS = $(FINAL_PART_NETLIST) $(FINAL_TOP_NETLIST)
 SCAN_CHAIN_FILES ?= $(BUILD)/fmt_part/scan_chains.txt $(BUILD)/fmt_top/scan_chains.txt
 
+# Random patterns of the capture check, each a load, one capture clock and an unload
+CAPTURE_PATTERNS ?= 32
+CAPTURE_SEED ?= 1
+
 # The testbench's runs that the power analysis reads
 ACTIVITY_RUNS ?= workload idle two_partitions
 ACTIVITY_PERIOD_NS ?= 7.272
@@ -44,6 +48,12 @@ check-scan:
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -netlists "$(FINAL_NETLISTS)" \
 	  -chains "$(SCAN_CHAIN_FILES)" -benches "tests/sim/owncheck_tap.sv tests/sim/scan_tb.sv"
 
+check-capture:
+	@$(check_sim_env) tclsh scripts/sim/check_capture.tcl -out $(CHECK_BUILD)/capture \
+	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -rtl "$(CHECK_RTL)" -netlists "$(FINAL_NETLISTS)" \
+	  -chains "$(SCAN_CHAIN_FILES)" -benches "tests/sim/owncheck_tap.sv tests/sim/capture_tb.sv" \
+	  -patterns $(CAPTURE_PATTERNS) -seed $(CAPTURE_SEED)
+
 check-bist:
 	@$(check_sim_env) tclsh scripts/sim/check_bist.tcl -out $(CHECK_BUILD)/bist \
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -netlists "$(FINAL_NETLISTS)" \
@@ -55,6 +65,6 @@ activity:
 	  -benches "$(ACTIVITY_BENCH)" -runs "$(ACTIVITY_RUNS)" -period $(ACTIVITY_PERIOD_NS) -seed $(ACTIVITY_SEED) \
 	  -plusargs "$(ACTIVITY_PLUSARGS)"
 
-sim-checks: check-xprop check-scan check-bist
+sim-checks: check-xprop check-scan check-capture check-bist
 
-.PHONY: check-xprop check-scan check-bist activity sim-checks
+.PHONY: check-xprop check-scan check-capture check-bist activity sim-checks
