@@ -26,6 +26,10 @@ SCAN_CHAIN_FILES ?= $(BUILD)/fmt_part/scan_chains.txt $(BUILD)/fmt_top/scan_chai
 CAPTURE_PATTERNS ?= 32
 CAPTURE_SEED ?= 1
 
+# Core cycles from the BIST start to trst_n in the aborted run: the March is then in its
+# fourth element
+BIST_ABORT_CYCLES ?= 1400
+
 # The testbench's runs that the power analysis reads
 ACTIVITY_RUNS ?= workload idle two_partitions
 ACTIVITY_PERIOD_NS ?= 7.272
@@ -57,7 +61,7 @@ check-capture:
 check-bist:
 	@$(check_sim_env) tclsh scripts/sim/check_bist.tcl -out $(CHECK_BUILD)/bist \
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -netlists "$(FINAL_NETLISTS)" \
-	  -benches "$(CHECK_MASTERS) tests/sim/bist_tb.sv"
+	  -benches "$(CHECK_MASTERS) tests/sim/bist_tb.sv" -abort_cycles $(BIST_ABORT_CYCLES)
 
 activity:
 	@$(check_sim_env) tclsh scripts/sim/activity.tcl -out $(CHECK_BUILD)/activity -power $(POWER_BUILD) \

@@ -29,6 +29,14 @@ module owncheck_sram #(
   integer stuck_bit;
   integer stuck_value;
   reg stuck;
+  reg report_switches;
+  reg last_bist_en;
+  reg edge_known;
+  reg edge_quiet;
+  reg switch_pending;
+  real last_edge_ns;
+  real switch_ns;
+  integer bist_operations;
   integer unknown_edges;
   real last_unknown_ns;
   integer i;
@@ -84,6 +92,14 @@ module owncheck_sram #(
       $finish;
     end
     stuck = (stuck_sram == number);
+    report_switches = $test$plusargs("bist_switches");
+    last_bist_en = 1'bx;
+    edge_known = 1'b0;
+    edge_quiet = 1'b0;
+    switch_pending = 1'b0;
+    last_edge_ns = 0.0;
+    switch_ns = 0.0;
+    bist_operations = 0;
     if (stuck) $display("SRAM %0d (%m): bit %0d of word %0d stuck at %0d", number, stuck_bit, stuck_addr, stuck_value);
   end
 
@@ -120,7 +136,44 @@ module owncheck_sram #(
     end
   end
 
+  // Port switches, reported with +bist_switches. The datasheet allows A_BIST_EN to change
+  // only with both memory enables low at the clock edges on either side, because the
+  // macro switches its clock with that pin. The switch may come while the clock is stopped.
+  always @(posedge A_CLK) begin
+    if (report_switches) begin
+      if (switch_pending && $realtime > switch_ns) begin
+        if (A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0)
+          $display("ERROR: SRAM %0d (%m): a memory enable is high at the first clock edge after A_BIST_EN switched at %0.1f ns",
+                   number, switch_ns);
+        switch_pending = 1'b0;
+      end
+      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) bist_operations = bist_operations + 1;
+      edge_known = (A_MEN === 1'b0 || A_MEN === 1'b1) && (A_BIST_MEN === 1'b0 || A_BIST_MEN === 1'b1);
+      edge_quiet = (A_MEN === 1'b0 && A_BIST_MEN === 1'b0);
+      last_edge_ns = $realtime;
+    end
+  end
+
+  always @(A_BIST_EN) begin
+    if (report_switches && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1) && (last_bist_en === 1'b0 || last_bist_en === 1'b1)) begin
+      if ((edge_known && !edge_quiet) || A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0)
+        $display("ERROR: SRAM %0d (%m): A_BIST_EN switched to %b at %0.1f ns with a memory enable high", number,
+                 A_BIST_EN, $realtime);
+      if (A_BIST_EN) begin
+        $display("SRAM %0d: BIST port entered at %0.1f ns, the last clock edge at %0.1f ns", number, $realtime,
+                 last_edge_ns);
+        bist_operations = 0;
+      end else begin
+        $display("SRAM %0d: BIST port left at %0.1f ns after %0d operations", number, $realtime, bist_operations);
+      end
+      switch_pending = 1'b1;
+      switch_ns = $realtime;
+    end
+    last_bist_en = A_BIST_EN;
+  end
+
   final begin
+    if (report_switches) $display("SRAM %0d: A_BIST_EN ends at %b", number, A_BIST_EN);
     if (unknown_edges != 0)
       $display("SRAM %0d (%m): %0d clock edges with unknown controls, the last at %0.1f ns", number, unknown_edges,
                last_unknown_ns);
