@@ -109,7 +109,8 @@ foreach {name plusargs} $runs {
     }
     if {$name eq "abort" && [llength $aborted_at] == 1} {
       set element [llength [lmap end $element_ends {expr {$aborted_at >= $end ? 1 : [continue]}}]]
-      set abort_note "aborted after $aborted_at of $march_operations operations, in March element $element"
+      set ordinal [lindex {first second third fourth fifth sixth} $element]
+      set abort_note "aborted after $aborted_at of $march_operations operations, in the $ordinal of six March elements"
     }
   }
   puts [format "%-6s %-70s %s" $name $line [expr {$seconds < 0 ? "no run" : "$seconds s"}]]
