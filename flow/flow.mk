@@ -164,7 +164,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 # The project's own sign-off scripts, in order: the activity runs come before the power
 # and IR checks that read them
-SIGNOFF_SCRIPTS ?= check-xprop check-scan check-bist activity check-insertion check-gating \
+SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir
 
 signoff: gds-part views-part gds-top
