@@ -594,8 +594,9 @@ From acceptance until the exit sequence has ended, the following are locked out:
 * A timing-set access ends with SLVERR and TSM_REFUSED, and the SRAM is not touched.
 * START is refused and sets ERROR.START_REFUSED.
 
-An accepted run opens the clock gates of every SRAM branch and then switches the SRAMs
-into BIST. ``mbist_ctrl`` drives A_BIST_EN from a register, and the memory enables of
+An accepted run opens the clock gates of every SRAM branch and switches the SRAMs into
+BIST. In the partitions A_BIST_EN rises one core cycle before the SRAM branch's clock
+starts, so the switch happens with that clock stopped low. ``mbist_ctrl`` drives A_BIST_EN from a register, and the memory enables of
 both ports (A_MEN and A_BIST_MEN) are low for at least one core cycle before and one
 after each switch of A_BIST_EN. The entry is therefore enables low, A_BIST_EN rises, enables
 low, and then the March. The exit, after the last command, is enables low, A_BIST_EN
