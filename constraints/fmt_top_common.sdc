@@ -15,7 +15,12 @@ set_max_fanout 8 [current_design]
 
 # Loads and drivers
 set_load 0.010 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# The top's timing views are written with FMT_VIEW_SDC set, because a driving cell on
+# clk_core would be counted into every arc of the view.
+if {![info exists ::env(FMT_VIEW_SDC)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
