@@ -85,18 +85,5 @@ ci-early: ci-layout
 
 .PHONY: ci ci-function ci-layout ci-early
 
-# Hand-off views of both levels, gathered from the routed layouts
-HANDOFF := $(BUILD)/handoff
-
-handoff: gds-part views-part gds-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/fmt_part $(HANDOFF)/fmt_top $(HANDOFF)/constraints
-	cp $(BUILD)/fmt_part/fmt_part.gds $(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_*.lib $(HANDOFF)/fmt_part/
-	cp $(BUILD)/fmt_part/final.v $(HANDOFF)/fmt_part/fmt_part.v
-	cp $(BUILD)/fmt_part/final.spef $(HANDOFF)/fmt_part/fmt_part.spef
-	cp $(BUILD)/fmt_top/fmt_top.gds $(HANDOFF)/fmt_top/
-	cp $(BUILD)/fmt_top/final.v $(HANDOFF)/fmt_top/fmt_top.v
-	cp $(BUILD)/fmt_top/final.spef $(HANDOFF)/fmt_top/fmt_top.spef
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	@ls -R $(HANDOFF)
-
-.PHONY: handoff
+# Views of both levels and the hand-off folder
+include flow/handoff.mk

@@ -115,17 +115,6 @@ $(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_
 	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
 	@tail -n 1 $(@D)/logs/stream.log
 
-# Partition views for the top from the routed partition, one corner per session
-$(BUILD)/fmt_part/fmt_part_%.lib: $(BUILD)/fmt_part/11_eco.odb flow/view.tcl $(wildcard constraints/fmt_part_*.sdc)
-	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$(fmt_part_SDC) FMT_VIEW_SDC=1 CORNER=$* INPUT_DB=$< VIEW=$@ \
-	  $(PNR) flow/view.tcl > $(@D)/logs/view_$*.log 2>&1 || { tail -n 30 $(@D)/logs/view_$*.log; exit 1; }
-
-$(BUILD)/fmt_part/fmt_part.lef: $(BUILD)/fmt_part/11_eco.odb flow/view.tcl
-	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$< VIEW=$@ \
-	  $(PNR) flow/view.tcl > $(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $(@D)/logs/view_lef.log; exit 1; }
-
 # Floorplan rules and pictures
 $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/7_dplace.odb scripts/check_floorplan.tcl flow/%.tcl signoff/%.limits.toml
 	@LEVEL=$* DEF=$(basename $<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
@@ -143,7 +132,6 @@ $(BUILD)/%/routed.png: $(BUILD)/%/11_eco.odb scripts/layout_picture.sh scripts/l
 floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
 gplace-part: $(BUILD)/fmt_part/6_gplace.odb
 place-part: $(BUILD)/fmt_part/7_dplace.odb $(BUILD)/fmt_part/floorplan_check.txt
-views-part: $(BUILD)/fmt_part/fmt_part.lef $(foreach corner,slow typ fast,$(BUILD)/fmt_part/fmt_part_$(corner).lib)
 floorplan-top: $(BUILD)/fmt_top/1_floorplan.odb
 place-top: $(BUILD)/fmt_top/7_dplace.odb $(BUILD)/fmt_top/floorplan_check.txt
 route-part: $(BUILD)/fmt_part/11_eco.odb

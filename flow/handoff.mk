@@ -1,0 +1,93 @@
+# Views of both routed levels; $(PNR) comes from tools/tools.mk
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_THREADS ?= 8
+HANDOFF_LEVELS := fmt_part fmt_top
+HANDOFF_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# Sign-off corners: the flow's name, the name in the views, and the factor on extracted
+# capacitance that sign-off takes for the corner
+HANDOFF_CORNERS := slow typ fast
+corner_name_slow := slow_1p08V_125C
+corner_name_typ := typ_1p20V_25C
+corner_name_fast := fast_1p32V_m40C
+capacitance_slow := 1.12
+capacitance_typ := 1.0
+capacitance_fast := 0.88
+
+# Parasitics of a routed level at each sign-off corner. Sign-off extracts from the DEF
+# with the kit's rules, and so does this.
+define level_parasitics
+$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/parasitics/$(corner_name_$(corner)).spef) &: \
+    $(BUILD)/$(1)/11_eco.odb $(if $(filter fmt_top,$(1)),$(BUILD)/fmt_part/fmt_part.lef) scripts/handoff/extract.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) DEF=$(BUILD)/$(1)/11_eco.def \
+	  SPEF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner_name_$(corner)) $(capacitance_$(corner)))" \
+	  SPEF_PREFIX=$$(@D)/ $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(BUILD)/$(1)/logs/parasitics.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/parasitics.log; exit 1; }
+	@grep -h '^extract:' $(BUILD)/$(1)/logs/parasitics.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_parasitics,$(level))))
+
+# Abstracts and timing views. Each corner's view is written in a session of its own from
+# that corner's parasitics, and the top's reads the partition's of the same corner.
+view_blocks_fmt_top = $(BUILD)/fmt_part/fmt_part_$(1).lib
+
+define level_view
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+    flow/view.tcl $(wildcard constraints/$(1)_*.sdc) $(call view_blocks_$(1),$(2))
+	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$$($(1)_SDC) FMT_VIEW_SDC=1 CORNER=$(2) INPUT_DB=$$< SPEF=$$(word 2,$$^) VIEW=$$@ \
+	  $(PNR) flow/view.tcl > $$(@D)/logs/view_$(2).log 2>&1 || { tail -n 30 $$(@D)/logs/view_$(2).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
+
+define level_abstract
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/11_eco.odb flow/view.tcl
+	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< VIEW=$$@ \
+	  $(PNR) flow/view.tcl > $$(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $$(@D)/logs/view_lef.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_abstract,$(level))))
+
+level_views_files = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+views-part: $(call level_views_files,fmt_part)
+views-top: $(call level_views_files,fmt_top)
+
+# Each view against full timing of its layout with the same parasitics, on the ports
+# listed for its level. A pair is a port and the clock that it is timed against.
+VIEW_CHECK_LOAD_PF ?= 0.010
+VIEW_CHECK_TOLERANCE_NS ?= 0.010
+VIEW_CHECK_INPUTS_fmt_part ?= cyc_start clk_core cyc_vector[0] clk_core cyc_vector[23] clk_core \
+  tsm_req clk_core tsm_wdata[0] clk_core bist_addr[0] clk_core
+VIEW_CHECK_OUTPUTS_fmt_part ?= ser_drive[0] clk_core ser_strobe[31] clk_core ser_strobe_fall[7] clk_core \
+  tsm_ack clk_core tsm_rdata[63] clk_core bist_fail[1] clk_core status_clamp[0] clk_core
+VIEW_CHECK_INPUTS_fmt_top ?= vec_valid clk_core vec_data[0] clk_core vec_data[63] clk_core \
+  s_axi_awvalid clk_core s_axi_wdata[0] clk_core jtag_tms tck jtag_tdi tck
+VIEW_CHECK_OUTPUTS_fmt_top ?= ser_drive[0] clk_core ser_strobe[127] clk_core ser_enable_fall[31] clk_core \
+  vec_ready clk_core axi_phase clk_core s_axi_rdata[0] clk_core s_axi_bvalid clk_core jtag_tdo tck
+
+define view_check
+$(BUILD)/$(1)/view_check/$(2).txt: $(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+    scripts/handoff/view_check.tcl
+	@mkdir -p $$(@D)/$(2)
+	@export LEVEL=$(1) CORNER=$(2) WORK_DIR=$$(@D)/$(2) VIEW=$$< SPEF=$$(word 2,$$^) REPORT=$$@.new \
+	  CHECK_INPUTS="$$(VIEW_CHECK_INPUTS_$(1))" CHECK_OUTPUTS="$$(VIEW_CHECK_OUTPUTS_$(1))" \
+	  RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/11_eco.odb SDC_FILE=$$($(1)_SDC) \
+	  BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FMT_VIEW_SDC=1 \
+	  LOAD_PF=$(VIEW_CHECK_LOAD_PF) TOLERANCE_NS=$(VIEW_CHECK_TOLERANCE_NS); \
+	  for phase in layout view; do \
+	    PHASE=$$$$phase $(PNR) scripts/handoff/view_check.tcl > $$(@D)/$(2)/$$$$phase.log 2>&1; status=$$$$?; \
+	    [ $$$$status -eq 0 ] || break; \
+	  done; \
+	  grep -h '^view check:' $$(@D)/$(2)/$$$$phase.log || tail -n 20 $$(@D)/$(2)/$$$$phase.log; \
+	  [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check,$(level),$(corner)))))
+
+view_check_files = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/view_check/$(corner).txt)
+view-check-part: $(call view_check_files,fmt_part)
+view-check-top: $(call view_check_files,fmt_top)
+
+.PHONY: views-part views-top view-check-part view-check-top
