@@ -1,9 +1,12 @@
-# Views of both routed levels; $(PNR) comes from tools/tools.mk
+# Views of both routed levels, and the hand-off folder built from them; $(PNR) comes from
+# tools/tools.mk
 
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_THREADS ?= 8
+HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := fmt_part fmt_top
+HANDOFF_MODES := func shift mbist
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # Sign-off corners: the flow's name, the name in the views, and the factor on extracted
@@ -91,3 +94,60 @@ view-check-part: $(call view_check_files,fmt_part)
 view-check-top: $(call view_check_files,fmt_top)
 
 .PHONY: views-part views-top view-check-part view-check-top
+
+# Hand-off folder: for each level the filled GDS, the abstract, timing views and
+# parasitics of each corner, the netlist with and without physical cells, and the
+# constraints of each mode as read on the routed layout
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner_name_$(corner)).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner_name_$(corner)).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+define level_handoff
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/11_eco.odb scripts/handoff/netlists.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< NETLIST=$(HANDOFF)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v \
+	  $(PNR) scripts/handoff/netlists.tcl > $(BUILD)/$(1)/logs/handoff_netlists.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_netlists.log; exit 1; }
+	@grep -h '^netlists:' $(BUILD)/$(1)/logs/handoff_netlists.log
+
+# Each mode's constraints read with both timing corners loaded, so that the reference
+# register of every port budget is the one nearest the mean arrival at both
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/11_eco.odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_common.sdc) \
+    scripts/handoff/constraints.tcl $(BUILD)/$(1)/parasitics/$(corner_name_slow).spef \
+    $(BUILD)/$(1)/parasitics/$(corner_name_fast).spef
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< CORNERS="slow fast" SDC_FILE=constraints/$(1)_$$*.sdc SDC_OUT=$$@ \
+	  SPEF_slow=$(BUILD)/$(1)/parasitics/$(corner_name_slow).spef SPEF_fast=$(BUILD)/$(1)/parasitics/$(corner_name_fast).spef \
+	  $(PNR) scripts/handoff/constraints.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_handoff,$(level))))
+
+define handoff_view
+$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).lib: $(BUILD)/$(1)/$(1)_$(2).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).spef: $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(level),$(corner)))))
+
+# The manifest is written afresh every time, because the commit and the sign-off reports
+# may have changed; files in the folder that are not hand-off files are removed first.
+handoff: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))
+	@find $(HANDOFF) -type f ! -path $(HANDOFF)/MANIFEST $(foreach file,$(HANDOFF_FILES),! -path $(file)) -print -delete | sed 's/^/removed: /'
+	@tclsh scripts/handoff/manifest.tcl -out $(HANDOFF)/MANIFEST -folder $(HANDOFF) -signoff $(BUILD)/signoff \
+	  -levels "$(HANDOFF_LEVELS)" -checks "$(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))"
+
+.PHONY: handoff
