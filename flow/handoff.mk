@@ -151,3 +151,35 @@ handoff: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(call view_check_fi
 	  -levels "$(HANDOFF_LEVELS)" -checks "$(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))"
 
 .PHONY: handoff
+
+# The three known risks on the routed levels, each corner in a session of its own: root-gate
+# enables across the spine (top), the mask shift beside the SRAM strips (partition), and
+# the mask outputs off one partition edge (both)
+RISK_ROOT_GATES ?= u_vector_dist.*u_gate.u_cell
+RISK_SHIFT_REGISTERS ?= u_channel*.u_merge_unit.merged_*
+RISK_SHIFT_CHANNELS ?= u_channel0.u_merge_unit.merged_* u_channel1.u_merge_unit.merged_*
+RISK_STRIP_DEPTH_UM ?= 60
+RISK_MASK_PORTS ?= ser_*
+# Sign-off's bar for registers on port paths of a level with macros
+RISK_PORT_SKEW_LIMIT_NS ?= 0.5
+RISK_CORNERS := slow fast
+risk_env_fmt_top = ROOT_GATES="$(RISK_ROOT_GATES)"
+risk_env_fmt_part = SHIFT_REGISTERS="$(RISK_SHIFT_REGISTERS)" SHIFT_CHANNELS="$(RISK_SHIFT_CHANNELS)" \
+  STRIP_DEPTH_UM=$(RISK_STRIP_DEPTH_UM)
+
+define level_risks
+$(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+    scripts/handoff/risks.tcl $(wildcard constraints/$(1)_*.sdc)
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) CORNER=$(2) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$$< SPEF=$$(word 2,$$^) SDC_FILE=$$($(1)_SDC) \
+	  MASK_PORTS="$(RISK_MASK_PORTS)" PORT_SKEW_LIMIT_NS=$(RISK_PORT_SKEW_LIMIT_NS) $$(risk_env_$(1)) \
+	  $(PNR) scripts/handoff/risks.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	@sed -n '/^risks:/,$$$$p' $$@.log > $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(RISK_CORNERS),$(eval $(call level_risks,$(level),$(corner)))))
+
+risks: $(foreach level,fmt_top fmt_part,$(foreach corner,$(RISK_CORNERS),$(BUILD)/risks/$(level)_$(corner).txt))
+	@cat $^
+
+.PHONY: risks
