@@ -1,47 +1,150 @@
 Northwich-FMT integration notes
 ===============================
 
-``fmt_top`` is delivered as one hard block. Its serializer outputs leave the south edge,
-where the serializers abut it, and every other signal enters on the west edge. Inside it
-four ``fmt_part`` partitions stand in a row along the south edge, ``u_part0`` at the west
-end and ``u_part3`` at the east end. Ports and registers are defined in the interface
-page, and sizes and budgets in the specification.
+``fmt_top`` is delivered as one hard block. Its 576 serializer outputs leave the south
+edge, where the serializers abut it, and every other signal enters or leaves on the west
+edge. Inside it, four ``fmt_part`` partitions stand in a row along the south edge,
+``u_part0`` at the west end and ``u_part3`` at the east end, and the two loop-buffer
+SRAMs lie against the north edge at the west end. Ports and registers are defined in the
+interface page, and sizes and budgets in the specification.
 
-Outline and pins
-----------------
+The tables below marked as taken from the layout are written by
+``scripts/handoff/layout_facts.tcl`` into ``doc/integration_layout.rst`` (``make
+layout-facts``), from the routed database and the abstract of each level. The commit
+they were taken from stands at the head of that file. Figures of timing are given with
+the run that measured them, and the last section lists what must be measured again on the
+final layout.
 
-The outline is fixed from the first synthesis and given by the block's LEF. The planned
-core is about 4,960 by 1,640 um (specification, section "Floorplan").
+Outline
+-------
 
-====== =================================================================================
-edge   ports
-====== =================================================================================
-south  the 576 ``ser_`` outputs, in four windows of about 414 um, one under the east part
-       of each partition. Window p carries channels 2p and 2p+1. Three supply taps per
-       net.
-west   ``clk_core``, the three resets, ``tck``, the ``vec_`` stream and ``axi_phase``, the
-       ``s_axi_`` port, the ``jtag_`` pins and the ``scan_`` ports (194 in all), above the
-       partition row
-north  three supply taps per net, and no signals
-east   none
-====== =================================================================================
+The outline was fixed at RTL freeze and is the ``SIZE`` of the block's LEF. Taken from
+the layout:
 
-Every ``ser_`` output is driven by a port buffer of the top from a register inside its
-partition, and changes only on clk_core. The serializers see enable and strobe at zero
-and every vernier at zero while a channel is idle, including during and after a core
-reset.
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top outline start
+   :end-before: .. fmt_top outline end
 
-Clocks
-------
+The partitions stand four rows (15.12 um) above the south edge. Those rows hold the port
+buffers of the ``ser_`` outputs, one under each partition pin.
 
-``clk_core`` (137.5 MHz) is the only functional clock port. Its insertion delay to any
-register or SRAM clock pin is at most 5.1 ns at the slow corner, and the serializers'
-clock must be balanced to the same insertion, because every port budget of the block
-counts from the mean clock arrival at its registers. ``clk_axi`` is generated inside and
-is not a port. ``tck`` (20 MHz) is asynchronous and reaches only the TAP.
+Pins
+----
 
-In scan shift the tester drives ``clk_core`` at 25 MHz, and it then clocks every scanned
-register of the block, the AXI domain included.
+Every signal pin lies on the die edge. The ``ser_`` outputs are on Metal4, and the west
+pins on Metal3 and Metal5, with ``clk_core`` on Metal5. Taken from the layout:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top windows start
+   :end-before: .. fmt_top windows end
+
+Window p carries channels 2p and 2p+1 (``ser_drive``, ``ser_enable`` and ``ser_strobe``
+bits 32p to 32p+31, and vernier bits 8p to 8p+7). Each top port sits straight below the
+partition pin that it comes from, so a window follows its partition's own output
+window. The windows are narrower than the first estimate of 415 um with a pin every 2.9
+um: the pins are packed two Metal4 tracks apart (0.96 um) in groups, over about 245 um
+east of the partition's channel 1 SRAM. The serializers' inputs must meet that pitch on
+Metal4, or the chip must fan the wires out below the edge.
+
+The single pins that the chip wires one by one are these:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top single start
+   :end-before: .. fmt_top single end
+
+Power
+-----
+
+The supply nets are VDD and VSS, with the SRAM array supply joined to VDD inside the
+block. The block's supply pins are its TopMetal2 stripes:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top supply_pins start
+   :end-before: .. fmt_top supply_pins end
+
+The narrow pair (4.5 um) lies over the port-buffer rows at the south edge, and the wide
+stripes (20 um, 50 um pitch) cover the rest. The block's IR analysis feeds the grid at
+six taps per net, three on the north edge and three on the south edge, at a sixth, half
+and five sixths of the width. The chip must connect each of them:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top taps start
+   :end-before: .. fmt_top taps end
+
+The block's static IR limit (2% at 1.25 times full-load power) counts from these taps
+inward. The drop of the chip's grid up to the taps is the chip's own.
+
+Keep-outs
+---------
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole block, so the
+chip routes nothing across it and reaches the pins only at the edge. Taken from the
+abstract:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top keepouts start
+   :end-before: .. fmt_top keepouts end
+
+The obstruction starts 0.63 um below the south edge, because the VSS rail of the bottom
+row is centred on the edge and the grid's vias to it reach further. The serializers
+abut that edge, so their own shapes on Metal1, Metal5 and TopMetal1 must keep the kit's
+spacing from those VSS shapes. On the other three edges the block keeps 10.08 um of core
+inset free of cells, and nothing of the block lies outside its outline there.
+
+Clocks and insertion
+--------------------
+
+``clk_core`` (137.5 MHz) is the only functional clock port. ``clk_axi`` is generated
+inside and is not a port. ``tck`` (20 MHz) is asynchronous and reaches only the TAP. In
+scan shift the tester drives ``clk_core`` at 25 MHz, and it then clocks every scanned
+register, the AXI domain included.
+
+Every port budget of the block counts from the mean clock arrival at its registers, so
+the serializers' clock must arrive at that mean, and the chip balances its own tree to
+the figures below. The insertion delay from the ``clk_core`` port to any register or
+SRAM clock pin is at most 5.1 ns at the slow corner.
+
+=============================================== ============ ======== ======== ====================
+figure (ns)                                     slow         typical  fast     measured by
+=============================================== ============ ======== ======== ====================
+mean arrival at the top's registers             3.610        2.227    1.476    sign-off, clocks
+arrival at the ``ser_`` launching registers     3.96 to 4.21                   ``check-insertion``
+largest insertion, flat                         4.570                          ``check-insertion``
+``ser_drive[0]`` clock to output at 10 fF, max  5.314        3.331    2.253    view check
+``ser_drive[0]`` clock to output at 10 fF, min  4.783        3.000    2.033    view check
+=============================================== ============ ======== ======== ====================
+
+These come from the same layout as the tables above. The first row is the sign-off command's
+``clock_arrival_clk_core_func_CORNER_ns`` on the top, whose registers the port budgets
+count from. The flat figures read both netlists with the hand-off parasitics at the slow
+corner. The clock-to-output figures are from the top's timing views, which agree with
+full timing of the layout to within 8 ps.
+
+Port budgets and loads
+----------------------
+
+The block was closed with the budgets below. The chip's side of each path may take the
+budget, counted from the block's mean clock arrival: an input must be at its pin by then,
+and an output's receiver gets that much before its next edge. The block took the rest of
+the period less the 0.22 ns setup uncertainty. Every output was timed into 10 fF
+(``set_load 0.010``), and every input driven by ``sg13g2_buf_4``. The least delays are
+zero: an input may change at the mean clock arrival and no earlier, and an output changes
+no earlier than that, so any hold time of the chip's receiving registers must come from
+its own wiring.
+
+====================================== ====== ========== ================ ================================
+ports                                  dir    clock      budget (ns)      note
+====================================== ====== ========== ================ ================================
+``vec_valid``, ``vec_data``            in     clk_core   3.6
+``vec_ready``, ``axi_phase``           out    clk_core   3.6
+``ser_*``                              out    clk_core   2.6              the serializers abut the block
+``s_axi_*``                            in/out clk_axi    6.5              clk_core in shift
+``jtag_tms``, ``jtag_tdi``             in     tck        20.0
+``jtag_tdo``                           out    tck        20.0             changes on falling tck
+``scan_en``, ``scan_in``, ``scan_out`` in/out clk_core   40% of a period  2.909 in func, 16.0 in shift
+``rst_core_n``, ``axi_rst_n``          in     none       one core period  asynchronous, no hold relation
+``trst_n``                             in     none       one core period  asynchronous, no hold relation
+====================================== ====== ========== ================ ================================
 
 The AXI phase
 -------------
@@ -57,63 +160,159 @@ stream's 3.6 ns against ``clk_core``.
 The master must take the phase from ``axi_phase`` again after every AXI reset and never
 count core cycles on its own.
 
-Power
------
-
-The supply nets are VDD and VSS, with the SRAM array supply joined to VDD inside the
-block. The block's grid is on TopMetal2 and is fed by six taps per net, three on the
-north edge and three on the south edge, at a sixth, half and five sixths of the block's
-width. The chip must connect every tap. The block's static IR limit (2% at 1.25 times
-full-load power) counts from these taps inward. The drop of the chip's grid up to the
-taps is the chip's own.
-
 Resets
 ------
 
 The three reset pins (``rst_core_n``, ``axi_rst_n``, ``trst_n``) are asynchronous and
 active low, and each is synchronized inside to its own clock. Each must stay low for at
-least two cycles of that clock while the clock runs. ``tck`` must therefore run while
+least two cycles of that clock while the clock runs, so ``tck`` must run while
 ``trst_n`` is low. At power-up all three are asserted, and no order of release is needed.
 Each reset acts on its own domain only. The interface page lists what each does, and the
 specification, section "Resets", gives the timing.
 
-Test and BIST access
---------------------
+Test mode and scan
+------------------
 
 All test control goes through the TAP (IEEE 1149.1, 4-bit instruction register, IDCODE
-0x1F0A8001). TEST_CTRL bit 0 sets test mode and bit 1 starts a memory BIST run, and
-BIST_STATUS gives the result.
+0x1F0A8001). Test mode is entered as follows:
 
-For scan, load TEST_CTRL with test mode set, then shift the ten chains on ``scan_in`` and
-``scan_out`` with ``scan_en`` high and ``clk_core`` at 25 MHz. ``scan_en`` does nothing
-outside test mode. In test mode the reset pins act directly on the registers, without
-their synchronizers. Chains 0 and 1 are the top's, and chains 2 + 2p and 3 + 2p belong
-to partition p.
+1. Release the resets with ``clk_core`` running at the shift rate (25 MHz).
+2. Load the instruction TEST_CTRL (0010) and shift 01 into its data register (bit 0 test
+   mode, bit 1 BIST start). The bit takes effect on Update-DR.
+3. Wait a few core cycles, then load BIST_STATUS (0011) and check that bit 22 reads 1,
+   which is test mode as the core sees it.
+4. Raise ``scan_en`` and shift. ``scan_in`` may change in the low phase of ``clk_core``,
+   and ``scan_out`` is taken there too.
 
-For BIST, stop the pattern, wait until no stream vector or timing-set access is pending,
-and set TEST_CTRL bit 1. BIST_STATUS then shows the run (bit 20) and finally the fail and
-done flags of each SRAM. A refused start shows in bit 21. A pass needs every done flag
-set and every fail flag clear. The SRAM contents are undefined afterwards, so vectors
-and timing sets must be loaded again.
+``scan_en`` does nothing outside test mode. In test mode the reset pins act directly on
+the registers, without their synchronizers, and every clock gate follows ``scan_en``, so
+a shift clocks every chain. The ten chains are listed below, taken from the layout.
+Chains 0 and 1 are the top's, and chains 2 + 2p and 3 + 2p run through partition p.
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top chains start
+   :end-before: .. fmt_top chains end
+
+A chain takes as many shifts as it has flops. Its lockup latches, placed where it passes
+from one clock branch to another, hold a bit for half a cycle and add no shift. The
+shift order of every chain is in the hand-off files ``fmt_top_scan_chains.txt`` and
+``fmt_part_scan_chains.txt``: one line per element, position 0 next to ``scan_in``, with
+the branch that clocks it. A partition chain's elements are in the partition's file, and
+the top's line for that chain names the partition instance and chain. The longest chain
+has 1,321 flops, so a full load takes 1,321 shifts (52.8 us at 25 MHz).
+
+Memory BIST
+-----------
+
+One BIST run tests all ten SRAMs with March C- (about 10 operations for each of the 256
+addresses, some 19 us at 137.5 MHz). It runs on ``clk_core`` at the functional rate:
+
+1. Stop the pattern (CONTROL.STOP), hold ``vec_valid`` low, and wait until STATUS reads
+   RUNNING, DRAINING, FILL_PARTIAL and TSM_BUSY low.
+2. Load TEST_CTRL (0010) and shift 10 into it (BIST start, test mode off).
+3. Load BIST_STATUS (0011) and read it until bit 20 (running) has been seen high and is
+   low again.
+4. The run passes when all ten done bits (19:10) are set and all ten fail bits (9:0) are
+   clear. Bit k belongs to SRAM k: 0 and 1 are the loop buffer (channels 0 to 3, then 4
+   to 7), and 2 + c is the timing-set SRAM of channel c.
+5. Shift 00 into TEST_CTRL, then load the vectors and timing sets again, because BIST
+   leaves the SRAM contents undefined.
+
+A start that arrives while the pattern runs or an access is pending is refused, and bit
+21 then reads 1. Clearing the start bit during the March, or ``trst_n``, aborts the run,
+and the done bits stay low. The same results can be read over AXI in BIST_RESULT.
 
 Hand-off views
 --------------
 
-Both levels are handed over as the views below, built by the Makefile from a clean
-checkout.
+``make handoff`` builds every view from a clean checkout into ``build/handoff``, one
+folder per level, and ends with ``build/handoff/MANIFEST``. The manifest gives each
+file's size and sha256, the commit that was built and whether the work tree differed from
+it, the agreement of each timing view with its layout, and each level's sign-off verdict
+where the sign-off report's inputs are those of the same commit ("not run" otherwise).
 
-============ ==============================================================================
-view         contents
-============ ==============================================================================
-GDS          the layout of ``fmt_top`` with the four partitions and ten SRAMs merged in,
-             and the layout of ``fmt_part``
-LEF          the abstract of ``fmt_top`` for the chip, and of ``fmt_part`` for the top
-Liberty      timing views of both levels at the slow and fast corners
-netlist      the final Verilog netlists of both levels, with scan chains stitched
-SPEF         parasitics of both levels, one file per corner
-SDC          the constraints of both levels for each mode (``func``, ``shift``, ``mbist``)
-============ ==============================================================================
+=================================== ========================================================
+file                                contents
+=================================== ========================================================
+LEVEL.gds                           the layout with metal fill, the partitions, SRAMs and
+                                    cells merged in
+LEVEL.lef                           the abstract: outline, pins and obstructions
+LEVEL.v                             the final netlist without physical cells (fill, decap,
+                                    taps, antenna diodes), for timing and equivalence
+LEVEL_physical.v                    the final netlist with every cell and the supply
+                                    connections, for LVS
+LEVEL_CORNER.lib                    the timing view at one corner
+LEVEL_CORNER.spef                   the parasitics at one corner
+LEVEL_MODE.sdc                      the constraints of one mode
+LEVEL_scan_chains.txt               the scan chains in shift order
+=================================== ========================================================
 
-The SRAMs are the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist`` and
-``RM_IHPSG13_1P_256x64_c2_bm_bist``, and the chip's own flow must read their views from the
-kit.
+The corners are those of sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The SRAMs' own views are the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+and ``RM_IHPSG13_1P_256x64_c2_bm_bist``, and the chip's flow must read them from the kit.
+Their fast corner is named ``fast_1p32V_m55C`` in the kit.
+
+The parasitics are extracted from the routed layout with the kit's rules, as sign-off
+extracts them. Ground and coupling capacitance are 12% above nominal at the slow corner
+and 12% below at the fast one, and resistance is nominal at all three. Each timing view
+is written from its own corner's parasitics, in a session that loads that corner alone.
+Its delay arcs carry no derate, so the chip applies its own, while its setup and hold
+arcs already hold the block's 5% derates inside. Read each view with the chip's derates
+and propagated clocks: the view's clock tree arcs give the latency only to a propagated
+clock.
+
+The constraints of each mode are the block's own, written from the routed layout. The
+port budgets count from one register near the mean arrival at both timing corners
+(``-reference_pin``), so the files name that register's clock pin and need the final
+netlist beside them. ``func`` and ``mbist`` have the same constraints. The reasons for
+the exceptions stand in the repository's ``constraints/`` files.
+
+To time the top flat, read ``fmt_part.v`` and ``fmt_top.v``, link ``fmt_top``, read the
+top's parasitics, and read the partition's once for each of ``u_part0`` to ``u_part3``
+with ``read_spef -path``. With the netlists without physical cells, a timer warns about
+the parasitics of the antenna diodes, which those netlists leave out. The diodes only
+load their nets by their pin capacitance.
+
+The partition
+-------------
+
+The partition's views are handed over beside the top's, for flat timing of the top and
+for a look inside it. It is placed four times in the same orientation and is not meant
+to be placed by the chip. Its outline, SRAMs and pins, taken from the layout:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_part outline start
+   :end-before: .. fmt_part outline end
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_part windows start
+   :end-before: .. fmt_part windows end
+
+Its supply pins are TopMetal1 stripes, which the top's TopMetal2 grid crosses, and its
+abstract blocks Metal1 to TopMetal1 over the whole outline:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_part supply_pins start
+   :end-before: .. fmt_part supply_pins end
+
+Figures to refresh
+------------------
+
+These figures describe the layout that the tables above were taken from, and must be
+measured again on the final layout before the notes are released:
+
+* every table taken from the layout (``make layout-facts``, then commit
+  ``doc/integration_layout.rst``);
+* the table in "Clocks and insertion": the sign-off run's clock figures, ``make
+  check-insertion`` on the final netlists and parasitics, and the view checks of ``make
+  handoff`` (``build/fmt_top/view_check/CORNER.txt``);
+* the view agreement in that section, from ``build/handoff/MANIFEST``;
+* the open items below.
+
+Open items
+----------
+
+* The south edge carries VSS shapes 0.63 um past the outline (see "Keep-outs"). The
+  serializers' abutment must allow for them, or the grid must stop its TopMetal1 stubs
+  and Metal5 vias at the edge.
+* The block is not signed off yet; the README lists what is open.
