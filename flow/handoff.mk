@@ -1,0 +1,218 @@
+# Views of both routed levels, and the hand-off folder built from them; $(PNR) comes from
+# tools/tools.mk
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_THREADS ?= 8
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := fmt_part fmt_top
+HANDOFF_MODES := func shift mbist
+HANDOFF_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# Sign-off corners: the flow's name, the name in the views, and the factor on extracted
+# capacitance that sign-off takes for the corner
+HANDOFF_CORNERS := slow typ fast
+corner_name_slow := slow_1p08V_125C
+corner_name_typ := typ_1p20V_25C
+corner_name_fast := fast_1p32V_m40C
+capacitance_slow := 1.12
+capacitance_typ := 1.0
+capacitance_fast := 0.88
+
+# Parasitics of a routed level at each sign-off corner. Sign-off extracts from the DEF
+# with the kit's rules, and so does this.
+define level_parasitics
+$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/parasitics/$(corner_name_$(corner)).spef) &: \
+    $(BUILD)/$(1)/11_eco.odb $(if $(filter fmt_top,$(1)),$(BUILD)/fmt_part/fmt_part.lef) scripts/handoff/extract.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) DEF=$(BUILD)/$(1)/11_eco.def \
+	  SPEF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner_name_$(corner)) $(capacitance_$(corner)))" \
+	  SPEF_PREFIX=$$(@D)/ $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(BUILD)/$(1)/logs/parasitics.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/parasitics.log; exit 1; }
+	@grep -h '^extract:' $(BUILD)/$(1)/logs/parasitics.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_parasitics,$(level))))
+
+# Abstracts and timing views. Each corner's view is written in a session of its own from
+# that corner's parasitics, and the top's reads the partition's of the same corner.
+view_blocks_fmt_top = $(BUILD)/fmt_part/fmt_part_$(1).lib
+
+define level_view
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+    flow/view.tcl $(wildcard constraints/$(1)_*.sdc) $(call view_blocks_$(1),$(2))
+	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$$($(1)_SDC) FMT_VIEW_SDC=1 CORNER=$(2) INPUT_DB=$$< SPEF=$$(word 2,$$^) VIEW=$$@ \
+	  $(PNR) flow/view.tcl > $$(@D)/logs/view_$(2).log 2>&1 || { tail -n 30 $$(@D)/logs/view_$(2).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
+
+define level_abstract
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/11_eco.odb flow/view.tcl
+	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< VIEW=$$@ \
+	  $(PNR) flow/view.tcl > $$(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $$(@D)/logs/view_lef.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_abstract,$(level))))
+
+level_views_files = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+views-part: $(call level_views_files,fmt_part)
+views-top: $(call level_views_files,fmt_top)
+
+# Each view against full timing of its layout with the same parasitics, on the ports
+# listed for its level. A pair is a port and the clock that it is timed against.
+VIEW_CHECK_LOAD_PF ?= 0.010
+VIEW_CHECK_TOLERANCE_NS ?= 0.010
+VIEW_CHECK_INPUTS_fmt_part ?= cyc_start clk_core cyc_vector[0] clk_core cyc_vector[23] clk_core \
+  tsm_req clk_core tsm_wdata[0] clk_core bist_addr[0] clk_core
+VIEW_CHECK_OUTPUTS_fmt_part ?= ser_drive[0] clk_core ser_strobe[31] clk_core ser_strobe_fall[7] clk_core \
+  tsm_ack clk_core tsm_rdata[63] clk_core bist_fail[1] clk_core status_clamp[0] clk_core
+VIEW_CHECK_INPUTS_fmt_top ?= vec_valid clk_core vec_data[0] clk_core vec_data[63] clk_core \
+  s_axi_awvalid clk_core s_axi_wdata[0] clk_core jtag_tms tck jtag_tdi tck
+VIEW_CHECK_OUTPUTS_fmt_top ?= ser_drive[0] clk_core ser_strobe[127] clk_core ser_enable_fall[31] clk_core \
+  vec_ready clk_core axi_phase clk_core s_axi_rdata[0] clk_core s_axi_bvalid clk_core jtag_tdo tck
+
+define view_check
+$(BUILD)/$(1)/view_check/$(2).txt: $(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+    scripts/handoff/view_check.tcl
+	@mkdir -p $$(@D)/$(2)
+	@export LEVEL=$(1) CORNER=$(2) WORK_DIR=$$(@D)/$(2) VIEW=$$< SPEF=$$(word 2,$$^) REPORT=$$@.new \
+	  CHECK_INPUTS="$$(VIEW_CHECK_INPUTS_$(1))" CHECK_OUTPUTS="$$(VIEW_CHECK_OUTPUTS_$(1))" \
+	  RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/11_eco.odb SDC_FILE=$$($(1)_SDC) \
+	  BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FMT_VIEW_SDC=1 \
+	  LOAD_PF=$(VIEW_CHECK_LOAD_PF) TOLERANCE_NS=$(VIEW_CHECK_TOLERANCE_NS); \
+	  for phase in layout view; do \
+	    PHASE=$$$$phase $(PNR) scripts/handoff/view_check.tcl > $$(@D)/$(2)/$$$$phase.log 2>&1; status=$$$$?; \
+	    [ $$$$status -eq 0 ] || break; \
+	  done; \
+	  grep -h '^view check:' $$(@D)/$(2)/$$$$phase.log || tail -n 20 $$(@D)/$(2)/$$$$phase.log; \
+	  [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check,$(level),$(corner)))))
+
+view_check_files = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/view_check/$(corner).txt)
+view-check-part: $(call view_check_files,fmt_part)
+view-check-top: $(call view_check_files,fmt_top)
+
+.PHONY: views-part views-top view-check-part view-check-top
+
+# Hand-off folder: for each level the filled GDS, the abstract, timing views and
+# parasitics of each corner, the netlist with and without physical cells, the scan
+# chains, and the constraints of each mode as read on the routed layout
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan_chains.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner_name_$(corner)).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner_name_$(corner)).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+define level_handoff
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Scan chains in shift order, as stitched
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/11_eco.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/scan_chains.txt $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/11_eco.odb scripts/handoff/netlists.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< NETLIST=$(HANDOFF)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v \
+	  $(PNR) scripts/handoff/netlists.tcl > $(BUILD)/$(1)/logs/handoff_netlists.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_netlists.log; exit 1; }
+	@grep -h '^netlists:' $(BUILD)/$(1)/logs/handoff_netlists.log
+
+# Each mode's constraints read with both timing corners loaded, so that the reference
+# register of every port budget is the one nearest the mean arrival at both
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/11_eco.odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_common.sdc) \
+    scripts/handoff/constraints.tcl $(BUILD)/$(1)/parasitics/$(corner_name_slow).spef \
+    $(BUILD)/$(1)/parasitics/$(corner_name_fast).spef
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< CORNERS="slow fast" SDC_FILE=constraints/$(1)_$$*.sdc SDC_OUT=$$@ \
+	  SPEF_slow=$(BUILD)/$(1)/parasitics/$(corner_name_slow).spef SPEF_fast=$(BUILD)/$(1)/parasitics/$(corner_name_fast).spef \
+	  $(PNR) scripts/handoff/constraints.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_handoff,$(level))))
+
+define handoff_view
+$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).lib: $(BUILD)/$(1)/$(1)_$(2).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).spef: $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(level),$(corner)))))
+
+# The manifest is written afresh every time, because the commit and the sign-off reports
+# may have changed; files in the folder that are not hand-off files are removed first.
+handoff: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))
+	@find $(HANDOFF) -type f ! -path $(HANDOFF)/MANIFEST $(foreach file,$(HANDOFF_FILES),! -path $(file)) -print -delete | sed 's/^/removed: /'
+	@tclsh scripts/handoff/manifest.tcl -out $(HANDOFF)/MANIFEST -folder $(HANDOFF) -signoff $(BUILD)/signoff \
+	  -levels "$(HANDOFF_LEVELS)" -checks "$(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))"
+
+.PHONY: handoff
+
+# The three known risks on the routed levels, each corner in a session of its own: root-gate
+# enables across the spine (top), the mask shift beside the SRAM strips (partition), and
+# the mask outputs off one partition edge (both)
+RISK_ROOT_GATES ?= u_vector_dist.*u_gate.u_cell
+RISK_SHIFT_REGISTERS ?= u_channel*.u_merge_unit.merged_*
+RISK_SHIFT_CHANNELS ?= u_channel0.u_merge_unit.merged_* u_channel1.u_merge_unit.merged_*
+RISK_STRIP_DEPTH_UM ?= 60
+RISK_MASK_PORTS ?= ser_*
+# Sign-off's bar for registers on port paths of a level with macros
+RISK_PORT_SKEW_LIMIT_NS ?= 0.5
+RISK_CORNERS := slow fast
+risk_env_fmt_top = ROOT_GATES="$(RISK_ROOT_GATES)"
+risk_env_fmt_part = SHIFT_REGISTERS="$(RISK_SHIFT_REGISTERS)" SHIFT_CHANNELS="$(RISK_SHIFT_CHANNELS)" \
+  STRIP_DEPTH_UM=$(RISK_STRIP_DEPTH_UM)
+
+define level_risks
+$(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+    scripts/handoff/risks.tcl $(wildcard constraints/$(1)_*.sdc)
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) CORNER=$(2) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$$< SPEF=$$(word 2,$$^) SDC_FILE=$$($(1)_SDC) \
+	  MASK_PORTS="$(RISK_MASK_PORTS)" PORT_SKEW_LIMIT_NS=$(RISK_PORT_SKEW_LIMIT_NS) $$(risk_env_$(1)) \
+	  $(PNR) scripts/handoff/risks.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	@sed -n '/^risks:/,$$$$p' $$@.log > $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(RISK_CORNERS),$(eval $(call level_risks,$(level),$(corner)))))
+
+risks: $(foreach level,fmt_top fmt_part,$(foreach corner,$(RISK_CORNERS),$(BUILD)/risks/$(level)_$(corner).txt))
+	@cat $^
+
+.PHONY: risks
+
+# Layout facts for the integration notes, from the routed levels. The target rewrites the
+# committed doc/integration_layout.rst, so it runs only when asked for.
+FACTS_PIN_GROUPS_fmt_part := ser_* cyc_* tsm_* bist_* status_* scan_* clk_core rst_core_n
+FACTS_PIN_GROUPS_fmt_top := {ser_* u_part0} {ser_* u_part1} {ser_* u_part2} {ser_* u_part3} vec_* s_axi_* \
+  jtag_* scan_*
+FACTS_SINGLE_PINS_fmt_part :=
+FACTS_SINGLE_PINS_fmt_top := clk_core tck rst_core_n axi_rst_n trst_n axi_phase vec_valid vec_ready scan_en jtag_*
+FACTS_SOURCES_fmt_top := $(BUILD)/fmt_top/power_sources.toml
+FACTS_CHAINS_fmt_top := $(BUILD)/fmt_part/scan_chains.txt $(BUILD)/fmt_top/scan_chains.txt
+
+define level_facts
+$(BUILD)/$(1)/layout_facts.rst: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/$(1).lef scripts/handoff/layout_facts.tcl
+	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$$< LEF=$$(word 2,$$^) FACTS=$$@ PIN_GROUPS='$$(FACTS_PIN_GROUPS_$(1))' \
+	  SINGLE_PINS='$$(FACTS_SINGLE_PINS_$(1))' SOURCES='$$(FACTS_SOURCES_$(1))' CHAINS='$$(FACTS_CHAINS_$(1))' \
+	  $(PNR) scripts/handoff/layout_facts.tcl > $$(@D)/logs/layout_facts.log 2>&1 \
+	  || { tail -n 20 $$(@D)/logs/layout_facts.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_facts,$(level))))
+
+layout-facts: $(BUILD)/fmt_part/layout_facts.rst $(BUILD)/fmt_top/layout_facts.rst
+	@{ echo ".. Generated by scripts/handoff/layout_facts.tcl (make layout-facts) from the routed layouts"; \
+	  echo "   of commit $$(git rev-parse --short=12 HEAD)$$(git diff --quiet HEAD -- . ':!doc' || echo ' with changes'). The integration notes include its parts."; \
+	  echo; cat $^; } > doc/integration_layout.rst
+	@echo "layout facts: doc/integration_layout.rst"
+
+.PHONY: layout-facts
