@@ -1,4 +1,4 @@
-# fmt_top, scan shift
+# fmt_top, scan shift and capture
 
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 
@@ -8,7 +8,7 @@ create_clock -name tck -period 50.0 [get_ports tck]
 # AXI reset synchronizers are bypassed
 set_case_analysis 1 [get_pins {u_jtag_tap.test_mode$*/Q}]
 
-# Only shift paths are timed here, because capture runs at the functional clock
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, because the stuck-at capture cycle runs at the same 40 ns test
+# clock as shift, so both the scan and the functional inputs of every flop are timed here
 
 source [file join [file dirname [info script]] fmt_top_common.sdc]

@@ -87,7 +87,15 @@ scheme = "synchroniser"
 from = ["u_jtag_tap.bist_start", "u_loop_buffer.u_collar_high.done", "u_loop_buffer.u_collar_high.fail", "u_loop_buffer.u_collar_low.done", "u_loop_buffer.u_collar_low.fail", "u_mbist_ctrl.active", "u_mbist_ctrl.refused_flag", "u_clock_reset.u_test_mode_sync.data_out", "u_part*.bist_done", "u_part*.bist_fail"]
 reason = "two-flop synchronizers in jtag_tap's status path and in mbist_ctrl's start path"
 
-# Reset pins into their reset synchronizers; test mode bypasses the core's and has no entry
+# Test mode bypasses the core and AXI reset synchronizers, so in shift and capture both
+# pins clear their registers directly
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the core and AXI reset synchronizers for scan control, and the tester holds both pins high through shift and capture"
+
+# Reset pins into their reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -96,17 +104,17 @@ modes = ["func", "mbist"]
 reason = "rst_core_n enters its own three-stage reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-to = ["u_clock_reset.u_tap_reset.first_stage", "u_clock_reset.u_tap_reset.rst_n"]
-modes = ["func", "mbist"]
-reason = "trst_n clears the TAP's two-stage reset synchronizer at once and is released on tck"
-
-[[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
 modes = ["func", "mbist"]
 reason = "axi_rst_n enters its reset synchronizer; synthesis built the test bypass mux of reset_sync with a consensus term (pin AND last stage), through which the pin reaches the AXI registers' clears, but with test mode low that term cannot change the mux output"
+
+# The TAP reset is never bypassed, so this holds in test mode too
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_clock_reset.u_tap_reset.first_stage", "u_clock_reset.u_tap_reset.rst_n"]
+reason = "trst_n clears the TAP's two-stage reset synchronizer at once and is released on tck"
 
 [[timing.offset]]
 name = ["u_clock_reset.divider*"]
