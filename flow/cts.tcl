@@ -1,6 +1,11 @@
 # clock tree, then timing and hold repair against the propagated clocks
 
 source flow/setup.tcl
+
+# The test modes join after the tree. Were their scenes there when the functional
+# constraints are read again, the mean clock arrival would count the AXI registers, which
+# are on clk_core only in test mode, and a functional port budget could refer to one.
+set functional_only 1
 source flow/timing.tcl
 
 estimate_parasitics -placement
@@ -26,8 +31,8 @@ foreach net_name $cts(small_clock_nets) {
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
-set_propagated_clock [all_clocks]
+set functional_only 0
+read_modes
 estimate_parasitics -placement
 
 # Taps: a sink is moved up its own branch to the tree net whose driver arrives nearest

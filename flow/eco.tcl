@@ -1,5 +1,5 @@
-# ECO on the routed database: hold repair on extracted parasitics at the slow and fast
-# corners, then incremental placement and routing of the touched nets
+# ECO on the routed database: hold repair on extracted parasitics in every mode at the
+# slow and fast corners, then incremental placement and routing of the touched nets
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -14,8 +14,8 @@ foreach {layers adjustment} $groute(adjustments) {
 # margin covers the difference.
 extract_parasitics -ext_model_file $platform_dir/$route(rcx_rules)
 write_spef $results/logs/11_eco_before.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/logs/11_eco_before.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $results/logs/11_eco_before.spef
 }
 puts [format "eco: before, hold %.3f ns, setup %.3f ns" [sta::worst_slack -min] [sta::worst_slack -max]]
 
@@ -37,8 +37,8 @@ write_verilog -remove_cells $route(netlist_skip) $results/final.v
 
 extract_parasitics -ext_model_file $platform_dir/$route(rcx_rules)
 write_spef $results/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/final.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $results/final.spef
 }
 report_insertion $results/logs/11_eco_insertion.rpt
 report_placed_timing 11_eco extracted

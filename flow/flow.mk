@@ -7,13 +7,17 @@ STRICT_CONSTRAINTS ?= 1
 
 PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_gplace 7_dplace
 ROUTE_STAGES := 8_cts 9_groute 10_route 11_eco
-# Hold is repaired at the slow and fast corners together
+# Hold is repaired at the slow and fast corners together, in every mode
 MULTI_CORNER_STAGES := 8_cts 9_groute 11_eco
 
 fmt_part_NETLIST ?= $(BUILD)/fmt_part/synth.v
 fmt_part_SDC ?= constraints/fmt_part_func.sdc
 fmt_top_NETLIST ?= $(BUILD)/fmt_top/synth.v
 fmt_top_SDC ?= constraints/fmt_top_func.sdc
+# Further modes that every stage times and repairs beside the functional one. The memory
+# BIST constraints are those of the functional mode.
+fmt_part_MODE_SDCS ?= constraints/fmt_part_shift.sdc
+fmt_top_MODE_SDCS ?= constraints/fmt_top_shift.sdc
 
 level_of = $(patsubst %/,%,$(dir $(1)))
 stage_script = flow/$(word 2,$(subst _, ,$(notdir $(1)))).tcl
@@ -38,7 +42,7 @@ define run_stage
 	@mkdir -p $(@D)/logs
 	@echo "$* $(notdir $(basename $@))"
 	@LEVEL=$* RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=$(STRICT_CONSTRAINTS) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$($*_NETLIST) SDC_FILE=$($*_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$($*_NETLIST) SDC_FILE=$($*_SDC) MODE_SDC_FILES="$($*_MODE_SDCS)" \
 	  $(if $(filter $(MULTI_CORNER_STAGES),$(notdir $(basename $@))),CORNERS="slow fast") \
 	  $(if $(1),INPUT_DB=$(1)) OUTPUT_DB=$@ \
 	  /usr/bin/time -f "$(notdir $(basename $@)): %e s, %M kB" \

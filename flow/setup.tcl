@@ -17,13 +17,16 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
   define_corners {*}$corners
 }
 foreach library_corner $corners {
-  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
-  read_liberty {*}$corner_option $cell_libs($library_corner)
+  set corner_libs($library_corner) [list $cell_libs($library_corner)]
   foreach master $design(srams) {
-    read_liberty {*}$corner_option $platform_dir/lib/${master}_$sram_corners($library_corner).lib
+    lappend corner_libs($library_corner) $platform_dir/lib/${master}_$sram_corners($library_corner).lib
   }
   foreach block $design(blocks) {
-    read_liberty {*}$corner_option $::env(BLOCKS_DIR)/$block/${block}_$library_corner.lib
+    lappend corner_libs($library_corner) $::env(BLOCKS_DIR)/$block/${block}_$library_corner.lib
+  }
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach library $corner_libs($library_corner) {
+    read_liberty {*}$corner_option $library
   }
 }
 

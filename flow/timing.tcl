@@ -1,11 +1,52 @@
 # timing as the SDC gives it (uncertainty, 5% derates); clocks propagate once ::clock_tree_built is 1
 
-with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
+# Modes: the functional SDC, then each of MODE_SDC_FILES (scan shift and capture) as a
+# mode named by the end of its file name, timed at the stage's corners in scenes of its
+# own. Repairs then see every mode, so hold in the test clock's capture is repaired too.
+# The procedure runs again after the tree, when port budgets follow it. A stage that
+# reads its constraints twice sets functional_only for the first reading (see cts.tcl).
+proc read_modes {} {
+  set ::sdc_messages ""
+  set ::modes [list func]
+  set_mode func
+  with_output_to_variable messages {read_sdc $::env(SDC_FILE)}
+  append ::sdc_messages $messages
+  if {[info exists ::env(MODE_SDC_FILES)] && !([info exists ::functional_only] && $::functional_only)} {
+    foreach file $::env(MODE_SDC_FILES) {
+      set mode [lindex [split [file rootname [file tail $file]] _] end]
+      lappend ::modes $mode
+
+      # A new mode is read once before its scenes are made, because switching to a mode
+      # without a scene takes the current scene away from its own mode. The second
+      # reading finds the mean clock arrival in the mode's own scenes.
+      if {$mode ni [lmap known [get_modes] {get_name $known}]} {
+        with_output_to_variable messages {read_sdc -mode $mode $file}
+
+        # With one corner the functional mode has the default scene, which the first new
+        # scene would replace, so it gets a scene of its own first.
+        if {[lmap scene [get_scenes] {get_name $scene}] eq "default"} {
+          define_scene $::corner -mode func -liberty $::corner_libs($::corner)
+        }
+        foreach library_corner $::corners {
+          define_scene ${mode}_$library_corner -mode $mode -liberty $::corner_libs($library_corner)
+        }
+      }
+      with_output_to_variable messages {read_sdc -mode $mode $file}
+      append ::sdc_messages $messages
+    }
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+read_modes
 puts -nonewline $sdc_messages
 source $rc_script
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # Clock arrival at every register and macro clock pin of the core clocks, latest first
 proc report_insertion {file} {
@@ -40,11 +81,21 @@ proc report_placed_timing {stage {parasitics -placement}} {
     estimate_parasitics $parasitics
   }
   set report $::results/logs/${stage}_timing.rpt
-  with_output_to_variable setup_findings {check_setup -verbose}
+  set setup_findings ""
+  foreach mode $::modes {
+    set_mode $mode
+    with_output_to_variable findings {check_setup -verbose}
+    append setup_findings $findings
+  }
+  set_mode func
   report_wns > $report
   report_tns >> $report
   report_worst_slack -min >> $report
   set stream [open $report a]
+  foreach scene [get_scenes] {
+    puts $stream [format "scene %s: WNS %.3f ns, hold %.3f ns" [get_name $scene] \
+      [sta::worst_slack -max -scene [get_name $scene]] [sta::worst_slack -min -scene [get_name $scene]]]
+  }
   puts $stream "check_setup:\n$setup_findings"
   puts $stream "constraints as read:\n$::sdc_messages"
   close $stream
