@@ -13,4 +13,8 @@ create_clock -name tck -period 50.0 [get_ports tck]
 # Test mode is off, so the divider drives clk_axi and the reset synchronizers are in use
 set_case_analysis 0 [get_pins {u_jtag_tap.test_mode$*/Q}]
 
+# Test mode is off, so no flop selects its scan data and the scan inputs are idle. Their
+# paths are timed in shift, at the test clock.
+set_case_analysis 0 [get_ports scan_in*]
+
 source [file join [file dirname [info script]] fmt_top_common.sdc]
