@@ -91,10 +91,17 @@ proc tap_net {iterm target} {
 
 set tapped 0
 foreach entry $cts(taps) {
-  lassign $entry pin_name target
+  lassign $entry pattern target
   if {[regexp {^mean(.*)$} $target -> offset]} {
     set target [expr {[register_mean $cts(block_clock)] + ($offset eq "" ? 0.0 : $offset)}]
   }
+
+  # The flop's cell name carries the kind that synthesis gave it, so it is found by pattern.
+  set tap_pins [get_pins -quiet $pattern]
+  if {[llength $tap_pins] != 1} {
+    error "cts: the tap pattern $pattern matches [llength $tap_pins] pins"
+  }
+  set pin_name [get_full_name $tap_pins]
   set iterm [$block findITerm $pin_name]
   set best [tap_net $iterm $target]
   if {$best eq ""} {

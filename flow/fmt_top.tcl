@@ -143,8 +143,8 @@ set cts(small_clock_nets) {}
 # arrival of the core registers; its tap is taken 0.4 ns early, because the tap's own
 # buffer and wire take about that much.
 set cts(taps) {
-  {u_clock_reset.divider$_DFF_P_/CLK 1.0}
-  {u_clock_reset.axi_phase$_DFF_P_/CLK mean-0.4}
+  {u_clock_reset.divider$*/CLK 1.0}
+  {u_clock_reset.axi_phase$*/CLK mean-0.4}
 }
 set cts(tap_buffer) sg13g2_buf_4
 # Partition clock pins are delayed until the registers inside arrive with the top's own.
