@@ -1,5 +1,6 @@
 rtl/common/clock_mux.sv
 rtl/common/sync_cell.sv
+rtl/common/reset_mux.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_sync_async.sv
 rtl/common/sram_256x48.sv

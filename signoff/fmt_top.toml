@@ -101,13 +101,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_clock_reset.u_core_reset.stages"]
 modes = ["func", "mbist"]
-reason = "rst_core_n enters its own three-stage reset synchronizer"
+reason = "rst_core_n enters its own three-stage reset synchronizer, whose test bypass is a kit mux held to the synchronizer by test mode"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["axi_rst_n"]
+to = ["u_clock_reset.u_axi_reset.stages"]
 modes = ["func", "mbist"]
-reason = "axi_rst_n enters its reset synchronizer; synthesis built the test bypass mux of reset_sync with a consensus term (pin AND last stage), through which the pin reaches the AXI registers' clears, but with test mode low that term cannot change the mux output"
+reason = "axi_rst_n enters its own three-stage reset synchronizer, whose test bypass is a kit mux held to the synchronizer by test mode"
 
 # The TAP reset is never bypassed, so this holds in test mode too
 [[crossing]]

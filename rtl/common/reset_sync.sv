@@ -17,7 +17,20 @@ module reset_sync (
     stages <= {stages[1:0], rst_in_n};
   end
 
-  assign quiesce_n = test_mode ? rst_in_n : stages[1];
-  assign rst_n = test_mode ? rst_in_n : stages[2];
+  // The test bypass sits on kit muxes. Built of gates, it had a consensus term (pin and
+  // last stage) that let the pin reach the clears with test mode low.
+  reset_mux u_quiesce_mux (
+    .rst_func_n(stages[1]),
+    .rst_test_n(rst_in_n),
+    .select_test(test_mode),
+    .rst_out_n(quiesce_n)
+  );
+
+  reset_mux u_reset_mux (
+    .rst_func_n(stages[2]),
+    .rst_test_n(rst_in_n),
+    .select_test(test_mode),
+    .rst_out_n(rst_n)
+  );
 
 endmodule
