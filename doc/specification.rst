@@ -538,13 +538,15 @@ Modes
 mode   what runs
 ====== ================================================================================
 func   pattern runs, fills and timing-set accesses, clk_core at 7.272 ns
-shift  scan shift, with clk_core at 40 ns (25 MHz) clocking every scanned register
+shift  scan shift and capture, clk_core at 40 ns (25 MHz) on every scanned register
 mbist  March on all ten SRAMs through their BIST ports, clk_core at 7.272 ns
 ====== ================================================================================
 
 In ``shift`` the TAP's test mode bit switches the AXI domain onto clk_core through the
 test clock mux, bypasses the reset synchronizers (the reset pins then act directly), and
-lets every clock gate's test enable follow ``scan_en``.
+lets every clock gate's test enable follow ``scan_en``. The capture cycle of a scan
+pattern runs in the same mode at the same 40 ns clock, so this mode is timed with
+``scan_en`` free and covers shift and capture paths at both corners.
 
 Resets
 ~~~~~~
@@ -667,6 +669,14 @@ Scan uses mux-D flops in ten chains. Chains 0 and 1 are the top's, and chains 2 
 switched onto clk_core by the test clock mux. The TAP's test mode bit (TEST_CTRL bit 0)
 puts the design into test mode, and ``scan_en`` acts only in test mode. Every clock
 gate's test enable follows ``scan_en`` there, so a shift clocks every chain.
+
+A stuck-at pattern captures at the test clock too, never at the functional clock. After
+the last shift the tester lowers ``scan_en`` for one 40 ns cycle of clk_core, in which
+every flop loads its functional input (the AXI registers included, since they stay on
+clk_core), and then raises it for the next shift. In test mode the reset pins bypass
+their synchronizers through a kit multiplexer in each synchronizer and act directly on
+the clears, so the tester holds ``rst_core_n`` and ``axi_rst_n`` high through shift and
+capture.
 
 Chains follow the clock trees. Where a chain passes from one tree or root-gated branch
 to another, a lockup latch that is open while the clock is low is placed between the
