@@ -27,3 +27,5 @@ signoff-2,fmt_top,signoff,0.879,0.000,0.133,0,0,,51.0,divider tapped at 1.0 ns; 
 signoff-4,fmt_part,signoff,0.714,0.000,0.151,0,0,307667.8,60.8,final whole run with --record: OPEN; mutants control 60% against 70% (pending)
 signoff-4,fmt_top,signoff,0.682,0.000,0.135,0,0,182252.9,51.0,final whole run with --record: OPEN; 29 checks pass; levels open through the partition
 irfix-1,fmt_top,routed ECO,0.725,0.000,0.139,0,0,,51.0,TopMetal2 pair over the port-buffer rows: own IR VDD 1.414% to 0.255% (runs/fmt_top-6-ir-grid.rst)
+scan-1,fmt_part,signoff,0.849,0.000,0.161,0,0,,,timing checks only: shift mode with scan_en free timed and repaired in every stage (runs/fmt_top-7-scan-capture.rst)
+scan-1,fmt_top,signoff,0.771,0.000,0.101,0,0,,,timing checks only: shift mode repaired; reset bypass on a kit mux; scan inputs idle in func (runs/fmt_top-7-scan-capture.rst)
