@@ -329,3 +329,12 @@ The bist_ command fields take the same path through the partition to both SRAMs,
 ``bist_mode`` and the memory enables keep the relation that the top gives them. A cycle
 in which ``cyc_valid`` is high on the ports shows its first slice on the ``ser_`` ports
 six cycles later. ``tsm_req`` arrives only while ``cyc_active`` is zero and no BIST runs.
+
+A ``cyc_start`` acts at its own cycle of the ports. The ``ser_`` outputs of that cycle and
+of every later one show nothing of the vectors before it, while the cycles before it are
+sent as usual, and a vector in the same cycle as ``cyc_start`` belongs to the new run. At
+the top a start always follows a full drain, so there is no tail left to clear, but the
+partition does not rely on it. The ``status_`` bits of a vector are set by the time its
+first slice is on the ``ser_`` ports. ``cyc_start`` clears them by the time its own cycle
+reaches the ``ser_`` ports, and a vector that came up to three cycles before it may still
+set bits after the clear.

@@ -482,6 +482,39 @@ package fmt_model_pkg;
     endfunction
   endclass
 
+  // The two channels of a partition as seen at its ports, one core cycle of the cyc_
+  // ports at a time. A start clears the pending tails of both channels, a channel that
+  // is not active shows idle masks and keeps no tail, and a valid cycle issues one vector
+  // on every active channel. The sticky events of the cycle are left in events, with bit
+  // 0 clamp, 1 widen, 2 conflict and 3 cut.
+  class fmt_partition_model;
+    fmt_channel_model channel[2];
+    logic [3:0] events[2];
+
+    function new();
+      for (int ch = 0; ch < 2; ch++) channel[ch] = new();
+      events = '{4'd0, 4'd0};
+    endfunction
+
+    function void reset();
+      for (int ch = 0; ch < 2; ch++) channel[ch].reset();
+      events = '{4'd0, 4'd0};
+    endfunction
+
+    function void slot(longint cycle, bit start, bit valid, int phase, logic [23:0] vector,
+                       logic [1:0] active, logic [63:0] sets[2], output lane_t lanes[2][3]);
+      for (int ch = 0; ch < 2; ch++) begin
+        if (start || !active[ch]) channel[ch].start(active[ch]);
+        channel[ch].enabled = active[ch];
+        channel[ch].running = active[ch];
+        channel[ch].clear_sticky();
+        if (valid) channel[ch].issue(cycle, phase, vector[12*ch +: 4], sets[ch]);
+        channel[ch].step(cycle, lanes[ch]);
+        events[ch] = channel[ch].sticky();
+      end
+    endfunction
+  endclass
+
   // Phase accumulator and loop sequencer
   class fmt_sequencer;
     bit running;

@@ -20,7 +20,7 @@ BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(shell cat tb/bench.f)
 # The simulator command comes from the tool include; it takes a file list and plusargs.
 BENCH_SIM ?=
 
-.PHONY: bench-verilator bench-sim bench-model
+.PHONY: bench-verilator bench-sim bench-model bench-part
 
 $(BENCH_BUILD)/sources.f: rtl/part.f rtl/top.f tb/bench.f tb/bench.mk
 	mkdir -p $(BENCH_BUILD)
@@ -59,6 +59,29 @@ bench-sim: $(BENCH_BUILD)/sources.f
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/sim_$$test.log | tail -1); \
 	  [ -n "$$result" ] || result="BENCH FAIL (no verdict)"; \
 	  printf '%-16s %-12s %6.2f s\n' $$test "$$result" $$(echo "$$t1 - $$t0" | bc); \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The partition's own bench, driven at its ports
+BENCH_PART_TESTS ?= restart workload
+BENCH_PART_SOURCES = $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.v \
+  $(shell cat rtl/part.f) model/fmt_model.sv tb/fmt_part_tb.sv
+
+$(BENCH_BUILD)/part/Vfmt_part_tb: $(BENCH_PART_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -DFUNCTIONAL \
+	  --top-module fmt_part_tb -Mdir $(BENCH_BUILD)/part $(BENCH_PART_SOURCES)
+
+bench-part: $(BENCH_BUILD)/part/Vfmt_part_tb
+	@failed=0; \
+	for test in $(BENCH_PART_TESTS); do \
+	  $(BENCH_BUILD)/part/Vfmt_part_tb +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_BUILD)/part_$$test.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/part_$$test.log | tail -1); \
+	  [ -n "$$result" ] || result="BENCH FAIL (no verdict)"; \
+	  printf '%-16s %s\n' $$test "$$result"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]

@@ -190,6 +190,33 @@ module fmt_model_tb;
     expect_lane("hold release", MASK_ENABLE, 16'h003F, 4'd0, 4'd9);
     expect_sticky("hold", 4'b0000);
 
+    // A start two cycles after a vector whose edges reach its third cycle: every tail
+    // goes, the data mask keeps the level last sent, and the old codes are not sent
+    begin
+      fmt_partition_model part;
+      lane_t lanes[2][3];
+      logic [63:0] sets[2];
+      part = new();
+      sets[0] = timing_set(0, 32, 16, 32, 1, 32, 1, 9, 6, 11, 4, 13, FORMAT_SBC);
+      sets[1] = sets[0];
+      part.slot(0, 1'b1, 1'b0, 0, '0, 2'b11, sets, lanes);
+      part.slot(1, 1'b0, 1'b1, 0, {8'd0, field(1, 1, 1, 1), 8'd0, field(1, 1, 1, 1)}, 2'b11, sets, lanes);
+      part.slot(2, 1'b0, 1'b0, 0, '0, 2'b11, sets, lanes);
+      lane = lanes[0];
+      expect_lane("start cycle 2", MASK_ENABLE, 16'hFFFF, 4'd0, 4'd0);
+      expect_lane("start cycle 2", MASK_DATA, 16'hFFFF, 4'd6, 4'd0);
+      expect_lane("start cycle 2", MASK_STROBE, 16'hFFFF, 4'd0, 4'd0);
+      part.slot(3, 1'b1, 1'b0, 0, '0, 2'b11, sets, lanes);
+      lane = lanes[0];
+      expect_lane("start cycle 3", MASK_ENABLE, 16'h0000, 4'd0, 4'd0);
+      expect_lane("start cycle 3", MASK_DATA, 16'hFFFF, 4'd0, 4'd0);
+      expect_lane("start cycle 3", MASK_STROBE, 16'h0000, 4'd0, 4'd0);
+      part.slot(4, 1'b0, 1'b0, 0, '0, 2'b01, sets, lanes);
+      lane = lanes[1];
+      expect_lane("inactive channel", MASK_ENABLE, 16'h0000, 4'd0, 4'd0);
+      expect_lane("inactive channel", MASK_DATA, 16'hFFFF, 4'd0, 4'd0);
+    end
+
     // Sequencer at period 17: phases 0, 1, 2 and a skipped cycle after phase 15
     begin
       fmt_sequencer sequencer;
