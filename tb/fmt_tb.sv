@@ -60,6 +60,11 @@ module fmt_tb;
   localparam int FIRST_SLICE_FROM_START = 21;
 
   localparam int AXI_TIMEOUT = 4000;
+
+  // Core cycles from the start of a TEST_CTRL scan to the START write that meets the
+  // start bit at the core, to either side
+  localparam int BIST_RACE_FIRST = 32;
+  localparam int BIST_RACE_LAST = 43;
   localparam int MAX_CANDIDATES = 256;
 
   // Ports
@@ -172,6 +177,7 @@ module fmt_tb;
 
   bit write_waiting;
   bit read_waiting;
+  bit axi_steady;
   longint write_handshake_cycle;
 
   // Clocks
@@ -523,6 +529,7 @@ module fmt_tb;
         default: {address_wait, data_wait} = {2'd0, 2'd0};
       endcase
       response_wait = 2'($urandom % 3);
+      if (axi_steady) {address_wait, data_wait, response_wait} = '0;
       @(negedge clk_core);
       write_waiting = 1'b1;
       s_axi_awvalid = address_wait == 0;
@@ -1297,6 +1304,7 @@ module fmt_tb;
     logic [31:0] value;
     logic [95:0] vectors[$];
     logic [63:0] set;
+    int words_before;
 
     // reset values of every register
     check_register_image();
@@ -1470,6 +1478,38 @@ module fmt_tb;
     wait_stopped();
     check_start_latency();
     check_sticky();
+
+    // a START while stream words are being taken waits for the loop-buffer write, and the
+    // words after it complete their triple once the run has stopped
+    program_run(16, 0, 13, 2, 8'hFF);
+    write_register(REG_FILL_ADDR, 32'd100);
+    vectors.delete();
+    for (int v = 0; v < 20; v++) vectors.push_back(random_vector(4, '0));
+    words_before = stream_completions;
+    fork
+      stream_vectors(vectors);
+      begin
+        int normal_delay;
+        int waited;
+        normal_delay = resolved_start_delay;
+        wait (stream_completions >= words_before + 3);
+        foreach (candidates[i]) candidates[i].start_delay = UNKNOWN;
+        start_run();
+        wait_stopped();
+        check_sticky();
+        waited = candidates[0].start_delay;
+        foreach (candidates[i]) begin
+          if (candidates[i].start_delay != waited) waited = UNKNOWN;
+          candidates[i].start_delay = normal_delay;
+        end
+        if (waited <= normal_delay || waited > normal_delay + 8) begin
+          fail($sformatf("START beside a fill acted after %0d cycles, %0d without one", waited, normal_delay));
+        end
+      end
+    join
+    expect_register(REG_STATUS, 32'h0);
+    expect_register(REG_FILL_ADDR, 32'd120);
+    run_pattern(16, 100, 119, 1, 8'hFF);
 
     // a channel disabled then enabled again shows no stale slice
     program_run(17, 250, 5, 0, 8'hFB);
@@ -1862,17 +1902,29 @@ module fmt_tb;
     // restart after the AXI reset: idle masks, no stale slice
     run_pattern(16, 0, 40, 1, 8'hFF);
 
-    // an AXI reset just after START, before the first vector
+    // an AXI reset just after START stops the run before its first vector. A STOP
+    // written through CONTROL cannot come this early: it reaches the core at least ten
+    // cycles after the START, and the first vector issues within nine.
     program_run(16, 0, 255, 0, 8'hFF);
     start_run();
-    axi_rst_n = 1'b0;
-    push_event(ACTION_AXI_STOP, cycle);
-    axi_idle_outputs();
-    wait_cycles(4);
-    axi_rst_n = 1'b1;
-    reset_register_image();
-    wait_stopped();
-    check_sticky();
+    begin
+      longint written_at;
+      written_at = write_handshake_cycle;
+      axi_rst_n = 1'b0;
+      push_event(ACTION_AXI_STOP, cycle);
+      axi_idle_outputs();
+      wait_cycles(4);
+      axi_rst_n = 1'b1;
+      reset_register_image();
+      wait_stopped();
+      check_sticky();
+      foreach (candidates[i]) begin
+        if (candidates[i].last_issue >= written_at) begin
+          fail($sformatf("a vector issued before the AXI reset stopped the run (%s)", candidates[i].label()));
+          break;
+        end
+      end
+    end
 
     // a short reset during a started timing-set read, then another read at once
     set_access(2, 5, 2'b10, OKAY);
@@ -2144,6 +2196,46 @@ module fmt_tb;
     run_pattern(17, 0, 23, 1, 8'hFF);
     if (model_sticky() == 0) fail("the run after the aborted March clamped no edge");
 
+    // A BIST start in the same core cycle as a START is refused. With the AXI timing held
+    // steady, the START is written at each core-cycle offset around the update of the
+    // start bit, at four phases of tck, and each time exactly one of them must win: the
+    // run with BIST refused, or BIST with START refused. No channel is enabled, so the
+    // masks stay idle either way.
+    program_run(16, 0, 7, 1, 8'h00);
+    clear_errors();
+    tap_instruction(IR_TEST_CTRL);
+    axi_steady = 1'b1;
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int offset = BIST_RACE_FIRST; offset <= BIST_RACE_LAST; offset++) begin
+        logic [31:0] unused;
+        logic [31:0] seen;
+        tap_idle(shift);
+        fork
+          tap_scan(1'b0, 2, 32'h2, unused);
+          begin
+            wait_cycles(offset);
+            start_run(1'b0);
+          end
+        join
+        tap_scan(1'b0, 2, 32'h0, unused);
+        read_register(REG_ERROR, seen);
+        case (seen & (ERROR_START_REFUSED | ERROR_BIST_REFUSED))
+          ERROR_START_REFUSED: wait_bist_end(400);
+          ERROR_BIST_REFUSED: wait_stopped();
+          default: begin
+            fail($sformatf("START and BIST start at offset %0d, shift %0d: ERROR reads %08h, expected exactly one refused",
+                           offset, shift, seen));
+            wait_bist_end(400);
+            wait_stopped();
+          end
+        endcase
+        write_register(REG_ERROR, seen);
+      end
+    end
+    axi_steady = 1'b0;
+    clear_errors();
+    forget_memories();
+
     // a clean run after reloading
     load_workload(4, 8'hFF);
     run_pattern(16, 0, 80, 1, 8'hFF);
@@ -2160,6 +2252,7 @@ module fmt_tb;
     resolved_start_delay = UNKNOWN;
     write_waiting = 1'b0;
     read_waiting = 1'b0;
+    axi_steady = 1'b0;
     write_handshake_cycle = 0;
     fill_words = 0;
     fill_triple = '0;
