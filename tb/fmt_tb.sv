@@ -1904,9 +1904,12 @@ module fmt_tb;
 
     // an AXI reset just after START stops the run before its first vector. A STOP
     // written through CONTROL cannot come this early: it reaches the core at least ten
-    // cycles after the START, and the first vector issues within nine.
+    // cycles after the START, and the first vector issues within nine. The START's
+    // response is taken at once, so that the reset lands in time whatever the seed.
     program_run(16, 0, 255, 0, 8'hFF);
+    axi_steady = 1'b1;
     start_run();
+    axi_steady = 1'b0;
     begin
       longint written_at;
       written_at = write_handshake_cycle;
