@@ -162,7 +162,7 @@ specification now states the rule that closes it.
      - From BIST acceptance until its exit sequence ends, ``vec_ready`` is low,
        timing-set accesses get SLVERR, and START is refused with a status bit. A BIST
        start in the same core cycle as a START is refused.
-     - bist (a BIST start in the same core cycle as a START is not exercised yet)
+     - bist (a BIST start swept across 48 offsets around a START, some in the same core cycle)
    * - S5
      - medium
      - A pulse that opens and closes in the window's last slice (phase 15, coarse 48 on
