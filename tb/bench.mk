@@ -64,7 +64,7 @@ bench-sim: $(BENCH_BUILD)/sources.f
 	[ $$failed -eq 0 ]
 
 # The partition's own bench, driven at its ports
-BENCH_PART_TESTS ?= restart workload
+BENCH_PART_TESTS ?= workload restart bist reset enables verniers
 BENCH_PART_SOURCES = $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.v \
   $(shell cat rtl/part.f) model/fmt_model.sv tb/fmt_part_tb.sv

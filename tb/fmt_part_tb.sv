@@ -10,8 +10,12 @@ module fmt_part_tb;
   // Core cycles from a cycle on the cyc_ ports to its first slice on the ser_ ports
   localparam int LATENCY = 6;
 
+  // Core cycles from a command on the bist_ ports to its effect on bist_fail and bist_done
+  localparam int BIST_LATENCY = 4;
+
   localparam int ACK_LIMIT = 16;
   localparam int SETS = 32;
+  localparam int QUIET_CYCLES = 4;
 
   // Ports
   logic         clk_core;
@@ -113,6 +117,20 @@ module fmt_part_tb;
     logic [1:0] active;
   } slot_t;
 
+  // What the bist_ ports carried in one core cycle
+  typedef struct {
+    bit mode;
+    bit men;
+    bit wen;
+    bit ren;
+    logic [7:0] addr;
+    bit data;
+    bit check;
+    bit expect_level;
+    bit clear;
+    bit last;
+  } command_t;
+
   typedef struct {
     longint slot;
     int channel;
@@ -134,7 +152,12 @@ module fmt_part_tb;
   bit finished;
 
   slot_t slots[longint];
+  command_t commands[longint];
   longint stepped;
+  longint bist_stepped;
+  logic [1:0] fail_expected;
+  logic [1:0] done_expected;
+  bit compared_expected;
   fmt_partition_model model;
   logic [63:0] set_image[2][256];
   bit set_known[2][256];
@@ -150,6 +173,10 @@ module fmt_part_tb;
   bit rdata_known;
   logic [63:0] rdata_held;
   int access_count;
+  int bist_reads;
+  longint valid_count;
+  real first_valid_ns;
+  real last_valid_ns;
   longint trace_from;
   longint trace_to;
 
@@ -278,6 +305,40 @@ module fmt_part_tb;
     end
   endfunction
 
+  // One command of the bist_ ports at the SRAM pins and in both collars. A write stores
+  // the background in every bit, and a compare takes the word that the same command read.
+  function automatic void bist_step(longint number);
+    command_t item;
+    bit compared_next;
+    logic [63:0] word;
+    if (!commands.exists(number)) return;
+    item = commands[number];
+    for (int ch = 0; ch < 2; ch++) begin
+      bit mismatch;
+      mismatch = 1'b0;
+      if (item.mode && item.men && item.wen) begin
+        set_image[ch][item.addr] = {64{item.data}};
+        set_known[ch][item.addr] = 1'b1;
+      end
+      if (item.check) begin
+        if (!(item.mode && item.men && item.ren)) begin
+          fail($sformatf("bench compares without a BIST read in cycle %0d", number));
+        end else if (!set_known[ch][item.addr]) begin
+          fail($sformatf("bench compares word %0d of channel %0d, which it never wrote", item.addr, ch));
+        end else begin
+          word = set_image[ch][item.addr];
+          mismatch = word != {64{item.expect_level}};
+          if (ch == 0) bist_reads++;
+        end
+      end
+      fail_expected[ch] = (fail_expected[ch] && !item.clear) || mismatch;
+    end
+    compared_next = (compared_expected && !item.clear) || item.check;
+    if (item.clear) done_expected = {2{item.last && compared_next}};
+    else if (item.last && compared_next) done_expected = 2'b11;
+    compared_expected = compared_next;
+  endfunction
+
   // Output check, one cycle of the cyc_ ports at a time
   function automatic void monitor(longint now);
     longint number;
@@ -293,9 +354,22 @@ module fmt_part_tb;
       status_events.delete();
       starts.delete();
       status_seen.delete();
-      rdata_known = 1'b0;
+      rdata_known = 1'b1;
+      rdata_held = '0;
       access_pending = 1'b0;
-      if (checking && (seen !== '0 || status_ports() !== '0 || bist_fail !== '0 || bist_done !== '0 || tsm_ack !== 1'b0)) begin
+      // a BIST write that the reset may have cut leaves its word unknown
+      for (longint n = bist_stepped + 1; n < now; n++) begin
+        if (commands.exists(n) && commands[n].mode && commands[n].men && commands[n].wen) begin
+          set_known[0][commands[n].addr] = 1'b0;
+          set_known[1][commands[n].addr] = 1'b0;
+        end
+      end
+      bist_stepped = now;
+      fail_expected = '0;
+      done_expected = '0;
+      compared_expected = 1'b0;
+      if (checking && (seen !== '0 || status_ports() !== '0 || bist_fail !== '0 || bist_done !== '0 ||
+                       tsm_ack !== 1'b0 || tsm_rdata !== '0 || scan_out !== '0)) begin
         fail("outputs not cleared during the core reset");
       end
       return;
@@ -364,7 +438,15 @@ module fmt_part_tb;
       access_pending = 1'b0;
     end
 
-    if (checking && (bist_fail !== '0 || bist_done !== '0)) fail("BIST flags set without a BIST run");
+    // BIST flags
+    if (now - BIST_LATENCY > bist_stepped) begin
+      bist_stepped = now - BIST_LATENCY;
+      bist_step(bist_stepped);
+    end
+    if (checking && (bist_fail !== fail_expected || bist_done !== done_expected)) begin
+      fail($sformatf("BIST fail %b done %b, expected fail %b done %b", bist_fail, bist_done, fail_expected,
+                     done_expected));
+    end
     if (checking && scan_out !== '0) fail($sformatf("scan_out %b in the RTL", scan_out));
   endfunction
 
@@ -375,9 +457,22 @@ module fmt_part_tb;
     if (!finished) monitor(cycle);
     slots[cycle] = '{start: cyc_start === 1'b1, valid: cyc_valid === 1'b1, phase: cyc_phase,
                      vector: cyc_vector, active: cyc_active};
-    if (!rst_core_n) slots[cycle] = '{start: 1'b0, valid: 1'b0, phase: 4'd0, vector: 24'd0, active: 2'b00};
+    commands[cycle] = '{mode: bist_mode === 1'b1, men: bist_men === 1'b1, wen: bist_wen === 1'b1,
+                        ren: bist_ren === 1'b1, addr: bist_addr, data: bist_data === 1'b1,
+                        check: bist_check === 1'b1, expect_level: bist_expect === 1'b1,
+                        clear: bist_clear === 1'b1, last: bist_last === 1'b1};
+    if (!rst_core_n) begin
+      slots[cycle] = '{start: 1'b0, valid: 1'b0, phase: 4'd0, vector: 24'd0, active: 2'b00};
+      commands[cycle] = '{default: 0};
+    end
     if (slots[cycle].start) starts.push_back(cycle);
+    if (slots[cycle].valid && slots[cycle].active != 0) begin
+      if (valid_count == 0) first_valid_ns = $realtime;
+      last_valid_ns = $realtime;
+      valid_count++;
+    end
     if (slots.exists(cycle - 80)) slots.delete(cycle - 80);
+    if (commands.exists(cycle - 80)) commands.delete(cycle - 80);
   end
 
   // Stimulus: inputs change at the falling edge
@@ -574,9 +669,23 @@ module fmt_part_tb;
     end
     activate(2'b11);
     port_cycle(1'b1, 1'b0, 0, '0);
+    valid_count = 0;
     send_vectors(vectors, 16);
     drain();
     if (status_ports() !== '0) fail($sformatf("status %08b after the workload", status_ports()));
+    if (valid_count != vectors.size()) fail($sformatf("%0d vectors sent, expected %0d", valid_count, vectors.size()));
+
+    // vectors per microsecond on one channel, from the first slice of the first vector
+    // to the end of the last vector's cycle on the ser_ ports
+    begin
+      real start_ns;
+      real end_ns;
+      start_ns = first_valid_ns + real'(LATENCY) * period_ns;
+      end_ns = last_valid_ns + real'(LATENCY + 1) * period_ns;
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", end_ns);
+      $display("FIGURE mvectors_per_s %0.2f", real'(valid_count) * 1000.0 / (end_ns - start_ns));
+    end
   endtask
 
   // Starts that meet the pending tails of earlier vectors
@@ -690,6 +799,357 @@ module fmt_part_tb;
     drain();
   endtask
 
+
+  // BIST commands, one core cycle each, with the mode and enables as the top's March
+  // engine gives them
+  task automatic bist_cycle(input bit men, input bit wen, input bit ren, input int address,
+                            input bit data, input bit check, input bit expect_level,
+                            input bit clear = 1'b0, input bit last = 1'b0);
+    bist_men = men;
+    bist_wen = wen;
+    bist_ren = ren;
+    bist_addr = 8'(address);
+    bist_data = data;
+    bist_check = check;
+    bist_expect = expect_level;
+    bist_clear = clear;
+    bist_last = last;
+    tick();
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    bist_addr = 8'($urandom);
+    bist_data = 1'($urandom);
+    bist_check = 1'b0;
+    bist_expect = 1'($urandom);
+    bist_clear = 1'b0;
+    bist_last = 1'b0;
+  endtask
+
+  // Clear, then bist_mode rises between quiet cycles
+  task automatic bist_entry();
+    if (cyc_active != 0) fail("bench starts BIST in an active partition");
+    bist_cycle(1'b0, 1'b0, 1'b0, 0, 1'b0, 1'b0, 1'b0, 1'b1);
+    tick(QUIET_CYCLES - 1);
+    bist_mode = 1'b1;
+    tick(QUIET_CYCLES);
+  endtask
+
+  // Done for the collars that compared, unless the run was aborted, then bist_mode falls
+  // between quiet cycles. Contents are undefined after BIST.
+  task automatic bist_exit(input bit aborted);
+    tick(QUIET_CYCLES);
+    if (!aborted) bist_cycle(1'b0, 1'b0, 1'b0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+    tick(QUIET_CYCLES);
+    bist_mode = 1'b0;
+    tick(QUIET_CYCLES + BIST_LATENCY);
+    foreach (set_known[ch, a]) set_known[ch][a] = 1'b0;
+  endtask
+
+  // March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. It stops after
+  // stop_after operations when that is not negative, with a core reset if asked.
+  task automatic march(input int stop_after = -1, input bit reset_at_stop = 1'b0);
+    int operations;
+    bist_entry();
+    operations = 0;
+    for (int element = 0; element < 6; element++) begin
+      bit down;
+      bit value;
+      down = element == 3 || element == 4;
+      value = element == 2 || element == 4;
+      for (int step = 0; step < 256; step++) begin
+        int address;
+        address = down ? 255 - step : step;
+        if (element != 0) begin
+          if (operations == stop_after) break;
+          bist_cycle(1'b1, 1'b0, 1'b1, address, 1'b0, 1'b1, value);
+          operations++;
+        end
+        if (element != 5) begin
+          if (operations == stop_after) break;
+          bist_cycle(1'b1, 1'b1, 1'b0, address, !value ^ (element == 0), 1'b0, 1'b0);
+          operations++;
+        end
+      end
+      if (operations == stop_after) break;
+    end
+    if (operations == stop_after && reset_at_stop) begin
+      core_reset(random_range(1, 3));
+      foreach (set_known[ch, a]) set_known[ch][a] = 1'b0;
+    end else begin
+      bist_exit(operations == stop_after);
+    end
+  endtask
+
+  task automatic expect_bist(input logic [1:0] fail_bits, input logic [1:0] done_bits, input string what);
+    if (bist_fail !== fail_bits || bist_done !== done_bits) begin
+      fail($sformatf("BIST fail %b done %b %s, expected fail %b done %b", bist_fail, bist_done, what,
+                     fail_bits, done_bits));
+    end
+  endtask
+
+  // Vectors on both channels at period 16 from sets 0 to count - 1, then a read of each set
+  task automatic short_run(input int count, input int length);
+    logic [23:0] vectors[$];
+    logic [23:0] previous;
+    previous = '0;
+    for (int v = 0; v < length; v++) begin
+      previous = random_vector(count, previous);
+      vectors.push_back(previous);
+    end
+    activate(2'b11);
+    port_cycle(1'b1, 1'b0, 0, '0);
+    send_vectors(vectors, random_range(16, 20), random_range(0, 15));
+    drain();
+    for (int s = 0; s < count; s++) read_set(s % 2, s);
+  endtask
+
+  // Memory test through the bist_ ports
+  task automatic test_bist();
+    // a word that differs from the background fails on its own SRAM only
+    write_set(0, 5, 64'h0123_4567_89AB_CDEF);
+    write_set(1, 5, '0);
+    write_set(0, 9, '1);
+    write_set(1, 9, '1);
+    bist_entry();
+    bist_cycle(1'b1, 1'b0, 1'b1, 5, 1'b0, 1'b1, 1'b0);
+    bist_cycle(1'b1, 1'b0, 1'b1, 9, 1'b0, 1'b1, 1'b1);
+    bist_exit(1'b0);
+    expect_bist(2'b01, 2'b11, "after reading a written word");
+
+    // the background the other way round fails on both
+    write_set(0, 5, '1);
+    write_set(1, 5, '0);
+    bist_entry();
+    expect_bist(2'b00, 2'b00, "after the clear");
+    bist_cycle(1'b1, 1'b0, 1'b1, 5, 1'b0, 1'b1, 1'b1);
+    bist_exit(1'b0);
+    expect_bist(2'b10, 2'b11, "after reading a written word");
+
+    // full March
+    march();
+    expect_bist(2'b00, 2'b11, "after the March");
+
+    // a March that ends without bist_last leaves done low
+    march(random_range(300, 1500));
+    expect_bist(2'b00, 2'b00, "after an aborted March");
+
+    // a March that reads nothing sets no done
+    bist_entry();
+    for (int a = 0; a < 8; a++) bist_cycle(1'b1, 1'b1, 1'b0, a, a[0], 1'b0, 1'b0);
+    bist_exit(1'b0);
+    expect_bist(2'b00, 2'b00, "after a March without reads");
+
+    // a core reset in mid-March, then a timing-set access in the first cycle after it
+    march(random_range(100, 2400), 1'b1);
+    expect_bist(2'b00, 2'b00, "after a core reset");
+    write_set(1, 3, random_set(48, 0));
+    write_set(0, 3, random_set(48, 0));
+
+    // the SRAMs are loaded again and run after BIST
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int s = 0; s < 8; s++) write_set(ch, s, random_set(48, 20));
+    end
+    short_run(8, 40);
+
+    // and a last March after the functional run passes again
+    march();
+    expect_bist(2'b00, 2'b11, "after the last March");
+  endtask
+
+  // Timing-set request that a core reset cuts, length cycles after the request
+  task automatic cut_access(input int ch, input int index, input bit write, input int length);
+    access_pending = 1'b1;
+    access_read = !write;
+    access_expected = set_image[ch][index];
+    access_limit = cycle + ACK_LIMIT;
+    tsm_req = 1'b1;
+    tsm_write = write;
+    tsm_channel = ch[0];
+    tsm_addr = 8'(index);
+    tsm_wdata = {$urandom, $urandom};
+    tick();
+    tsm_req = 1'b0;
+    tick(length);
+    core_reset(random_range(1, 4));
+    if (write) set_known[ch][index] = 1'b0;
+  endtask
+
+  // Core resets in mid-traffic, mid-access and mid-March, each followed by a request in
+  // the first cycle after it
+  task automatic test_reset();
+    logic [23:0] vectors[$];
+    logic [23:0] previous;
+
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int s = 0; s < SETS; s++) write_set(ch, s, random_set(s < 4 ? 63 : 48, 15));
+    end
+
+    previous = '0;
+    for (int round = 0; round < 24; round++) begin
+      int count;
+      count = random_range(1, 20);
+      vectors.delete();
+      for (int v = 0; v < count; v++) begin
+        previous = random_vector(SETS, previous);
+        vectors.push_back(previous);
+      end
+      case (round % 4)
+        // vectors in flight, or a start whose clear is still on its way
+        0, 1: begin
+          activate(round % 8 == 5 ? 2'b10 : 2'b11);
+          port_cycle(1'b1, 1'b0, 0, '0);
+          send_vectors(vectors, random_range(16, 24), random_range(0, 15));
+          if (round % 8 == 1) port_cycle(1'b1, 1'b0, 0, '0);
+          core_reset(random_range(1, 4));
+        end
+        // an access that the reset cuts at every stage; a cut write goes to a set that
+        // no vector uses
+        2: begin
+          if ((round / 4) % 2 == 0) cut_access(round % 2, random_range(SETS, 255), 1'b1, (round / 4) % 5);
+          else cut_access(round % 2, random_range(0, SETS - 1), 1'b0, (round / 4) % 5);
+        end
+        default: march(random_range(0, 40), 1'b1);
+      endcase
+
+      // first cycle after the reset
+      if (round % 4 == 3) write_set(round % 2, random_range(0, SETS - 1), random_set(48, 15));
+      else case ((round / 4) % 3)
+        0: begin
+          cyc_active = 2'b11;
+          port_cycle(1'b1, 1'b1, random_range(0, 15), random_vector(SETS, previous));
+          send_vectors(vectors, 16);
+          drain();
+        end
+        1: begin
+          cyc_active = 2'b11;
+          send_vectors(vectors, 17);
+          drain();
+        end
+        default: read_set(round % 2, random_range(0, 3));
+      endcase
+
+      // sets that a cut write or a March left unknown are written again
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int s = 0; s < SETS; s++) begin
+          if (!set_known[ch][s]) write_set(ch, s, random_set(s < 4 ? 63 : 48, 15));
+        end
+      end
+    end
+
+    // a long reset while the outputs drive
+    activate(2'b11);
+    port_cycle(1'b1, 1'b0, 0, '0);
+    send_vectors(vectors, 16);
+    core_reset(20);
+    read_set(0, 1);
+  endtask
+
+  // Channels enabled and disabled in mid-traffic, one beside the other, in test mode
+  // with shift off
+  task automatic test_enables();
+    logic [23:0] previous;
+    int accumulator;
+    int period;
+
+    scan_mode = 1'b1;
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int s = 0; s < SETS; s++) write_set(ch, s, random_set(s < 2 ? 63 : 48, 10));
+    end
+
+    previous = '0;
+    for (int run = 0; run < 12; run++) begin
+      activate(2'($urandom) | 2'b01 << (run % 2));
+      port_cycle(1'b1, 1'b0, 0, '0);
+      accumulator = random_range(0, 15);
+      period = run % 3 == 0 ? 16 : random_range(16, 40);
+      for (int n = 0; n < 120; n++) begin
+        // a channel drops out or comes back now and then, with or without a start
+        if (random_range(0, 9) == 0) cyc_active[random_range(0, 1)] ^= 1'b1;
+        if (accumulator < SLICES) begin
+          previous = random_vector(SETS, previous);
+          port_cycle(random_range(0, 29) == 0, 1'b1, accumulator, previous);
+          accumulator += period - SLICES;
+        end else begin
+          port_cycle(random_range(0, 29) == 0, 1'b0, 0, '0);
+          accumulator -= SLICES;
+        end
+      end
+      drain();
+      read_set(run % 2, random_range(0, SETS - 1));
+    end
+    scan_mode = 1'b0;
+  endtask
+
+
+  // Two transitions of each direction in one core cycle on each mask, the first ones at
+  // slice s with vernier 0 and the later ones with codes of their own. The later codes
+  // are sent and no conflict is set. Vector A comes a cycle ahead with its edges in the
+  // next cycle, and vector B takes the mask over at slice s + 2.
+  task automatic test_verniers();
+    localparam int KINDS = 3;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int slice = 0; slice <= 12; slice++) begin
+        int index;
+        logic [3:0] rise_code;
+        logic [3:0] fall_code;
+        index = 2 * (13 * kind + slice);
+        rise_code = 4'(random_range(1, 15));
+        fall_code = 4'(random_range(1, 15));
+        for (int ch = 0; ch < 2; ch++) begin
+          case (kind)
+            // enable: drive on and off, data at a fixed level
+            0: begin
+              write_set(ch, index, timing_set(16 + slice, 17 + slice, 16, 0, 0, 0, 0, 0, 0, 0, 0, 0, FORMAT_NRZ));
+              write_set(ch, index + 1, timing_set(0, 1, 0, 0, 0, 0, rise_code, fall_code, 0, 0, 0, 0, FORMAT_NRZ));
+            end
+            // strobe: open and close, expected level at the start of the window
+            1: begin
+              write_set(ch, index, timing_set(0, 0, 16, 0, 16 + slice, 17 + slice, 0, 0, 0, 0, 0, 0, FORMAT_NRZ));
+              write_set(ch, index + 1, timing_set(0, 0, 0, 0, 0, 1, 0, 0, 0, 0, rise_code, fall_code, FORMAT_NRZ));
+            end
+            // data: return to zero, enable held on
+            default: begin
+              write_set(ch, index, timing_set(16, 0, 16 + slice, 17 + slice, 0, 0, 0, 0, 0, 0, 0, 0, FORMAT_RZ, 1'b1));
+              write_set(ch, index + 1, timing_set(0, 0, 0, 1, 0, 0, 0, 0, rise_code, fall_code, 0, 0, FORMAT_RZ, 1'b1));
+            end
+          endcase
+        end
+      end
+    end
+
+    activate(2'b11);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int slice = 0; slice <= 12; slice++) begin
+        int index;
+        logic [11:0] first;
+        logic [11:0] second;
+        index = 2 * (13 * kind + slice);
+        case (kind)
+          0: begin
+            first = field(index, 0, 0, 1, 1);
+            second = field(index + 1, 0, 0, 1, 1);
+          end
+          1: begin
+            first = field(index, 1, 1, 0, 0);
+            second = field(index + 1, 1, 1, 0, 0);
+          end
+          default: begin
+            first = field(index, 0, 0, 1, 1);
+            second = field(index + 1, 0, 0, 1, 1);
+          end
+        endcase
+        port_cycle(1'b1, 1'b0, 0, '0);
+        port_cycle(1'b0, 1'b1, 0, {first, first});
+        port_cycle(1'b0, 1'b1, slice + 2, {second, second});
+        repeat (MERGE_WINDOW + 2) port_cycle(1'b0, 1'b0, 0, '0);
+        if (status_ports() !== '0) fail($sformatf("status %08b after two transitions of a kind from slice %0d",
+                                                   status_ports(), slice));
+      end
+    end
+    drain();
+  endtask
+
   // Main
   initial begin
     errors = 0;
@@ -702,6 +1162,14 @@ module fmt_part_tb;
     access_expected = '0;
     access_limit = 0;
     access_count = 0;
+    bist_reads = 0;
+    valid_count = 0;
+    first_valid_ns = 0.0;
+    last_valid_ns = 0.0;
+    bist_stepped = 0;
+    fail_expected = '0;
+    done_expected = '0;
+    compared_expected = 1'b0;
     rdata_known = 1'b0;
     rdata_held = '0;
     model = new();
@@ -730,10 +1198,15 @@ module fmt_part_tb;
     case (test_name)
       "workload": test_workload();
       "restart": test_restart();
+      "bist": test_bist();
+      "reset": test_reset();
+      "enables": test_enables();
+      "verniers": test_verniers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tick(LATENCY + 8);
     if (access_count == 0) fail("no timing-set access was acknowledged");
+    if (test_name == "bist" && bist_reads == 0) fail("no BIST read was compared");
     finish_bench();
   end
 
