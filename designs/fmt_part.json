@@ -25,46 +25,22 @@
     "sync": false
   },
   "bench": {
-    "top": "fmt_tb",
+    "top": "fmt_part_tb",
     "files": [
-      "rtl/common/clock_mux.sv",
-      "rtl/common/sync_cell.sv",
-      "rtl/common/reset_mux.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/reset_sync_async.sv",
-      "rtl/common/sram_256x48.sv",
-      "rtl/top/root_gate.sv",
-      "rtl/top/clock_reset.sv",
-      "rtl/top/jtag_tap.sv",
-      "rtl/top/axi_regs.sv",
-      "rtl/top/stream_fill.sv",
-      "rtl/top/loop_buffer.sv",
-      "rtl/top/sequencer.sv",
-      "rtl/top/phase_acc.sv",
-      "rtl/top/vector_dist.sv",
-      "rtl/top/tsm_bridge.sv",
-      "rtl/top/mbist_ctrl.sv",
-      "rtl/top/fmt_top.sv",
       "model/fmt_model.sv",
-      "tb/fmt_bench_pkg.sv",
-      "tb/fmt_tb.sv"
+      "tb/fmt_part_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=two_partitions",
-      "+test=control",
-      "+test=edges",
-      "+test=random",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_tap",
-      "+test=bist"
-    ],
-    "instance": "dut.u_part0"
+      "+test=restart",
+      "+test=bist",
+      "+test=reset",
+      "+test=enables",
+      "+test=verniers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fmt_model.sv",

@@ -40,13 +40,6 @@ output_ns = [0.0, 4.363]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# A START that meets the pending tails of earlier vectors cannot come from the top, whose
-# sequencer starts only after a full drain, so the partition's own bench drives it
-[[extra_bench]]
-top = "fmt_part_tb"
-files = ["model/fmt_model.sv", "tb/fmt_part_tb.sv"]
-plusargs = ["+test=restart", "+test=workload"]
-
 # Scan chains are stitched after placement; the RTL only declares the ports
 [[inserted]]
 hold = { scan_en = 0 }
