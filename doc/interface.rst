@@ -329,6 +329,15 @@ The bist_ command fields take the same path through the partition to both SRAMs,
 ``bist_mode`` and the memory enables keep the relation that the top gives them. A cycle
 in which ``cyc_valid`` is high on the ports shows its first slice on the ``ser_`` ports
 six cycles later. ``tsm_req`` arrives only while ``cyc_active`` is zero and no BIST runs.
+A command on the ``bist_`` ports shows its effect on ``bist_fail`` and ``bist_done`` four
+cycles later. ``tsm_rdata`` is zero after a core reset until the first read ends. The
+partition writes ``tsm_wdata`` as given, because the coarse range is checked at the top,
+and a larger coarse slice is clamped as for any unchecked contents.
+
+A channel whose ``cyc_active`` bit is low in a cycle of the ports takes no vector in that
+cycle and drops its pending tails, so the ``ser_`` outputs of that cycle show idle masks
+for it, with the data mask at the level of the last slice sent. The bit may fall and rise
+again in mid-run, and the channel then goes on from idle masks without a start.
 
 A ``cyc_start`` acts at its own cycle of the ports. The ``ser_`` outputs of that cycle and
 of every later one show nothing of the vectors before it, while the cycles before it are
