@@ -60,6 +60,7 @@ module fmt_part_tb;
   logic         scan_mode;
   logic         scan_en;
   logic [1:0]   scan_in;
+  // Not checked: zero in the RTL, the last flop of each stitched chain in the netlist
   logic [1:0]   scan_out;
 
   fmt_part dut (
@@ -369,7 +370,7 @@ module fmt_part_tb;
       done_expected = '0;
       compared_expected = 1'b0;
       if (checking && (seen !== '0 || status_ports() !== '0 || bist_fail !== '0 || bist_done !== '0 ||
-                       tsm_ack !== 1'b0 || tsm_rdata !== '0 || scan_out !== '0)) begin
+                       tsm_ack !== 1'b0 || tsm_rdata !== '0)) begin
         fail("outputs not cleared during the core reset");
       end
       return;
@@ -447,7 +448,6 @@ module fmt_part_tb;
       fail($sformatf("BIST fail %b done %b, expected fail %b done %b", bist_fail, bist_done, fail_expected,
                      done_expected));
     end
-    if (checking && scan_out !== '0) fail($sformatf("scan_out %b in the RTL", scan_out));
   endfunction
 
   // Outputs are read just before each rising edge, and the inputs that the edge takes are
