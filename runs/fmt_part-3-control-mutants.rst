@@ -35,9 +35,9 @@ own, a start during the drain and one before the first vector, a disabled channe
 an enabled one, a core reset just after a start with the sticky bits set followed by a
 start in the first cycle after the reset, and 60 random runs that restart with their tails
 pending. Its ``workload`` run is full load at the ports: both channels, a new vector and
-set every cycle, six edges in surround by complement. Both run as an ``[[extra_bench]]``
-of the partition's sign-off. The first directed case catches all three mutants, for
-example 100::
+set every cycle, six edges in surround by complement. Both first ran as an
+``[[extra_bench]]`` of the partition's sign-off. The first directed case catches all three
+mutants, for example 100::
 
   cycle 409 channel 1
       expected drive 0000 enable 0000 strobe 0000 verniers drive 0/0 enable 0/0 strobe 0/0
@@ -116,36 +116,94 @@ core (about 35 with the bench's master). A STOP written to CONTROL
 reaches the core at least ten cycles after its START, and the first vector issues within
 nine, so only the AXI reset stops a run before its first vector.
 
+The partition bench as the main bench
+-------------------------------------
+
+An ``[[extra_bench]]`` does not count at a release, so at a release the partition stood at
+12 of 20 with the top bench alone. ``designs/fmt_part.json`` now names ``fmt_part_tb`` as
+the partition's bench, with no instance, and the top bench stays with ``fmt_top`` only.
+The top bench cannot stay as an extra bench of the partition either, since an extra
+bench must hold the same top as its ``dut``. To carry what the top bench had caught at
+``u_part0``, the partition bench gained four runs, each checking every ``ser_``,
+``status_``, ``tsm_`` and ``bist_`` output in every cycle after reset:
+
+``bist``
+   March C- through the ``bist_`` ports with the mode and enables as the top gives them,
+   and ``bist_fail`` and ``bist_done`` checked against a model of both collars. Words
+   written through ``tsm_`` and read back in BIST fail on their own SRAM alone, an aborted
+   March and one without reads leave done low, and a core reset cuts a March.
+``reset``
+   Core resets in mid-traffic, just after a start, in each stage of a timing-set access
+   and in mid-March, each followed in its first cycle by a start, a vector or an access.
+``enables``
+   Each channel's ``cyc_active`` falls and rises in mid-traffic, with starts at random and
+   test mode set with shift off.
+``verniers``
+   Two transitions of one direction in one core cycle on every mask, the first at each
+   slice from 0 to 13 with vernier 0, which must send the later code and no conflict.
+
+The workload run prints ``workload_start_ns``, ``workload_end_ns`` and ``mvectors_per_s``
+as the top's does, over 512 vectors at one a cycle on both channels (137.51 Mvectors/s).
+``scan_out`` is left unchecked, because the routed netlist drives it from the stitched
+chains. The first gatesim run failed on exactly that::
+
+  fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+  ERROR at cycle 215 (1556208): scan_out 01 in the RTL
+
+Of the 15 control mutants caught, the sign-off names ``verniers`` as the catching run for ten,
+``reset`` for two, ``enables`` for two (100 and 105, START clear) and ``workload`` for one.
+Over all modules, the two survivors of the first try (3 and 30, an enable vernier code
+stuck in the conflict test) fell to ``verniers``, and the BIST address fault (7) to
+``bist``.
+
+The five survivors are the same as before, and the new runs do not reach them. With
+``cyc_active`` dropped in mid-run, a channel gate still closes only once every flag of
+the channel is low, and the registers that it then stops hold what a running clock
+would write again, apart from the capture register and fields that no valid cycle reads.
+Test mode alone changes nothing, since the gates' test enable also needs ``scan_en``,
+which the bench must not raise because on the netlists it shifts the chains. Even with
+it raised, the clock of channel 0 would only run freely, as for 94 and 104. A stale
+``read_active`` or ``set_start`` after reset still merges idle tails into an idle
+register, as described above.
+
 Results
 -------
 
-======================================== ================= =====================
-figure                                   before            after
-======================================== ================= =====================
-partition control mutants                12 of 20 (60%)    15 of 20 (75%)
-partition control, top bench alone       12 of 20          12 of 20
-partition mutants, all                   29 of 30          30 of 30
-partition coverage, lines and branches   100%, 100%        100%, 100%
-top control mutants                      17 of 20          17 of 20
-top mutants, all                         26 of 30          26 of 30
-top coverage, lines                      98.83%            99.10%
-top coverage, branches                   97.87%            98.72%
-bench, all ten runs in Verilator         2.3 s             1.7 s
-partition bench, both runs               --                0.1 s
-======================================== ================= =====================
+======================================== ================= ================= =================
+figure                                   f8eb2d4           2ce4d7f           partition bench
+======================================== ================= ================= =================
+partition control mutants, all benches   12 of 20 (60%)    15 of 20 (75%)    15 of 20 (75%)
+partition control, counted at a release  12 of 20          12 of 20          15 of 20
+partition mutants, all                   29 of 30          30 of 30          30 of 30
+partition coverage, lines and branches   100%, 100%        100%, 100%        100%, 100%
+partition gatesim, runs on two netlists  20 of 20          20 of 20          12 of 12
+partition bench runs in the simulator    --                0.1 s             0.24 s
+top control mutants                      17 of 20          17 of 20          17 of 20
+top mutants, all                         26 of 30          26 of 30          25 of 30
+top coverage, lines                      98.83%            99.10%            99.10%
+top coverage, branches                   97.87%            98.72%            98.71%
+======================================== ================= ================= =================
 
-Before is ``bench-mutants-0`` and ``bench-top-0`` (``--only bench,coverage,mutants``) at
-f8eb2d4, and the partition's coverage at that commit. After is ``bench-mutants-3`` and
-``bench-top-2`` at 2ce4d7f. The bench times are wall times of ``make bench-verilator``
-and ``make bench-part`` and move with the machine's load. Both levels' ``gatesim`` passes with the new top bench, 20 of
-20 runs each. The partition's own bench is not run on the netlists, since gatesim runs
-only the design's bench.
+The first column is ``bench-mutants-0`` and ``bench-top-0`` (``--only bench,coverage,mutants``)
+at f8eb2d4, the second ``bench-mutants-3`` and ``bench-top-2`` at 2ce4d7f, where the
+partition's figures came from the top bench at ``u_part0`` and the partition bench as an
+extra bench. The last column is ``bench2-3`` (``--only design,bench,coverage,mutants``),
+``bench2-gatesim`` and ``bench2-top``, with the partition bench alone at the partition.
+Its six runs take 0.24 s in the simulator (the sign-off's ``rtl_simulation_s``). Gatesim
+runs each of the six runs on the synthesized and the routed netlist, from three random
+starts and from all ones.
 
 Still open
 ----------
 
-The mutants check of the partition reports FAIL in ``bench-mutants-3`` only because the
-pending row ``fmt_part:mutants:control`` has nothing left under it. At a release the extra
-bench does not count, and the partition's control figure is 12 of 20 (60%), against 70%.
-The three START-clear mutants cannot be reached from the top's ports, and the other five
-change no output under any sequence that the interface allows.
+The five survivors stand, and the pending row of the partition's control mutants is
+removed, since 15 of 20 meets the bar of 14. The partition's power is now that of its
+own workload run, over the window that it prints; neither the power nor the IR check
+was run again with it.
+
+The top now catches 25 of its 30 mutants over all modules, against 26. Its bench and
+model are unchanged here, but the reset synchronizer's test bypass on kit muxes
+(3c802fc) moved the draw. The new mutant 20 holds the test input of the AXI reset's
+quiesce mux at 0, which shows only in test mode, and the top bench has no AXI traffic
+in test mode. The top's mutants check fails at this commit for that reason, and no
+pending row covers it.
