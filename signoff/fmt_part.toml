@@ -4,10 +4,6 @@ design = "designs/fmt_part.json"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The loop buffer's SRAM is not in the partition, but its bench builds the whole top
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
 [files]
 synth = "build/fmt_part/synth.v"
 def = "build/fmt_part/11_eco.def"
