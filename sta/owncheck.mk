@@ -6,9 +6,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 OWNCHECK_DIR ?= $(BUILD)/owncheck_sta
 OWNCHECK_THREADS ?= 4
+OWNCHECK_PYTHON ?= python3
+
+# Sessions run in the router. Flat timing stays in OpenSTA, which reads the hold budget
+# of an output against a reference pin as sign-off does, and a placed level's parasitics
+# come from OpenROAD, because the router's estimate leaves drivers bare (Tools, section
+# Own checks).
+OWNCHECK_TOOL ?= $(if $(PNR),$(PNR) -threads $(OWNCHECK_THREADS),$(error PNR is not set (tools/tools.mk sets the router command)))
 OWNCHECK_STA ?= sta -no_init -exit -threads $(OWNCHECK_THREADS)
 OWNCHECK_OPENROAD ?= openroad -no_init -exit -threads $(OWNCHECK_THREADS)
-OWNCHECK_PYTHON ?= python3
 
 OWNCHECK_PARTITIONS ?= u_part0 u_part1 u_part2 u_part3
 OWNCHECK_GATE_CELLS ?= sg13g2_slgcp_1 sg13g2_lgcp_1
@@ -102,13 +108,13 @@ endif
 check-insertion:
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,slow) CORNER=slow \
 	  SDC=constraints/fmt_top_func.sdc LIMIT_NS=$(INSERTION_LIMIT_NS) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
-	  REPORT=$(OWNCHECK_DIR)/insertion.tsv $(OWNCHECK_STA) scripts/sta/insertion.tcl,$(OWNCHECK_DIR)/insertion.log)
+	  REPORT=$(OWNCHECK_DIR)/insertion.tsv $(OWNCHECK_TOOL) scripts/sta/insertion.tcl,$(OWNCHECK_DIR)/insertion.log)
 
 # Flops behind clock gates, counted flat
 check-gating:
 	$(call owncheck_session,$(owncheck_env) CORNER=slow SDC=constraints/fmt_top_func.sdc \
 	  LIMIT_PCT=$(GATING_LIMIT_PCT) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
-	  $(OWNCHECK_STA) scripts/sta/gating.tcl,$(OWNCHECK_DIR)/gating.log)
+	  $(OWNCHECK_TOOL) scripts/sta/gating.tcl,$(OWNCHECK_DIR)/gating.log)
 
 # Flat setup and hold in every mode at the slow and fast corners, one session each
 OWNCHECK_FLAT_RESULTS := $(foreach mode,$(OWNCHECK_MODES),$(foreach corner,slow fast,$(OWNCHECK_DIR)/flat/$(mode)_$(corner).result))
@@ -148,7 +154,7 @@ $(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.vcd scripts/sta/pow
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(OWNCHECK_POWER_CORNER)) \
 	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=constraints/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$< \
 	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
-	  $(OWNCHECK_STA) scripts/sta/power.tcl,$(@D)/$*.power.log)
+	  $(OWNCHECK_TOOL) scripts/sta/power.tcl,$(@D)/$*.power.log)
 
 $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power: $(OWNCHECK_DIR)/power/%.groups.json \
     scripts/sta/summary.py
@@ -162,25 +168,26 @@ owncheck-power-files: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run
 check-power: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).groups.json)
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py power --dir $(OWNCHECK_DIR)/power \
 	  --full $(OWNCHECK_FULL_RUN) --idle $(OWNCHECK_IDLE_RUN) --two $(OWNCHECK_TWO_RUN) \
-	  --idle-enables $(OWNCHECK_DIR)/power/$(OWNCHECK_IDLE_RUN).enables \
+	  --idle-enables $(OWNCHECK_DIR)/power/$(OWNCHECK_IDLE_RUN).enables --partitions "$(OWNCHECK_PARTITIONS)" \
 	  --corner $(OWNCHECK_CORNER_$(OWNCHECK_POWER_CORNER)) --idle-limit $(IDLE_LIMIT_PCT) \
-	  --two-limit $(TWO_PARTITIONS_LIMIT_PCT) --min-annotated $(OWNCHECK_MIN_ANNOTATED_PCT)
+	  --two-limit $(TWO_PARTITIONS_LIMIT_PCT) --min-annotated $(OWNCHECK_MIN_ANNOTATED_PCT) \
+	  --report $(OWNCHECK_DIR)/power.txt
 
 # Static IR drop of each level for each run
 $(OWNCHECK_DIR)/ir/fmt_top.%.result: $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_TOP_DEF) \
     $(OWNCHECK_TOP_SOURCES) scripts/sta/ir.tcl
 	$(call owncheck_session,LEVEL=fmt_top RUN=$* DEF=$(OWNCHECK_TOP_DEF) POWER=$< SOURCES=$(OWNCHECK_TOP_SOURCES) \
 	  BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=$(OWNCHECK_SUPPLY_$(OWNCHECK_POWER_CORNER)) \
-	  SCRATCH=$(@D)/fmt_top.$* RESULT=$@ $(OWNCHECK_OPENROAD) scripts/sta/ir.tcl,$(@D)/fmt_top.$*.log)
+	  SCRATCH=$(@D)/fmt_top.$* RESULT=$@ $(OWNCHECK_TOOL) scripts/sta/ir.tcl,$(@D)/fmt_top.$*.log)
 
 $(OWNCHECK_DIR)/ir/fmt_part.%.result: $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_PART_DEF) scripts/sta/ir.tcl
 	$(call owncheck_session,LEVEL=fmt_part RUN=$* DEF=$(OWNCHECK_PART_DEF) POWER=$< SOURCES= \
 	  BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=$(OWNCHECK_SUPPLY_$(OWNCHECK_POWER_CORNER)) \
-	  SCRATCH=$(@D)/fmt_part.$* RESULT=$@ $(OWNCHECK_OPENROAD) scripts/sta/ir.tcl,$(@D)/fmt_part.$*.log)
+	  SCRATCH=$(@D)/fmt_part.$* RESULT=$@ $(OWNCHECK_TOOL) scripts/sta/ir.tcl,$(@D)/fmt_part.$*.log)
 
 OWNCHECK_IR_RESULTS := $(foreach level,fmt_top fmt_part,$(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/ir/$(level).$(run).result))
 
 check-ir: $(OWNCHECK_IR_RESULTS)
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) \
 	  --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) --total-limit $(IR_LIMIT_PCT) \
-	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) $(OWNCHECK_IR_RESULTS)
+	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)

@@ -20,8 +20,9 @@ set block [ord::get_db_block]
 # Power of each instance from the run
 set power_file [open $::env(POWER)]
 set run_total 0.0
+set instance -
 while {[gets $power_file line] >= 0} {
-  if {[string match "#*" $line]} {
+  if {[regexp {^# (\S+)} $line -> instance]} {
     continue
   }
   lassign [split $line \t] name value
@@ -130,18 +131,21 @@ foreach net {VDD VSS} {
     incr pin_count
     if {$worst_pin eq "" || $pin_drop > $drop} {
       set drop $pin_drop
-      set worst_pin [format "%s/%s at (%.1f, %.1f) um" $inst $term $x $y]
+      set worst_pin $inst/$term
+      set worst_x $x
+      set worst_y $y
     }
   }
   close $voltages
   if {$pin_count == 0} {
     error "owncheck: no cell pin on $net in $::env(SCRATCH)/$net.voltage.csv"
   }
-  puts [format "ir: %s %s %s worst cell pin %s, %.3f mV (grid %.3f mV)" $level $::env(RUN) $net \
-    $worst_pin [expr {1e3 * $drop}] [expr {1e3 * $grid_drop}]]
+  puts [format "ir: %s %s %s worst cell pin %s at (%.1f, %.1f) um, %.3f mV (grid %.3f mV)" $level $::env(RUN) \
+    $net $worst_pin $worst_x $worst_y [expr {1e3 * $drop}] [expr {1e3 * $grid_drop}]]
   if {[llength $design(blocks)] > 0} {
     puts [format "ir: %s %s %s at the partition pins %.3f mV, not judged" $level $::env(RUN) $net [expr {1e3 * $block_drop}]]
   }
-  puts $result [format "%s %s %s %.6e %.3f %.6e" $level $::env(RUN) $net $drop $supply $total]
+  puts $result [format "%s %s %s %.6e %.3f %.6e %.3f %.3f %s %s" $level $::env(RUN) $net $drop $supply $total \
+    $worst_x $worst_y [string map {\\ {}} $worst_pin] $instance]
 }
 close $result

@@ -14,12 +14,23 @@ def fail(message):
 
 
 def read_json(path):
-    # The timer writes instance names with their brackets escaped, which JSON does not allow
+    # Instance names keep the netlist's escaped brackets. One timer writes the backslash
+    # bare, which JSON does not allow, the other doubles it, so both forms are read and
+    # the backslashes dropped.
     try:
         with open(path) as stream:
-            return json.loads(re.sub(r"\\(.)", r"\1", stream.read()))
+            text = stream.read()
+        try:
+            data = json.loads(text)
+        except ValueError:
+            data = json.loads(re.sub(r"\\(.)", r"\1", text))
     except (OSError, ValueError) as error:
         fail(f"can't read {path}: {error}")
+    if isinstance(data, list):
+        for entry in data:
+            if isinstance(entry, dict) and isinstance(entry.get("name"), str):
+                entry["name"] = entry["name"].replace("\\", "")
+    return data
 
 
 def finite(value, what):
@@ -43,6 +54,23 @@ def annotated_pct(path):
 
 def verdict(passed):
     return "PASS" if passed else "FAIL"
+
+
+class Report:
+    """Lines printed and kept in a plain text report."""
+
+    def __init__(self, path):
+        self.path = path
+        self.lines = []
+
+    def __call__(self, text):
+        print(text)
+        self.lines.append(text)
+
+    def write(self):
+        if self.path:
+            with open(self.path, "w") as stream:
+                stream.write("\n".join(self.lines) + "\n")
 
 
 def split(arguments):
@@ -75,33 +103,78 @@ def split(arguments):
     return 0
 
 
+def run_power(prefix, run, partitions):
+    """A run's power in W by level (chip, top alone, each partition) and class (cells,
+    clock, sram), checked against the report's own groups."""
+    groups = read_json(f"{prefix}.groups.json")
+    try:
+        reported = {"total": finite(groups["Total"]["total"], f"{run} total power"),
+                    "sram": finite(groups["Macro"]["total"], f"{run} SRAM power"),
+                    "clock": finite(groups["Clock"]["total"], f"{run} clock power")}
+    except KeyError as error:
+        fail(f"{prefix}.groups.json has no group {error}")
+    if reported["total"] <= 0.0:
+        fail(f"{run} has no power")
+
+    classes = {}
+    with open(f"{prefix}.classes") as stream:
+        for line in stream:
+            name, kind = line.rstrip("\n").split("\t")
+            classes[name.replace("\\", "")] = kind
+    levels = {level: {"cells": 0.0, "clock": 0.0, "sram": 0.0} for level in ["chip", "top"] + partitions}
+    for entry in read_json(f"{prefix}.instances.json"):
+        name = entry["name"]
+        value = finite(entry["total"], f"power of {name}")
+        head = name.split("/", 1)[0]
+        kind = classes.get(name, "cells")
+        levels["chip"][kind] += value
+        levels[head if head in partitions and "/" in name else "top"][kind] += value
+    for figures in levels.values():
+        figures["total"] = figures["cells"] + figures["clock"] + figures["sram"]
+
+    chip = levels["chip"]
+    for kind, value in reported.items():
+        if abs(chip[kind] - value) > 0.01 * value + 1e-9:
+            fail(f"{run}: the instances give {kind} {chip[kind]:.6e} W, the report {value:.6e} W")
+    levels["partitions"] = {kind: sum(levels[block][kind] for block in partitions) for kind in chip}
+    return levels
+
+
 def power(arguments):
+    partitions = arguments.partitions.split()
+    report = Report(arguments.report)
     runs = {}
+    annotated = {}
     for run in (arguments.full, arguments.idle, arguments.two):
         prefix = f"{arguments.dir}/{run}"
-        groups = read_json(f"{prefix}.groups.json")
-        try:
-            total = finite(groups["Total"]["total"], f"{run} total power")
-            sram = finite(groups["Macro"]["total"], f"{run} SRAM power")
-            clock = finite(groups["Clock"]["total"], f"{run} clock power")
-        except KeyError as error:
-            fail(f"{prefix}.groups.json has no group {error}")
-        if total <= 0.0:
-            fail(f"{run} has no power")
-        runs[run] = {"total": total, "sram": sram, "cells": total - sram, "clock": clock,
-                     "annotated": annotated_pct(f"{prefix}.annotation")}
+        runs[run] = run_power(prefix, run, partitions)
+        annotated[run] = annotated_pct(f"{prefix}.annotation")
 
-    print(f"power: corner {arguments.corner}, flat, activity from each run's window")
-    print(f"power: {'run':16} {'total mW':>10} {'cells mW':>10} {'SRAM mW':>10} {'clock mW':>10} {'annotated':>10}")
-    for run, figures in runs.items():
-        print(f"power: {run:16} {figures['total'] * 1e3:10.3f} {figures['cells'] * 1e3:10.3f} "
-              f"{figures['sram'] * 1e3:10.3f} {figures['clock'] * 1e3:10.3f} {figures['annotated']:9.1f}%")
+    # Standard cells are all but the SRAMs, clock network included
+    report(f"power: corner {arguments.corner}, flat, activity from each run's window, in mW")
+    report(f"power: {'run':15} {'level':10} {'cells':>9} {'clock':>9} {'SRAMs':>9} {'total':>9} "
+           f"{'std cells':>9} {'annotated':>9}")
+    for run, levels in runs.items():
+        for level in ["chip", "top"] + partitions:
+            figures = levels[level]
+            report(f"power: {run:15} {level:10} {figures['cells'] * 1e3:9.3f} {figures['clock'] * 1e3:9.3f} "
+                   f"{figures['sram'] * 1e3:9.3f} {figures['total'] * 1e3:9.3f} "
+                   f"{(figures['cells'] + figures['clock']) * 1e3:9.3f} "
+                   f"{f'{annotated[run]:.1f}%' if level == 'chip' else '':>9}")
+
+    full = runs[arguments.full]
+    report(f"power: share of full load {'level':10} {'std cells':>9} {'total':>9}")
+    for run in (arguments.idle, arguments.two):
+        for level in ("chip", "top", "partitions"):
+            here, there = runs[run][level], full[level]
+            standard = 100.0 * (here["cells"] + here["clock"]) / (there["cells"] + there["clock"])
+            report(f"power: {run:18} {level:10} {standard:8.1f}% {100.0 * here['total'] / there['total']:8.1f}%")
 
     failed = False
-    for run, figures in runs.items():
-        if figures["annotated"] < arguments.min_annotated:
-            print(f"power: {run} annotates {figures['annotated']:.1f}% of the pins, "
-                  f"limit {arguments.min_annotated:.0f}%, FAIL")
+    for run in runs:
+        if annotated[run] < arguments.min_annotated:
+            report(f"power: {run} annotates {annotated[run]:.1f}% of the pins, "
+                   f"limit {arguments.min_annotated:.0f}%, FAIL")
             failed = True
 
     counts = []
@@ -109,7 +182,7 @@ def power(arguments):
         with open(f"{arguments.dir}/{run}.enables") as stream:
             states = [line.rstrip("\n").split("\t")[1] for line in stream if line.strip()]
         counts.append(f"{run} {sum(state != 'low' for state in states)} of {len(states)}")
-    print(f"power: SRAM enables high in the window: {', '.join(counts)}")
+    report(f"power: SRAM enables high in the window: {', '.join(counts)}")
 
     enables_high = []
     with open(arguments.idle_enables) as stream:
@@ -119,23 +192,25 @@ def power(arguments):
     for label, state in lines:
         if state != "low":
             enables_high.append(f"{label} {state}")
-    print(f"power: SRAM enables in the idle window: {len(lines)} watched, {len(enables_high)} high, "
-          f"{verdict(not enables_high)}")
+    report(f"power: SRAM enables in the idle window: {len(lines)} watched, {len(enables_high)} high, "
+           f"{verdict(not enables_high)}")
     for entry in enables_high:
-        print(f"power:   {entry}")
+        report(f"power:   {entry}")
     failed |= bool(enables_high)
 
-    full, idle, two = runs[arguments.full], runs[arguments.idle], runs[arguments.two]
-    idle_share = 100.0 * idle["cells"] / full["cells"]
-    two_share = 100.0 * two["total"] / full["total"]
+    idle, two = runs[arguments.idle]["chip"], runs[arguments.two]["chip"]
+    idle_share = 100.0 * (idle["cells"] + idle["clock"]) / (full["chip"]["cells"] + full["chip"]["clock"])
+    two_share = 100.0 * two["total"] / full["chip"]["total"]
     passed = idle_share <= arguments.idle_limit
-    print(f"power: idle standard-cell power {idle_share:.1f}% of full load, limit {arguments.idle_limit:.0f}%, "
-          f"{verdict(passed)}")
+    report(f"power: idle standard-cell power {idle_share:.1f}% of full load, limit {arguments.idle_limit:.0f}%, "
+           f"{verdict(passed)}")
     failed |= not passed
     passed = two_share <= arguments.two_limit
-    print(f"power: two partitions {two_share:.1f}% of full load, limit {arguments.two_limit:.0f}%, {verdict(passed)}")
+    report(f"power: two partitions {two_share:.1f}% of full load, limit {arguments.two_limit:.0f}%, "
+           f"{verdict(passed)}")
     failed |= not passed
-    print(f"power: {verdict(not failed)}")
+    report(f"power: {verdict(not failed)}")
+    report.write()
     return 1 if failed else 0
 
 
@@ -145,34 +220,54 @@ def ir(arguments):
         with open(path) as stream:
             for line in stream:
                 words = line.split()
-                if len(words) != 6:
+                if len(words) != 10:
                     fail(f"{path}: can't read '{line.strip()}'")
-                level, run, net, drop_volts, supply, total = words
-                results[(level, run, net)] = (finite(float(drop_volts), f"{level} {run} {net} drop"),
-                                              float(supply), float(total))
+                level, run, net, drop_volts, supply, total, x, y, pin, instance = words
+                results[(level, run, net)] = {
+                    "drop": finite(float(drop_volts), f"{level} {run} {net} drop"), "supply": float(supply),
+                    "total": float(total), "point": f"{pin} ({float(x):.1f}, {float(y):.1f})",
+                    "level": level if instance == "-" else f"{level}:{instance}"}
 
+    # A static drop scales with the current, and the drops of both levels add
     limits = {"fmt_part": arguments.part_limit, "fmt_top": arguments.top_limit}
+    report = Report(arguments.report)
     failed = False
-    print(f"ir: {'level':9} {'run':16} {'net':4} {'power mW':>9} {'drop mV':>8} {'drop':>7} {'limit':>6}")
-    for (level, run, net), (drop, supply, total) in sorted(results.items()):
-        percent = 100.0 * drop / supply
+    over = {level: 0 for level in limits}
+    rows = {level: 0 for level in limits}
+    report(f"ir: static drop at the typical corner, worst cell pin, x and y in um")
+    report(f"ir: {'level':16} {'run':15} {'rail':4} {'power mW':>9} {'drop mV':>8} {'1x':>7} {'budget':>6} "
+           f"{f'{arguments.scale}x':>7}  worst point")
+    for (level, run, net), figures in sorted(results.items()):
+        percent = 100.0 * figures["drop"] / figures["supply"]
         passed = percent <= limits[level]
-        failed |= not passed
-        print(f"ir: {level:9} {run:16} {net:4} {total * 1e3:9.2f} {drop * 1e3:8.3f} {percent:6.3f}% "
-              f"{limits[level]:5.2f}% {verdict(passed)}")
+        rows[level] += 1
+        over[level] += not passed
+        report(f"ir: {figures['level']:16} {run:15} {net:4} {figures['total'] * 1e3:9.2f} {figures['drop'] * 1e3:8.3f} "
+               f"{percent:6.3f}% {limits[level]:5.2f}% {percent * arguments.scale:6.3f}%  {figures['point']} "
+               f"{verdict(passed)}")
+    for level, limit in limits.items():
+        if rows[level] == 0:
+            fail(f"no result for {level}")
+        failed |= over[level] > 0
+        report(f"ir: {level} {over[level]} of {rows[level]} rail figures over the {limit:.2f}% budget at 1x, "
+               f"{verdict(over[level] == 0)}")
 
-    # The drops of both levels add, and a static drop scales with the current
-    for net in ("VDD", "VSS"):
-        keys = [("fmt_top", arguments.full, net), ("fmt_part", arguments.full, net)]
-        for key in keys:
-            if key not in results:
-                fail(f"no result for {' '.join(key)}")
-        summed = sum(100.0 * results[key][0] / results[key][1] for key in keys) * arguments.scale
-        passed = summed <= arguments.total_limit
-        failed |= not passed
-        print(f"ir: {net} both levels at {arguments.scale}x full load {summed:.3f}%, limit {arguments.total_limit:.2f}% "
-              f"(budget {arguments.budget:.2f}%), {verdict(passed)}")
-    print(f"ir: {verdict(not failed)}")
+    runs = sorted({run for _, run, _ in results})
+    for run in runs:
+        for net in ("VDD", "VSS"):
+            keys = [("fmt_top", run, net), ("fmt_part", run, net)]
+            for key in keys:
+                if key not in results:
+                    fail(f"no result for {' '.join(key)}")
+            summed = sum(100.0 * results[key]["drop"] / results[key]["supply"] for key in keys) * arguments.scale
+            passed = summed <= arguments.total_limit
+            failed |= not passed
+            report(f"ir: {net} both levels at {arguments.scale}x {run} {summed:.3f}%, "
+                   f"plan {arguments.budget:.2f}%, limit {arguments.total_limit:.2f}%, {verdict(passed)}")
+    if arguments.full not in runs:
+        fail(f"no result for the full-load run {arguments.full}")
+    report(f"ir: {verdict(not failed)}")
+    report.write()
     return 1 if failed else 0
 
 
@@ -190,6 +285,8 @@ def main():
     command.add_argument("--idle-limit", type=float, required=True)
     command.add_argument("--two-limit", type=float, required=True)
     command.add_argument("--min-annotated", type=float, required=True)
+    command.add_argument("--partitions", required=True)
+    command.add_argument("--report")
 
     command = commands.add_parser("split")
     command.add_argument("--dir", required=True)
@@ -203,6 +300,7 @@ def main():
     command.add_argument("--total-limit", type=float, required=True)
     command.add_argument("--budget", type=float, required=True)
     command.add_argument("--scale", type=float, required=True)
+    command.add_argument("--report")
     command.add_argument("results", nargs="+")
 
     arguments = parser.parse_args()
