@@ -53,8 +53,9 @@ equiv-part: $(BUILD)/fmt_part/eqcheck/ref/ref.v $(EQUIV_PART_NETLIST) tools/eqch
 .PHONY: equiv-part
 
 # Simulation checks (sim/owncheck.mk): the scripts fill in %TOP%, %FILES% and %VCD%.
-# Gate-level runs take the kit's cell models without their specify blocks, four threads a run.
-CHECK_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 4 -nospecify --top %TOP% -f %FILES%
+# Gate-level runs take the kit's cell models without their specify blocks.
+CHECK_SIM_THREADS ?= 4
+CHECK_SIM = $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_SIM_THREADS) -nospecify --top %TOP% -f %FILES%
 CHECK_SIM_DUMP = -vcd %VCD%
 
 # The layout tool's tree builder takes a skew bound; the level's value is in flow/
