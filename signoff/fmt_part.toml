@@ -57,3 +57,57 @@ reason = "lockup latches where a chain passes from the ungated clock to a channe
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Faults of the project's own checks. The copy of the project holds the built files of
+# over 1 MB that a check reads only where needs lists them, and each check is kept to
+# one thread.
+
+# A flop of partition chain 0 takes its scan input from two places back, so the chain in
+# the netlist is one flop shorter than its record
+[[fault]]
+name = "scan_flop_bypassed"
+build = "tclsh scripts/sim/skip_scan_flop.tcl build/fmt_part/final.v build/fmt_part/scan_chains.txt 0 100"
+command = "make check-scan CHECK_SIM_THREADS=1"
+says = "the chain file has"
+needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
+
+# The SRAM models ignore the planted stuck cell, so no SRAM can report it
+[[fault]]
+name = "bist_stuck_cell_not_planted"
+build = "sed -i 's/stuck = (stuck_sram == number);/stuck = 0;/' tests/sim/models/owncheck_sram.v"
+command = "make check-bist CHECK_SIM_THREADS=1"
+says = "SRAM 0 not reported"
+needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
+
+# The partition's slow parasitics doubled
+[[fault]]
+name = "owncheck_flat_timing_slow_wires"
+build = "python3 scripts/sta/faults.py scale-spef build/signoff/fmt_part/parasitics/slow_1p08V_125C.spef 2"
+command = "make check-flat-timing OWNCHECK_THREADS=1"
+says = "limit 0, FAIL"
+needs = [
+  "build/signoff/fmt_top/layout/final.v",
+  "build/signoff/fmt_part/layout/final.v",
+  "build/signoff/fmt_top/parasitics/slow_1p08V_125C.spef",
+  "build/signoff/fmt_part/parasitics/slow_1p08V_125C.spef",
+  "build/signoff/fmt_top/parasitics/fast_1p32V_m40C.spef",
+  "build/signoff/fmt_part/parasitics/fast_1p32V_m40C.spef",
+]
+
+# The partition's full-load power taken a hundred times over in its grid analysis
+[[fault]]
+name = "owncheck_ir_partition_power_hundredfold"
+build = "make owncheck-power-files OWNCHECK_THREADS=1 && python3 scripts/sta/faults.py scale-power build/owncheck_sta/power/workload.fmt_part.power 100"
+command = "make check-ir OWNCHECK_THREADS=1"
+says = "over the 0.50% budget at 1x, FAIL"
+needs = [
+  "build/power/workload.vcd",
+  "build/power/idle.vcd",
+  "build/power/two_partitions.vcd",
+  "build/signoff/fmt_top/layout/final.v",
+  "build/signoff/fmt_part/layout/final.v",
+  "build/signoff/fmt_top/parasitics/typ_1p20V_25C.spef",
+  "build/signoff/fmt_part/parasitics/typ_1p20V_25C.spef",
+  "build/signoff/fmt_top/layout/final.def",
+  "build/signoff/fmt_part/layout/final.def",
+]

@@ -133,3 +133,60 @@ reason = "default arm of the run state machine, which holds only its six declare
 module = "tsm_bridge"
 text = ["default: begin"]
 reason = "default arm of the bridge's state machine, which holds only its declared codes"
+
+# Faults of the project's own checks. The copy of the project holds the built files of
+# over 1 MB that a check reads only where needs lists them, and each check is kept to
+# one thread.
+
+# The AXI write response valid loses its reset value
+[[fault]]
+name = "xprop_bvalid_without_reset"
+build = "sed -i '0,/s_axi_bvalid <= 1.b0;/{//d}' rtl/top/axi_regs.sv"
+command = "make check-xprop XPROP_RESETS=together CHECK_SIM_THREADS=1"
+says = "s_axi_bvalid is unknown"
+needs = ["build/fmt_part/synth.v"]
+
+# A stuck cell in the first loop-buffer SRAM in every run corrupts the workload's vectors
+[[fault]]
+name = "activity_loop_buffer_stuck_cell"
+build = "sed -i 's/stuck_sram = -1;/stuck_sram = 0;/' tests/sim/models/owncheck_sram.v"
+command = "make activity CHECK_SIM_THREADS=1"
+says = "ACTIVITY FAIL: workload"
+needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
+
+# Four delay cells between the clk_core port and the root of the top's tree
+[[fault]]
+name = "owncheck_insertion_clock_detour"
+build = "python3 scripts/sta/faults.py delay-clock build/signoff/fmt_top/layout/final.v --count 4"
+command = "make check-insertion OWNCHECK_THREADS=1"
+says = "limit 5.10 ns, FAIL"
+needs = [
+  "build/signoff/fmt_top/layout/final.v",
+  "build/signoff/fmt_part/layout/final.v",
+  "build/signoff/fmt_top/parasitics/slow_1p08V_125C.spef",
+  "build/signoff/fmt_part/parasitics/slow_1p08V_125C.spef",
+]
+
+# Every clock gate of both netlists replaced by a buffer
+[[fault]]
+name = "owncheck_gating_bypassed"
+build = "python3 scripts/sta/faults.py bypass-gates build/signoff/fmt_top/layout/final.v && python3 scripts/sta/faults.py bypass-gates build/signoff/fmt_part/layout/final.v"
+command = "make check-gating OWNCHECK_THREADS=1"
+says = "limit 90.0%, FAIL"
+needs = ["build/signoff/fmt_top/layout/final.v", "build/signoff/fmt_part/layout/final.v"]
+
+# One SRAM's memory enable held high through the idle window
+[[fault]]
+name = "owncheck_power_sram_enabled_in_idle"
+build = "python3 scripts/sta/faults.py sram-enable build/power/idle.vcd build/power/idle.window.txt --top-netlist build/signoff/fmt_top/layout/final.v --part-netlist build/signoff/fmt_part/layout/final.v"
+command = "make check-power OWNCHECK_THREADS=1"
+says = "1 high, FAIL"
+needs = [
+  "build/power/workload.vcd",
+  "build/power/idle.vcd",
+  "build/power/two_partitions.vcd",
+  "build/signoff/fmt_top/layout/final.v",
+  "build/signoff/fmt_part/layout/final.v",
+  "build/signoff/fmt_top/parasitics/typ_1p20V_25C.spef",
+  "build/signoff/fmt_part/parasitics/typ_1p20V_25C.spef",
+]
