@@ -156,16 +156,16 @@ $(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.vcd scripts/sta/pow
 	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
 	  $(OWNCHECK_TOOL) scripts/sta/power.tcl,$(@D)/$*.power.log)
 
-$(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power: $(OWNCHECK_DIR)/power/%.groups.json \
-    scripts/sta/summary.py
+$(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_DIR)/power/%.levels.json: \
+    $(OWNCHECK_DIR)/power/%.groups.json scripts/sta/summary.py
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py split --dir $(@D) --run $* --partitions "$(OWNCHECK_PARTITIONS)"
 
 .PRECIOUS: $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_DIR)/power/%.groups.json \
-  $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power
+  $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_DIR)/power/%.levels.json
 
 owncheck-power-files: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).fmt_top.power)
 
-check-power: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).groups.json)
+check-power: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).levels.json)
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py power --dir $(OWNCHECK_DIR)/power \
 	  --full $(OWNCHECK_FULL_RUN) --idle $(OWNCHECK_IDLE_RUN) --two $(OWNCHECK_TWO_RUN) \
 	  --idle-enables $(OWNCHECK_DIR)/power/$(OWNCHECK_IDLE_RUN).enables --partitions "$(OWNCHECK_PARTITIONS)" \

@@ -75,8 +75,12 @@ class Report:
 
 def split(arguments):
     """Per-instance power for the grid analysis: the top with each partition as one block,
-    and the busiest partition on its own."""
+    and the busiest partition on its own. The run's power by level and class goes beside
+    them, so that the power check reads small files only."""
     prefix = f"{arguments.dir}/{arguments.run}"
+    levels = run_power(prefix, arguments.run, arguments.partitions.split())
+    with open(f"{prefix}.levels.json", "w") as stream:
+        json.dump(levels, stream, indent=1)
     total = finite(read_json(f"{prefix}.groups.json")["Total"]["total"], f"{arguments.run} total power")
     instances = read_json(f"{prefix}.instances.json")
     by_instance = {entry["name"]: finite(entry["total"], f"power of {entry['name']}") for entry in instances}
@@ -147,7 +151,13 @@ def power(arguments):
     annotated = {}
     for run in (arguments.full, arguments.idle, arguments.two):
         prefix = f"{arguments.dir}/{run}"
-        runs[run] = run_power(prefix, run, partitions)
+        levels = read_json(f"{prefix}.levels.json")
+        for level in ["chip", "top", "partitions"] + partitions:
+            for kind in ("cells", "clock", "sram", "total"):
+                if not isinstance(levels.get(level), dict) or kind not in levels[level]:
+                    fail(f"{prefix}.levels.json has no {kind} power for {level}")
+                finite(levels[level][kind], f"{run} {level} {kind} power")
+        runs[run] = levels
         annotated[run] = annotated_pct(f"{prefix}.annotation")
 
     # Standard cells are all but the SRAMs, clock network included
