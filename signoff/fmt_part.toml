@@ -107,3 +107,21 @@ needs = [
   "build/signoff/fmt_top/layout/final.def",
   "build/signoff/fmt_part/layout/final.def",
 ]
+
+# The gate before the D pin of a partition's BIST fail flag is stuck at 0. Shift still
+# works, so only the capture finds it.
+[[fault]]
+name = "capture_gate_stuck"
+build = "tclsh scripts/sim/force_gate.tcl build/fmt_part/final.v u_collar0.fail 0"
+command = "make check-capture CHECK_SIM_THREADS=1"
+says = "u_collar0.fail$_DFF_PN0_: unloaded 0, RTL 1"
+needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
+
+# A partition's first done flag is set without the March's end. Every whole run still
+# passes, so only the aborted run finds it.
+[[fault]]
+name = "bist_done_without_march"
+build = "tclsh scripts/sim/force_gate.tcl build/fmt_part/final.v u_collar0.done 1"
+command = "make check-bist CHECK_SIM_THREADS=1"
+says = "after the abort, expected none"
+needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]

@@ -199,3 +199,11 @@ needs = [
   "build/signoff/fmt_top/parasitics/typ_1p20V_25C.spef",
   "build/signoff/fmt_part/parasitics/typ_1p20V_25C.spef",
 ]
+
+# bist_mode stays high once BIST has run, so A_BIST_EN never falls at any SRAM
+[[fault]]
+name = "bist_port_never_left"
+build = "tclsh scripts/sim/force_gate.tcl build/fmt_top/final.v u_mbist_ctrl.bist_mode 1"
+command = "make check-bist CHECK_SIM_THREADS=1"
+says = "never left its BIST port"
+needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
