@@ -61,6 +61,9 @@ module fmt_tb;
 
   localparam int AXI_TIMEOUT = 4000;
 
+  // clk_core period in test mode
+  localparam real TEST_PERIOD_NS = 40.0;
+
   // Core cycles from the start of a TEST_CTRL scan to the START write that meets the
   // start bit at the core, to either side
   localparam int BIST_RACE_FIRST = 32;
@@ -179,6 +182,8 @@ module fmt_tb;
   bit read_waiting;
   bit axi_steady;
   longint write_handshake_cycle;
+  bit axi_test_clock;
+  logic response_phase;
 
   // Clocks
   initial begin
@@ -282,6 +287,16 @@ module fmt_tb;
     return axi_reset_pending && axi_fall_edges >= 3;
   endfunction
 
+  // In test mode the pin reaches the AXI domain without its synchronizer, so the bench
+  // counts clk_core edges since it last rose
+  int axi_high_edges = 0;
+  logic axi_phase_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!axi_rst_n) axi_high_edges = 0;
+    else if (axi_high_edges < 3) axi_high_edges++;
+  end
+
   int core_reset_length = 0;
   bit bench_started = 1'b0;
   bit keep_going;
@@ -346,9 +361,9 @@ module fmt_tb;
       remove_duplicates();
     end
 
-    // AXI outputs from the clear of the AXI registers to the synchronized release, and
-    // responses nobody asked for
-    if (checking && axi_reset_clear()) begin
+    // AXI outputs from the clear of the AXI registers to the release, which in test mode
+    // follow the pin, and responses nobody asked for
+    if (checking && (axi_test_clock ? axi_high_edges == 0 : axi_reset_clear())) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
         fail($sformatf("AXI ready or valid high %0d clk_core edges after axi_rst_n fell: awready %b wready %b arready %b bvalid %b rvalid %b",
                        axi_fall_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -361,6 +376,18 @@ module fmt_tb;
       fail("vec_ready high during a core reset or in the cycle after it");
     end
     if (rst_core_n) core_reset_length = 0;
+
+    // axi_phase in test mode: low from the first edge of an AXI reset, high again at the
+    // second edge after the release and then in every second core cycle
+    if (checking && axi_test_clock) begin
+      if (axi_high_edges < 2 && axi_phase !== 1'b0) begin
+        fail($sformatf("axi_phase high in test mode %0d clk_core edges after axi_rst_n rose", axi_high_edges));
+      end
+      if (axi_high_edges >= 2 && axi_phase === axi_phase_last) begin
+        fail($sformatf("axi_phase stays %b for two core cycles in test mode", axi_phase));
+      end
+    end
+    axi_phase_last = axi_phase;
 
     if (checking && scan_out !== '0) fail($sformatf("scan_out %03h in the RTL", scan_out));
     if (checking && axi_rst_n && axi_phase) begin
@@ -478,6 +505,10 @@ module fmt_tb;
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output bit aborted);
+    if (axi_test_clock) begin
+      test_clock_write(address, data, strobe, response, aborted);
+      return;
+    end
     write_slot_address = address;
     write_slot_data = data;
     write_slot_strobe = strobe;
@@ -489,6 +520,10 @@ module fmt_tb;
 
   task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
                           output bit aborted);
+    if (axi_test_clock) begin
+      test_clock_read(address, data, response, aborted);
+      return;
+    end
     read_slot_address = address;
     read_requests++;
     wait (read_completions == read_requests);
@@ -669,6 +704,139 @@ module fmt_tb;
       read_completions = read_requests;
     end
   end
+
+  // AXI4-Lite master in test mode, where clk_axi is clk_core itself: inputs change after
+  // every clk_core edge and every edge is a handshake. These run in the caller, since
+  // only the test mode case uses them.
+  task automatic test_clock_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  output logic [1:0] response, output bit aborted);
+    int address_wait;
+    int data_wait;
+    int response_wait;
+    bit address_done;
+    bit data_done;
+    bit response_seen;
+    longint limit;
+
+    address_wait = int'($urandom % 3);
+    data_wait = int'($urandom % 3);
+    response_wait = int'($urandom % 3);
+    response = 2'b11;
+    aborted = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_seen = 1'b0;
+    limit = cycle + AXI_TIMEOUT;
+    @(negedge clk_core);
+    write_waiting = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = address_wait == 0;
+    s_axi_wvalid = data_wait == 0;
+    forever begin
+      bit address_taken;
+      bit data_taken;
+      bit response_taken;
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      response_taken = s_axi_bready && s_axi_bvalid;
+      if (s_axi_bvalid === 1'b1 && !response_seen) begin
+        response_seen = 1'b1;
+        response_phase = axi_phase;
+      end
+      if (response_taken) response = s_axi_bresp;
+      @(negedge clk_core);
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (address_taken) begin
+        s_axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_taken) begin
+        s_axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (address_taken || data_taken) write_handshake_cycle = cycle;
+      if (!address_done && !s_axi_awvalid) begin
+        address_wait--;
+        s_axi_awvalid = address_wait == 0;
+      end
+      if (!data_done && !s_axi_wvalid) begin
+        data_wait--;
+        s_axi_wvalid = data_wait == 0;
+      end
+      if (response_taken) begin
+        s_axi_bready = 1'b0;
+        break;
+      end
+      if (address_done && data_done && !s_axi_bready) begin
+        if (response_wait <= 0) s_axi_bready = 1'b1;
+        else response_wait--;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("AXI write to %02h in test mode got no response", address));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    if (aborted) axi_idle_outputs();
+    write_waiting = 1'b0;
+  endtask
+
+  task automatic test_clock_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                                 output bit aborted);
+    int response_wait;
+    bit address_done;
+    longint limit;
+
+    response_wait = int'($urandom % 3);
+    response = 2'b11;
+    data = 'x;
+    aborted = 1'b0;
+    address_done = 1'b0;
+    limit = cycle + AXI_TIMEOUT;
+    @(negedge clk_core);
+    read_waiting = 1'b1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    forever begin
+      bit address_taken;
+      bit response_taken;
+      address_taken = s_axi_arvalid && s_axi_arready;
+      response_taken = s_axi_rready && s_axi_rvalid;
+      if (response_taken) begin
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+      end
+      @(negedge clk_core);
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (address_taken) begin
+        s_axi_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (response_taken) begin
+        s_axi_rready = 1'b0;
+        break;
+      end
+      if (address_done && !s_axi_rready) begin
+        if (response_wait <= 0) s_axi_rready = 1'b1;
+        else response_wait--;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("AXI read of %02h in test mode got no response", address));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    if (aborted) axi_idle_outputs();
+    read_waiting = 1'b0;
+  endtask
 
   // Register access with the bench's image of every register
   function automatic logic [31:0] field_mask(logic [7:0] address);
@@ -1985,6 +2153,91 @@ module fmt_tb;
     run_pattern(16, 0, 60, 1, 8'hFF);
   endtask
 
+  // AXI accesses in test mode with scan_en low, at the test clock, then back to the
+  // functional clock
+  task automatic test_mode_access();
+    logic [31:0] value;
+    logic [23:0] status;
+    logic [1:0] response;
+    bit aborted;
+    real functional_period;
+
+    write_test_control(2'b01);
+    @(negedge clk_core);
+    axi_test_clock = 1'b1;
+    functional_period = period_ns;
+    period_ns = TEST_PERIOD_NS;
+    wait_cycles(4);
+
+    // registers and responses as in functional mode
+    expect_register(REG_ID, IDCODE);
+    expect_register(REG_STATUS, 32'h0);
+    write_register(REG_PERIOD, 32'd40);
+    write_register(REG_PERIOD, 32'd15, 4'hF, SLVERR);
+    write_register(REG_LOOP_START, 32'h0000_1234, 4'h1);
+    write_register(REG_TSM_WDATA_HI, 32'hA5C3_0F96, 4'h6);
+    write_register(REG_CHANNEL_EN, 32'h5A);
+    write_register(REG_ERROR, 32'h1F);
+    read_register(8'h48, value, SLVERR);
+    if (value !== 32'h0) fail($sformatf("unmapped read in test mode returns %08h", value));
+    write_register(8'h4C, 32'h1, 4'hF, SLVERR);
+    check_register_image();
+
+    // timing-set accesses, the range check included
+    write_set(3, 9, timing_set(2, 11, 4, 9, 6, 13, 7, 1, 12, 3, 9, 5, FORMAT_RO));
+    check_set(3, 9);
+    write_set(3, 9, timing_set(2, 11, 4, 9, 6, 16 * MERGE_WINDOW + 1, 0, 0, 0, 0, 0, 0, FORMAT_NRZ), SLVERR);
+    expected_error |= ERROR_TSM_RANGE;
+    expect_error_bits();
+    check_set(3, 9);
+
+    // a command acts only if axi_phase is high in the first cycle of its response
+    for (int k = 0; k < 4; k++) begin
+      int previous_address;
+      previous_address = fill_address;
+      write_register(REG_FILL_ADDR, 32'(8'h30 + k));
+      if (!response_phase) fill_address = previous_address;
+      $display("cycle %0d: FILL_ADDR write in test mode, axi_phase %b with the response", cycle, response_phase);
+      expect_register(REG_FILL_ADDR, 32'(fill_address));
+    end
+
+    // the AXI reset pin clears the slave at once, in the middle of a write
+    fork
+      begin
+        test_clock_write(REG_LOOP_END, 32'h77, 4'hF, response, aborted);
+        if (!aborted) fail("write across the AXI reset in test mode completed");
+      end
+      begin
+        @(negedge clk_core);
+        while (!s_axi_awready && !s_axi_wready) @(negedge clk_core);
+        axi_rst_n = 1'b0;
+        #1;
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
+          fail("AXI ready or valid still high after axi_rst_n fell in test mode");
+        end
+        wait_cycles(2);
+        axi_rst_n = 1'b1;
+      end
+    join
+    reset_register_image();
+
+    // first access after the release
+    expect_register(REG_PERIOD, 32'd16);
+    check_register_image();
+
+    // back to the functional clock
+    write_test_control(2'b00);
+    @(negedge clk_core);
+    axi_test_clock = 1'b0;
+    period_ns = functional_period;
+    tap_idle(4);
+    read_bist_status(status);
+    if (status !== 24'h00_0000) fail($sformatf("BIST_STATUS %06h after test mode was cleared", status));
+    write_register(REG_LOOP_COUNT, 32'd3);
+    check_register_image();
+    check_set(3, 9);
+  endtask
+
   // TAP reset alone, in mid-traffic
   task automatic test_reset_tap();
     logic [31:0] value;
@@ -2026,6 +2279,8 @@ module fmt_tb;
     read_bist_status(status);
     if (status !== 24'h00_0000) fail($sformatf("BIST_STATUS %06h after trst_n", status));
     check_register_image();
+
+    test_mode_access();
 
     // trst_n in the middle of a shift, while the pattern runs
     load_workload(8, 8'hFF);
@@ -2257,6 +2512,8 @@ module fmt_tb;
     read_waiting = 1'b0;
     axi_steady = 1'b0;
     write_handshake_cycle = 0;
+    axi_test_clock = 1'b0;
+    response_phase = 1'b0;
     fill_words = 0;
     fill_triple = '0;
     rst_core_n = 1'b1;
