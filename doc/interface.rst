@@ -161,6 +161,35 @@ scan_in      in   10    chain inputs: chains 0 and 1 are the top's, 2 + 2p and 3
 scan_out     out  10    chain outputs; zero in the RTL, driven once chains are stitched
 ============ ==== ===== ============================================================
 
+Test mode
+~~~~~~~~~
+
+Test mode (TEST_CTRL bit 0) is meant for scan at the 40 ns test clock, and no pattern is
+run in it. While ``scan_en`` is low every register loads its functional input, so the
+AXI slave still answers. ``clk_axi`` is then ``clk_core`` itself, and the AXI master
+drives and samples on every ``clk_core`` edge. Handshakes, responses, register contents
+and timing-set accesses are as in functional mode, with these differences:
+
+============================== ==================================================================
+case                           outcome in test mode
+============================== ==================================================================
+``axi_phase``                  still high in every second core cycle, because the divider keeps
+                               running, although ``clk_axi`` now rises on every edge
+write to FILL_ADDR             acts only if ``axi_phase`` is high in the first core cycle in which
+                               BVALID is high; otherwise it is answered OKAY and changes nothing
+write to CONTROL               not specified
+``axi_rst_n`` low              bypasses its synchronizer: AWREADY, WREADY, ARREADY, BVALID and
+                               RVALID fall at once, without a ``clk_core`` edge, and every AXI
+                               register returns to its reset value. ``axi_phase`` is low from
+                               the next edge.
+``axi_rst_n`` rising           no synchronizer delay, and the first request after it is taken
+                               normally. ``axi_phase`` is high again in the cycle after the
+                               second ``clk_core`` edge that follows.
+============================== ==================================================================
+
+When test mode is cleared through the TAP or by ``trst_n``, ``clk_axi`` returns to the
+divider with the registers unchanged, and the master follows ``axi_phase`` again.
+
 Register map
 ~~~~~~~~~~~~
 
