@@ -159,7 +159,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir
 
-signoff: gds-part views-part gds-top
+signoff: gds-part views-part gds-top views-top
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top.status

@@ -78,16 +78,16 @@ needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
 # The partition's slow parasitics doubled
 [[fault]]
 name = "owncheck_flat_timing_slow_wires"
-build = "python3 scripts/sta/faults.py scale-spef build/signoff/fmt_part/parasitics/slow_1p08V_125C.spef 2"
+build = "python3 scripts/sta/faults.py scale-spef build/fmt_part/parasitics/slow_1p08V_125C.spef 2"
 command = "make check-flat-timing OWNCHECK_THREADS=1"
 says = "limit 0, FAIL"
 needs = [
-  "build/signoff/fmt_top/layout/final.v",
-  "build/signoff/fmt_part/layout/final.v",
-  "build/signoff/fmt_top/parasitics/slow_1p08V_125C.spef",
-  "build/signoff/fmt_part/parasitics/slow_1p08V_125C.spef",
-  "build/signoff/fmt_top/parasitics/fast_1p32V_m40C.spef",
-  "build/signoff/fmt_part/parasitics/fast_1p32V_m40C.spef",
+  "build/fmt_top/final.v",
+  "build/fmt_part/final.v",
+  "build/fmt_top/parasitics/slow_1p08V_125C.spef",
+  "build/fmt_part/parasitics/slow_1p08V_125C.spef",
+  "build/fmt_top/parasitics/fast_1p32V_m40C.spef",
+  "build/fmt_part/parasitics/fast_1p32V_m40C.spef",
 ]
 
 # The partition's full-load power taken a hundred times over in its grid analysis
@@ -100,12 +100,12 @@ needs = [
   "build/power/workload.vcd",
   "build/power/idle.vcd",
   "build/power/two_partitions.vcd",
-  "build/signoff/fmt_top/layout/final.v",
-  "build/signoff/fmt_part/layout/final.v",
-  "build/signoff/fmt_top/parasitics/typ_1p20V_25C.spef",
-  "build/signoff/fmt_part/parasitics/typ_1p20V_25C.spef",
-  "build/signoff/fmt_top/layout/final.def",
-  "build/signoff/fmt_part/layout/final.def",
+  "build/fmt_top/final.v",
+  "build/fmt_part/final.v",
+  "build/fmt_top/parasitics/typ_1p20V_25C.spef",
+  "build/fmt_part/parasitics/typ_1p20V_25C.spef",
+  "build/fmt_top/11_eco.def",
+  "build/fmt_part/11_eco.def",
 ]
 
 # The gate before the D pin of a partition's BIST fail flag is stuck at 0. Shift still

@@ -166,38 +166,38 @@ needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
 # Four delay cells between the clk_core port and the root of the top's tree
 [[fault]]
 name = "owncheck_insertion_clock_detour"
-build = "python3 scripts/sta/faults.py delay-clock build/signoff/fmt_top/layout/final.v --count 4"
+build = "python3 scripts/sta/faults.py delay-clock build/fmt_top/final.v --count 4"
 command = "make check-insertion OWNCHECK_THREADS=1"
 says = "limit 5.10 ns, FAIL"
 needs = [
-  "build/signoff/fmt_top/layout/final.v",
-  "build/signoff/fmt_part/layout/final.v",
-  "build/signoff/fmt_top/parasitics/slow_1p08V_125C.spef",
-  "build/signoff/fmt_part/parasitics/slow_1p08V_125C.spef",
+  "build/fmt_top/final.v",
+  "build/fmt_part/final.v",
+  "build/fmt_top/parasitics/slow_1p08V_125C.spef",
+  "build/fmt_part/parasitics/slow_1p08V_125C.spef",
 ]
 
 # Every clock gate of both netlists replaced by a buffer
 [[fault]]
 name = "owncheck_gating_bypassed"
-build = "python3 scripts/sta/faults.py bypass-gates build/signoff/fmt_top/layout/final.v && python3 scripts/sta/faults.py bypass-gates build/signoff/fmt_part/layout/final.v"
+build = "python3 scripts/sta/faults.py bypass-gates build/fmt_top/final.v && python3 scripts/sta/faults.py bypass-gates build/fmt_part/final.v"
 command = "make check-gating OWNCHECK_THREADS=1"
 says = "limit 90.0%, FAIL"
-needs = ["build/signoff/fmt_top/layout/final.v", "build/signoff/fmt_part/layout/final.v"]
+needs = ["build/fmt_top/final.v", "build/fmt_part/final.v"]
 
 # One SRAM's memory enable held high through the idle window
 [[fault]]
 name = "owncheck_power_sram_enabled_in_idle"
-build = "python3 scripts/sta/faults.py sram-enable build/power/idle.vcd build/power/idle.window.txt --top-netlist build/signoff/fmt_top/layout/final.v --part-netlist build/signoff/fmt_part/layout/final.v"
+build = "python3 scripts/sta/faults.py sram-enable build/power/idle.vcd build/power/idle.window.txt --top-netlist build/fmt_top/final.v --part-netlist build/fmt_part/final.v"
 command = "make check-power OWNCHECK_THREADS=1"
 says = "1 high, FAIL"
 needs = [
   "build/power/workload.vcd",
   "build/power/idle.vcd",
   "build/power/two_partitions.vcd",
-  "build/signoff/fmt_top/layout/final.v",
-  "build/signoff/fmt_part/layout/final.v",
-  "build/signoff/fmt_top/parasitics/typ_1p20V_25C.spef",
-  "build/signoff/fmt_part/parasitics/typ_1p20V_25C.spef",
+  "build/fmt_top/final.v",
+  "build/fmt_part/final.v",
+  "build/fmt_top/parasitics/typ_1p20V_25C.spef",
+  "build/fmt_part/parasitics/typ_1p20V_25C.spef",
 ]
 
 # bist_mode stays high once BIST has run, so A_BIST_EN never falls at any SRAM

@@ -38,11 +38,11 @@ OWNCHECK_CORNER_typ := typ_1p20V_25C
 OWNCHECK_CORNER_fast := fast_1p32V_m40C
 OWNCHECK_SUPPLY_typ := 1.2
 
-# Inputs. OWNCHECK_DATA=final takes what the sign-off command exported for each level,
-# and OWNCHECK_DATA=placed takes the placed databases with estimated parasitics.
+# Inputs. OWNCHECK_DATA=final takes each routed level's netlist and DEF with the
+# parasitics extracted at the sign-off corners (flow/handoff.mk), and OWNCHECK_DATA=placed
+# takes the placed databases with estimated parasitics. The checks read no output of a
+# sign-off run, so they can run before it and inside its fault copies.
 OWNCHECK_DATA ?= final
-OWNCHECK_SIGNOFF_fmt_top ?= $(BUILD)/signoff/fmt_top
-OWNCHECK_SIGNOFF_fmt_part ?= $(BUILD)/signoff/fmt_part
 
 ifeq ($(OWNCHECK_DATA),placed)
 owncheck_netlist = $(OWNCHECK_DIR)/placed/$(1).v
@@ -50,9 +50,9 @@ owncheck_spef = $(OWNCHECK_DIR)/placed/$(1).spef
 owncheck_def = $(BUILD)/$(1)/7_dplace.def
 OWNCHECK_CLOCKS ?= ideal
 else
-owncheck_netlist = $(OWNCHECK_SIGNOFF_$(1))/layout/final.v
-owncheck_spef = $(OWNCHECK_SIGNOFF_$(1))/parasitics/$(OWNCHECK_CORNER_$(2)).spef
-owncheck_def = $(OWNCHECK_SIGNOFF_$(1))/layout/final.def
+owncheck_netlist = $(BUILD)/$(1)/final.v
+owncheck_spef = $(BUILD)/$(1)/parasitics/$(OWNCHECK_CORNER_$(2)).spef
+owncheck_def = $(BUILD)/$(1)/11_eco.def
 OWNCHECK_CLOCKS ?= propagated
 endif
 
