@@ -57,10 +57,12 @@ set stitch(tapped) {}
 set stitch(block_chains) {}
 
 # grid
-# Stripes are {layer width pitch offset}; the top level joins the TopMetal1 pins.
+# Stripes are {layer width pitch offset}; the top level joins the TopMetal1 pins. At an
+# 84 um pitch a net the partition's own drop stays near a fifth of its share. A wider
+# pitch moves the drop to the top, whose stripes then feed fewer pins.
 set grid(rail_width) 0.44
 set grid(core_stripes) {
-  {TopMetal1 4.0 42.0 10.0}
+  {TopMetal1 4.0 84.0 10.0}
 }
 set grid(core_connects) {
   {Metal1 TopMetal1}

@@ -84,9 +84,11 @@ set stitch(block_chains) {
 # Stripes are {layer width pitch offset ?pairs?}. TopMetal1 pairs run down every channel
 # of the partition row and join the TopMetal2 stripes over the row to those of the band
 # above it; they stay under 5 um wide, because wider TopMetal1 needs 5 um of spacing and
-# a pair would no longer fit a channel. TopMetal2 carries no signals, so its stripes are
-# wide; they cross the partitions' TopMetal1 pins. Six taps a rail feed the grid, three
-# on each long edge, on the wide stripes.
+# a pair would no longer fit a channel. The TopMetal2 stripes cross the partitions'
+# TopMetal1 pins. At 9 um they hold the top's IR drop to about two thirds of its share
+# and leave a 9.8 um band between each two stripes for the partitions' TopMetal2 fill, so
+# the partition's fill(clear) bands must follow any change of their width, pitch or
+# offset. Six taps a rail feed the grid, three on each long edge, on the wide stripes.
 # The port-buffer rows under the partitions (y 0 to 15.12) get one narrow TopMetal2 pair
 # of their own over the TopMetal1 stubs there. Without it their VDD came only through
 # Metal1 from the channels, over 1 mm apart. The pair stays under 5 um wide, and its
@@ -96,7 +98,7 @@ set grid(rail_width) 0.44
 set grid(core_stripes) {
   {TopMetal1 4.5 50.0 channels}
   {TopMetal2 4.5 13.0 2.75 1}
-  {TopMetal2 20.0 50.0 26.5}
+  {TopMetal2 9.0 50.0 26.5}
 }
 set grid(core_connects) {
   {Metal1 TopMetal1}
