@@ -47,7 +47,8 @@ define run_stage
 	@tail -n 1 $(@D)/logs/$(notdir $(basename $@)).log
 endef
 
-.PRECIOUS: $(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib
+.PRECIOUS: $(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib \
+  $(BUILD)/%/routed.gds $(BUILD)/%/fill.sum
 
 # A stage reruns when the content of its inputs changes, not their dates
 $(BUILD)/%.sum: FORCE
@@ -95,7 +96,8 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/9_groute.odb $(BUILD)/%/10_route.sum
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(BUILD)/%/11_eco.sum
 	$(call run_stage,$<)
 
-# GDS: the routed DEF with the cells', SRAMs' and partitions' own layouts
+# GDS: the routed DEF with the cells', SRAMs' and partitions' own layouts, and then the
+# density fill in the level's top cell
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 gds_cells_fmt_part = $(KIT_GDS) $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 gds_cells_fmt_top = $(BUILD)/fmt_part/fmt_part.gds $(KIT_GDS) \
@@ -103,17 +105,38 @@ gds_cells_fmt_top = $(BUILD)/fmt_part/fmt_part.gds $(KIT_GDS) \
 # The SRAMs' GDS holds empty placeholder cells
 GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
 
-$(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/11_eco.odb scripts/stream_gds.py
-	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_fmt_part)" "$(GDS_EMPTY_CELLS)" \
+define stream_gds
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_$(1))" "$(GDS_EMPTY_CELLS)" \
 	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
 	@tail -n 1 $(@D)/logs/stream.log
+endef
 
-$(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.gds scripts/stream_gds.py
-	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_fmt_top)" "$(GDS_EMPTY_CELLS)" \
-	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
-	@tail -n 1 $(@D)/logs/stream.log
+define fill_gds
+	@LEVEL=$(1) scripts/fill_gds.sh $< $@ $(@D)/density.txt > $(@D)/logs/fill.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/fill.log; exit 1; }
+	@tail -n 1 $(@D)/logs/fill.log
+endef
+
+$(BUILD)/fmt_part/routed.gds: $(BUILD)/fmt_part/11_eco.odb scripts/stream_gds.sh scripts/stream_gds.py
+	$(call stream_gds,fmt_part)
+
+$(BUILD)/fmt_top/routed.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.gds \
+    scripts/stream_gds.sh scripts/stream_gds.py
+	$(call stream_gds,fmt_top)
+
+# The fill reruns when its scripts or the level's fill settings change
+$(BUILD)/%/fill.sum: FORCE
+	@mkdir -p $(@D)
+	@{ cat scripts/fill_gds.sh scripts/fill_gds.py; tclsh scripts/stage_settings.tcl flow/$*.tcl fill; } \
+	  | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/routed.gds $(BUILD)/fmt_part/fill.sum
+	$(call fill_gds,fmt_part)
+
+$(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/routed.gds $(BUILD)/fmt_top/fill.sum
+	$(call fill_gds,fmt_top)
 
 # Partition views for the top from the routed partition, one corner per session
 $(BUILD)/fmt_part/fmt_part_%.lib: $(BUILD)/fmt_part/11_eco.odb flow/view.tcl $(wildcard constraints/fmt_part_*.sdc)

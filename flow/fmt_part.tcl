@@ -77,6 +77,29 @@ set grid(sram_connects) {
 set grid(block_connects) {}
 set grid(pins) TopMetal1
 
+# GDS fill
+# The GDS gets the kit's filler shapes, so that every layer meets the density rules. Each
+# entry: layer, spacing to the layer's own shapes, spacing between fill boxes, inset from
+# the die edge, and boxes {width height step_x step_y} in um, each filling what the ones
+# before it left. Activ keeps its spacing from the cell outlines instead, because no
+# device layer may lie over a cell. The SRAMs carry their own density below Metal5.
+set fill(layers) {
+  {Activ 1.1 0.42 1.1 {{3.4 3.4 4.0 4.0} {1.4 1.4 2.0 2.0}}}
+  {Metal1 0.42 0.42 1.0 {{3.0 3.0 3.42 3.42} {3.0 1.0 3.42 1.42} {1.0 1.0 1.42 1.42}}}
+  {Metal2 0.42 0.42 1.0 {{3.0 3.0 3.42 3.42} {1.0 3.0 1.42 3.42} {1.0 1.0 1.42 1.42}}}
+  {Metal3 0.42 0.42 1.0 {{3.0 3.0 3.42 3.42} {3.0 1.0 3.42 1.42} {1.0 1.0 1.42 1.42}}}
+  {Metal4 0.42 0.42 1.0 {{3.0 3.0 3.42 3.42} {1.0 3.0 1.42 3.42} {1.0 1.0 1.42 1.42}}}
+  {Metal5 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.0 3.42 1.42}}}
+  {TopMetal1 3.05 3.05 3.1 {{8.0 8.0 11.1 11.1} {5.0 5.0 8.1 8.1}}}
+  {TopMetal2 3.05 3.05 3.1 {{10.0 9.5 13.1 13.1} {5.0 5.0 8.1 8.1}}}
+}
+# TopMetal2 belongs to the top, whose stripes cross the partition 9 um wide at a 25 um
+# pitch, the first centred 11.38 um above the south edge. The fill keeps out of these
+# bands and 3.1 um beyond them. Each entry: layer, lowest y, height and pitch in um.
+set fill(clear) {
+  {TopMetal2 3.78 15.2 25.0}
+}
+
 # global placement
 set gplace(density) 0.60
 

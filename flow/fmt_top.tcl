@@ -117,6 +117,21 @@ set grid(block_connects) {
 set grid(pins) TopMetal2
 set grid(taps) {TopMetal2 {0.1667 0.5 0.8333}}
 
+# GDS fill
+# As in the partition, whose outlines the fill leaves alone below TopMetal2. The boxes
+# are sparser here, where few wires share the layers, to stay under the kit's maximum.
+# TopMetal2 needs no fill, since its stripes cover over a third of the die.
+set fill(layers) {
+  {Activ 1.1 0.42 1.1 {{3.4 3.4 4.0 4.0} {1.4 1.4 2.0 2.0}}}
+  {Metal1 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.5 3.42 1.92} {1.0 1.0 1.42 1.42}}}
+  {Metal2 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {1.0 3.0 1.42 3.42}}}
+  {Metal3 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.0 3.42 1.42}}}
+  {Metal4 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {1.0 3.0 1.42 3.42}}}
+  {Metal5 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.0 3.42 1.42}}}
+  {TopMetal1 3.05 3.05 3.1 {{8.0 8.0 11.1 11.1} {5.0 5.0 8.1 8.1}}}
+}
+set fill(clear) {}
+
 # global placement
 set gplace(density) 0.60
 # Each partition's distribution stage and root gates stand beside its input pins. Each
