@@ -76,6 +76,7 @@ set grid(sram_connects) {
 }
 set grid(block_connects) {}
 set grid(pins) TopMetal1
+set grid(cell_free) {}
 
 # GDS fill
 # The GDS gets the kit's filler shapes, so that every layer meets the density rules. Each

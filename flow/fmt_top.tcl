@@ -116,6 +116,12 @@ set grid(block_connects) {
 }
 set grid(pins) TopMetal2
 set grid(taps) {TopMetal2 {0.1667 0.5 0.8333}}
+# The filler cells hold too little Activ for the kit's 35% over the die, and the top is
+# mostly filler. The band's north-east, which no logic needs, is kept free of cells, so
+# that the GDS can fill it with Activ instead. Each entry: x1 y1 x2 y2 in um.
+set grid(cell_free) {
+  {2400.0 1150.0 4700.0 1450.0}
+}
 
 # GDS fill
 # As in the partition, whose outlines the fill leaves alone below TopMetal2. The boxes

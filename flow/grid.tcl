@@ -72,6 +72,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Regions kept free of cells, where the GDS gets Activ fill in place of filler cells
+foreach region $grid(cell_free) {
+  lassign $region x1 y1 x2 y2
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  puts "grid: no cells in ($x1, $y1) to ($x2, $y2) um"
+}
+
 # Supply taps: on the northmost and southmost wide stripe of each rail, at fractions of
 # the die's width, written for sign-off's power.sources
 if {[info exists grid(taps)]} {
