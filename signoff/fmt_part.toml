@@ -8,6 +8,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
+
 [files]
 synth = "build/fmt_part/synth.v"
 def = "build/fmt_part/11_eco.def"
