@@ -159,9 +159,34 @@ $(BUILD)/%/placed.png: $(BUILD)/%/7_dplace.odb scripts/layout_picture.sh scripts
 	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
 	  scripts/layout_picture.sh $(basename $<).def $@ 1200
 
+# Routed levels with their signal wires and supply grid, and two close views: the
+# partition's south edge with the mask pins beside the channel 1 SRAM, and the top's
+# channel between partitions 1 and 2 with the clock spine (in red) above it
 $(BUILD)/%/routed.png: $(BUILD)/%/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
 	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1200
+	  scripts/layout_picture.sh $(basename $<).def $@ 2000 routed
+
+SOUTH_EDGE_WINDOW := 700 -4 960 160
+CHANNEL_WINDOW := 2190 620 2510 900
+SPINE_NETS := clk_core|clknet_.*clk_core|u_part[0-9]+_clock_trim[0-9]+
+
+$(BUILD)/fmt_part/south_edge.png: $(BUILD)/fmt_part/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(SOUTH_EDGE_WINDOW)"
+
+$(BUILD)/fmt_top/channel.png: $(BUILD)/fmt_top/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(CHANNEL_WINDOW)" '$(SPINE_NETS)'
+
+# The committed pictures in runs/
+runs/%-routed.png: $(BUILD)/%/routed.png
+	cp $< $@
+
+runs/fmt_part-south-edge.png: $(BUILD)/fmt_part/south_edge.png
+	cp $< $@
+
+runs/fmt_top-channel.png: $(BUILD)/fmt_top/channel.png
+	cp $< $@
 
 floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
 gplace-part: $(BUILD)/fmt_part/6_gplace.odb
@@ -174,10 +199,13 @@ gds-part: $(BUILD)/fmt_part/fmt_part.gds
 route-top: $(BUILD)/fmt_top/11_eco.odb
 gds-top: $(BUILD)/fmt_top/fmt_top.gds
 pictures: $(BUILD)/fmt_part/placed.png $(BUILD)/fmt_top/placed.png
-routed-pictures: $(BUILD)/fmt_part/routed.png $(BUILD)/fmt_top/routed.png
+routed-pictures: $(BUILD)/fmt_part/routed.png $(BUILD)/fmt_top/routed.png $(BUILD)/fmt_part/south_edge.png \
+  $(BUILD)/fmt_top/channel.png
+run-pictures: $(foreach level,fmt_part fmt_top,runs/$(level)-routed.png) runs/fmt_part-south-edge.png \
+  runs/fmt_top-channel.png
 
 .PHONY: floorplan-part gplace-part place-part views-part floorplan-top place-top pictures FORCE
-.PHONY: route-part gds-part route-top gds-top routed-pictures
+.PHONY: route-part gds-part route-top gds-top routed-pictures run-pictures
 FORCE:
 
 # Sign-off: both levels from the netlists to GDS, then the checks, the partition first,

@@ -1,5 +1,6 @@
 #!/bin/sh
-# PNG of a placed level: LEVEL=fmt_part PLATFORM_DIR=... BLOCKS_DIR=build scripts/layout_picture.sh DEF PNG [WIDTH]
+# PNG of a level: LEVEL=fmt_part PLATFORM_DIR=... BLOCKS_DIR=build
+#   scripts/layout_picture.sh DEF PNG [WIDTH [cells|routed [WINDOW [HIGHLIGHT]]]]
 set -e
 # KLayout takes relative LEF paths from the DEF's folder
 blocks=$(cd "$BLOCKS_DIR" && pwd)
@@ -12,4 +13,5 @@ foreach block \$design(blocks) { lappend views $blocks/\$block/\$block.lef }
 puts \$views
 END
 )
-klayout -zz -r scripts/layout_picture.py -rd layout="$1" -rd picture="$2" -rd lefs="$lefs" -rd width="${3:-1000}"
+klayout -zz -r scripts/layout_picture.py -rd layout="$1" -rd picture="$2" -rd lefs="$lefs" -rd width="${3:-1000}" \
+  -rd view="${4:-cells}" -rd window="$5" -rd highlight="$6"
