@@ -51,7 +51,8 @@ define run_stage
 	@tail -n 1 $(@D)/logs/$(notdir $(basename $@)).log
 endef
 
-.PRECIOUS: $(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib
+.PRECIOUS: $(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib \
+  $(BUILD)/%/routed.gds $(BUILD)/%/fill.sum
 
 # A stage reruns when the content of its inputs changes, not their dates
 $(BUILD)/%.sum: FORCE
@@ -99,7 +100,8 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/9_groute.odb $(BUILD)/%/10_route.sum
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(BUILD)/%/11_eco.sum
 	$(call run_stage,$<)
 
-# GDS: the routed DEF with the cells', SRAMs' and partitions' own layouts
+# GDS: the routed DEF with the cells', SRAMs' and partitions' own layouts, and then the
+# density fill in the level's top cell
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 gds_cells_fmt_part = $(KIT_GDS) $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 gds_cells_fmt_top = $(BUILD)/fmt_part/fmt_part.gds $(KIT_GDS) \
@@ -107,17 +109,38 @@ gds_cells_fmt_top = $(BUILD)/fmt_part/fmt_part.gds $(KIT_GDS) \
 # The SRAMs' GDS holds empty placeholder cells
 GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
 
-$(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/11_eco.odb scripts/stream_gds.py
-	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_fmt_part)" "$(GDS_EMPTY_CELLS)" \
+define stream_gds
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_$(1))" "$(GDS_EMPTY_CELLS)" \
 	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
 	@tail -n 1 $(@D)/logs/stream.log
+endef
 
-$(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.gds scripts/stream_gds.py
-	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_fmt_top)" "$(GDS_EMPTY_CELLS)" \
-	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
-	@tail -n 1 $(@D)/logs/stream.log
+define fill_gds
+	@LEVEL=$(1) scripts/fill_gds.sh $< $@ $(@D)/density.txt > $(@D)/logs/fill.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/fill.log; exit 1; }
+	@tail -n 1 $(@D)/logs/fill.log
+endef
+
+$(BUILD)/fmt_part/routed.gds: $(BUILD)/fmt_part/11_eco.odb scripts/stream_gds.sh scripts/stream_gds.py
+	$(call stream_gds,fmt_part)
+
+$(BUILD)/fmt_top/routed.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.gds \
+    scripts/stream_gds.sh scripts/stream_gds.py
+	$(call stream_gds,fmt_top)
+
+# The fill reruns when its scripts or the level's fill settings change
+$(BUILD)/%/fill.sum: FORCE
+	@mkdir -p $(@D)
+	@{ cat scripts/fill_gds.sh scripts/fill_gds.py; tclsh scripts/stage_settings.tcl flow/$*.tcl fill; } \
+	  | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/routed.gds $(BUILD)/fmt_part/fill.sum
+	$(call fill_gds,fmt_part)
+
+$(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/routed.gds $(BUILD)/fmt_top/fill.sum
+	$(call fill_gds,fmt_top)
 
 # Floorplan rules and pictures
 $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/7_dplace.odb scripts/check_floorplan.tcl flow/%.tcl signoff/%.limits.toml
@@ -129,9 +152,34 @@ $(BUILD)/%/placed.png: $(BUILD)/%/7_dplace.odb scripts/layout_picture.sh scripts
 	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
 	  scripts/layout_picture.sh $(basename $<).def $@ 1200
 
+# Routed levels with their signal wires and supply grid, and two close views: the
+# partition's south edge with the mask pins beside the channel 1 SRAM, and the top's
+# channel between partitions 1 and 2 with the clock spine (in red) above it
 $(BUILD)/%/routed.png: $(BUILD)/%/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
 	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1200
+	  scripts/layout_picture.sh $(basename $<).def $@ 2000 routed
+
+SOUTH_EDGE_WINDOW := 700 -4 960 160
+CHANNEL_WINDOW := 2190 620 2510 900
+SPINE_NETS := clk_core|clknet_.*clk_core|u_part[0-9]+_clock_trim[0-9]+
+
+$(BUILD)/fmt_part/south_edge.png: $(BUILD)/fmt_part/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(SOUTH_EDGE_WINDOW)"
+
+$(BUILD)/fmt_top/channel.png: $(BUILD)/fmt_top/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(CHANNEL_WINDOW)" '$(SPINE_NETS)'
+
+# The committed pictures in runs/
+runs/%-routed.png: $(BUILD)/%/routed.png
+	cp $< $@
+
+runs/fmt_part-south-edge.png: $(BUILD)/fmt_part/south_edge.png
+	cp $< $@
+
+runs/fmt_top-channel.png: $(BUILD)/fmt_top/channel.png
+	cp $< $@
 
 floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
 gplace-part: $(BUILD)/fmt_part/6_gplace.odb
@@ -143,10 +191,13 @@ gds-part: $(BUILD)/fmt_part/fmt_part.gds
 route-top: $(BUILD)/fmt_top/11_eco.odb
 gds-top: $(BUILD)/fmt_top/fmt_top.gds
 pictures: $(BUILD)/fmt_part/placed.png $(BUILD)/fmt_top/placed.png
-routed-pictures: $(BUILD)/fmt_part/routed.png $(BUILD)/fmt_top/routed.png
+routed-pictures: $(BUILD)/fmt_part/routed.png $(BUILD)/fmt_top/routed.png $(BUILD)/fmt_part/south_edge.png \
+  $(BUILD)/fmt_top/channel.png
+run-pictures: $(foreach level,fmt_part fmt_top,runs/$(level)-routed.png) runs/fmt_part-south-edge.png \
+  runs/fmt_top-channel.png
 
 .PHONY: floorplan-part gplace-part place-part views-part floorplan-top place-top pictures FORCE
-.PHONY: route-part gds-part route-top gds-top routed-pictures
+.PHONY: route-part gds-part route-top gds-top routed-pictures run-pictures
 FORCE:
 
 # Sign-off: both levels from the netlists to GDS, then the checks, the partition first,

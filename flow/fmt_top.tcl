@@ -84,9 +84,11 @@ set stitch(block_chains) {
 # Stripes are {layer width pitch offset ?pairs?}. TopMetal1 pairs run down every channel
 # of the partition row and join the TopMetal2 stripes over the row to those of the band
 # above it; they stay under 5 um wide, because wider TopMetal1 needs 5 um of spacing and
-# a pair would no longer fit a channel. TopMetal2 carries no signals, so its stripes are
-# wide; they cross the partitions' TopMetal1 pins. Six taps a rail feed the grid, three
-# on each long edge, on the wide stripes.
+# a pair would no longer fit a channel. The TopMetal2 stripes cross the partitions'
+# TopMetal1 pins. At 9 um they hold the top's IR drop to about two thirds of its share
+# and leave a 9.8 um band between each two stripes for the partitions' TopMetal2 fill, so
+# the partition's fill(clear) bands must follow any change of their width, pitch or
+# offset. Six taps a rail feed the grid, three on each long edge, on the wide stripes.
 # The port-buffer rows under the partitions (y 0 to 15.12) get one narrow TopMetal2 pair
 # of their own over the TopMetal1 stubs there. Without it their VDD came only through
 # Metal1 from the channels, over 1 mm apart. The pair stays under 5 um wide, and its
@@ -96,7 +98,7 @@ set grid(rail_width) 0.44
 set grid(core_stripes) {
   {TopMetal1 4.5 50.0 channels}
   {TopMetal2 4.5 13.0 2.75 1}
-  {TopMetal2 20.0 50.0 26.5}
+  {TopMetal2 9.0 50.0 26.5}
 }
 set grid(core_connects) {
   {Metal1 TopMetal1}
@@ -114,6 +116,27 @@ set grid(block_connects) {
 }
 set grid(pins) TopMetal2
 set grid(taps) {TopMetal2 {0.1667 0.5 0.8333}}
+# The filler cells hold too little Activ for the kit's 35% over the die, and the top is
+# mostly filler. The band's north-east, which no logic needs, is kept free of cells, so
+# that the GDS can fill it with Activ instead. Each entry: x1 y1 x2 y2 in um.
+set grid(cell_free) {
+  {2400.0 1150.0 4700.0 1450.0}
+}
+
+# GDS fill
+# As in the partition, whose outlines the fill leaves alone below TopMetal2. The boxes
+# are sparser here, where few wires share the layers, to stay under the kit's maximum.
+# TopMetal2 needs no fill, since its stripes cover over a third of the die.
+set fill(layers) {
+  {Activ 1.1 0.42 1.1 {{3.4 3.4 4.0 4.0} {1.4 1.4 2.0 2.0}}}
+  {Metal1 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.5 3.42 1.92} {1.0 1.0 1.42 1.42}}}
+  {Metal2 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {1.0 3.0 1.42 3.42}}}
+  {Metal3 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.0 3.42 1.42}}}
+  {Metal4 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {1.0 3.0 1.42 3.42}}}
+  {Metal5 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.0 3.42 1.42}}}
+  {TopMetal1 3.05 3.05 3.1 {{8.0 8.0 11.1 11.1} {5.0 5.0 8.1 8.1}}}
+}
+set fill(clear) {}
 
 # global placement
 set gplace(density) 0.60
