@@ -165,10 +165,11 @@ command = "make activity CHECK_SIM_THREADS=1"
 says = "ACTIVITY FAIL: workload"
 needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
 
-# Four delay cells between the clk_core port and the root of the top's tree
+# A delay cell between the clk_core port and the root of the top's tree. More cells
+# leave their new nets without parasitics, and the check then stops on that instead.
 [[fault]]
 name = "owncheck_insertion_clock_detour"
-build = "python3 scripts/sta/faults.py delay-clock build/fmt_top/final.v --count 4"
+build = "python3 scripts/sta/faults.py delay-clock build/fmt_top/final.v --count 1"
 command = "make check-insertion OWNCHECK_THREADS=1"
 says = "limit 5.10 ns, FAIL"
 needs = [
