@@ -112,9 +112,11 @@ define stream_gds
 	@tail -n 1 $(@D)/logs/stream.log
 endef
 
+# A level outside the density rules keeps its GDS as .new, for a look
 define fill_gds
-	@LEVEL=$(1) scripts/fill_gds.sh $< $@ $(@D)/density.txt > $(@D)/logs/fill.log 2>&1 \
+	@LEVEL=$(1) scripts/fill_gds.sh $< $@.new $(@D)/density.txt > $(@D)/logs/fill.log 2>&1 \
 	  || { tail -n 30 $(@D)/logs/fill.log; exit 1; }
+	@mv $@.new $@
 	@tail -n 1 $(@D)/logs/fill.log
 endef
 
