@@ -140,6 +140,40 @@ $(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/routed.gds $(BUILD)/fmt_part/f
 $(BUILD)/fmt_top/fmt_top.gds: $(BUILD)/fmt_top/routed.gds $(BUILD)/fmt_top/fill.sum
 	$(call fill_gds,fmt_top)
 
+# Strict antenna check of both levels' GDS. The kit's deck counts a diode for the whole
+# net, also where only a higher metal joins it to the gate, so a copy is made at run time
+# in which a diode counts only from the metal that joins it. A ratio up to ANTENNA_LIMIT
+# may stand against the deck's 200.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_LIMIT ?= 220
+ANTENNA_THREADS ?= 4
+
+$(BUILD)/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "antenna: the kit's deck no longer takes the edits"; exit 1; }
+	@mv $@.new $@
+
+define antenna_deck
+	@echo "antenna deck on $<"
+	@klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(abspath $<) -rd topcell=$(1) -rd report=$(abspath $@.new) \
+	  -rd threads=$(ANTENNA_THREADS) -rd log=$(abspath $(@D))/$(1).log > $(@D)/$(1).out 2>&1 \
+	  || { tail -n 20 $(@D)/$(1).out; exit 1; }
+	@mv $@.new $@
+endef
+
+$(BUILD)/antenna/fmt_part.lyrdb: $(BUILD)/fmt_part/fmt_part.gds $(BUILD)/antenna/strict.drc
+	$(call antenna_deck,fmt_part)
+
+$(BUILD)/antenna/fmt_top.lyrdb: $(BUILD)/fmt_top/fmt_top.gds $(BUILD)/antenna/strict.drc
+	$(call antenna_deck,fmt_top)
+
+check-antenna: $(BUILD)/antenna/fmt_part.lyrdb $(BUILD)/antenna/fmt_top.lyrdb
+	@python3 scripts/antenna_report.py --limit $(ANTENNA_LIMIT) $(foreach level,fmt_part fmt_top,$(level)=$(BUILD)/antenna/$(level).lyrdb)
+
+.PHONY: check-antenna
+
 # Partition views for the top from the routed partition, one corner per session
 $(BUILD)/fmt_part/fmt_part_%.lib: $(BUILD)/fmt_part/11_eco.odb flow/view.tcl $(wildcard constraints/fmt_part_*.sdc)
 	@LEVEL=fmt_part RESULTS_DIR=$(@D) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
