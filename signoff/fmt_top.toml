@@ -32,9 +32,11 @@ sources.VDD = [["TopMetal2", 787.517, 1501.500], ["TopMetal2", 2362.080, 1501.50
 sources.VSS = [["TopMetal2", 787.517, 1526.500], ["TopMetal2", 2362.080, 1526.500], ["TopMetal2", 3936.643, 1526.500], ["TopMetal2", 787.517, 26.500], ["TopMetal2", 2362.080, 26.500], ["TopMetal2", 3936.643, 26.500]]
 
 # The top is over 10,000 cells, so its DRC runs as at a release, without the kit's extra
-# rules, which took over 40 minutes on the 7.2 mm2 core
+# rules, which took over 40 minutes on the 7.2 mm2 core. The density rules run on the GDS
+# with its fill.
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "func"
