@@ -711,9 +711,8 @@ planned 415 um and puts a pin about every 2.9 um (one Metal4 track in six). The 
 not the limit here. The limit is the mask logic, which must reach them without crossing
 either SRAM, because both block Metal1 to Metal4.
 
-Partitions route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 stripes over the
-SRAMs that cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry the
-supply pins of the partition.
+Partitions route on Metal1 to Metal5 and carry a Metal5 and TopMetal1 grid, which the
+power grid section below describes.
 
 Top
 ~~~
@@ -740,15 +739,115 @@ top's logic. The top's logic sits at the west end of the band between them and t
 partition row, near the ports. Every other port (194 of them) enters on the west edge
 above the partition row.
 
-The top routes up to TopMetal1 under a TopMetal2 grid of 20 um stripes at a 50 um
-pitch, VSS and VDD in turn, which crosses the partitions' TopMetal1 supply pins.
-TopMetal1 pairs run down every channel between partitions and join the grid over the
-band with the grid over the row. The rows under the partitions, which hold the port
-buffers, get a narrow TopMetal2 pair of their own (4.5 um each, VSS at 0.5 to 5.0 um and
-VDD at 7.0 to 11.5 um). The wide pattern starts 16.5 um up, so that wide TopMetal2 keeps
-the 5 um spacing that the kit asks of it. Each rail (VDD and VSS) is fed by six taps on
-its wide stripes, three on the north edge and three on the south, at a sixth, half and
-five sixths of the die width. These taps are the grid's sources in the IR analysis.
+The top routes up to TopMetal1 under a TopMetal2 grid, described below.
+
+Power grid
+----------
+
+Both grids are drawn by the router's grid generator from the settings of each level's
+flow. The IR drop budget (0.9% for the top and 0.5% for a partition at full load, see
+Budgets) sets their size, and the kit's density rules set how much metal they may
+leave to the fill.
+
+Partition
+~~~~~~~~~
+
+Metal1 rails (0.44 um) run along every row. TopMetal1 stripes 4 um wide run north to
+south, VDD and VSS in turn 42 um apart, so each net has an 84 um pitch. They are the
+partition's supply pins. Over each SRAM, Metal5 stripes (2.5 um at a 14 um pitch) cross
+the SRAM's Metal4 supply pins and join the TopMetal1 stripes.
+
+The drop inside a partition is mostly along the Metal1 rails between two TopMetal1
+stripes of a net, so it grows with the pitch. At full load (48 mW in a partition) we
+measured:
+
+============================== ================ ==================================
+TopMetal1 pitch of a net       partition drop   top drop (VDD / VSS)
+============================== ================ ==================================
+42 um (the first grid)         0.040% / 0.033%  0.26% / 0.31%, 20 um top stripes
+84 um                          0.089% / 0.053%  0.57% / 0.59%
+168 um                         0.156% / 0.173%  0.66% / 0.68%
+============================== ================ ==================================
+
+The last two rows have the top's 9 um stripes. A wider pitch spends more of the
+partition's own share, but it also raises the top's drop, because the top then feeds
+each partition through fewer pins. We use 84 um, which keeps the partition under a fifth
+of its share.
+
+Top
+~~~
+
+TopMetal2 stripes 9 um wide run east to west, VSS and VDD in turn 25 um apart (a 50 um
+pitch for each net). The first VSS stripe is centred 26.5 um above the die's south edge.
+The stripes cross the partitions' TopMetal1 pins and join them through 4 by 2 TopVia2
+arrays, 189 for each net of a partition. TopMetal1 pairs of 4.5 um run down every
+channel between partitions, and at the same pitch of about 49 um across the band north
+of the row, joining the Metal1 rails to the TopMetal2 stripes. The rows under the
+partitions, which hold the port buffers, get a narrow TopMetal2 pair of their own
+(4.5 um each, VSS at 0.5 to 5.0 um and VDD at 7.0 to 11.5 um), because wide TopMetal2
+needs 5 um of spacing. Each rail (VDD and VSS) is fed by six taps on its northmost and
+southmost wide stripe, at a sixth, half and five sixths of the die width. These taps are
+the grid's sources in the IR analysis.
+
+The top's current flows from the taps along the TopMetal2 stripes, so its drop goes
+roughly with the inverse of the share of the height that they cover. With 20 um stripes
+the drop was 0.26% (VDD) and 0.31% (VSS) at full load, but TopMetal2 covered 79% of the
+die against the kit's maximum of 70%. The width is also bounded by the partition's own
+TopMetal2 fill (see Density and fill): between two 9 um stripes there is a band of
+9.8 um for it, which gives the partition 28% of TopMetal2 against the kit's minimum of
+25%, and each further micrometre of stripe costs it about 3 points. At 9 um the top's worst cell sees 0.57% and 0.59%.
+That is about two thirds of its share, so full-load power can grow by half before the
+top reaches it. Together with the partition, the drop at 1.25 times full load is 0.83%
+and 0.80% against the plan's 1.75% and the limit of 2%.
+
+The top's analysis takes each partition's current into a single node, which crowds it
+there (10.6 mV at that node with 9 um stripes, 5.0 mV with 20 um). That figure is reported
+and not judged. The real feed spreads over the 189 TopVia2 arrays of each net, about
+1.5 milliohm in parallel, and along TopMetal1 for at most 25 um to the next array, which
+together come to well under 0.1 mV, inside the 0.25% left for the feed.
+
+Density and fill
+~~~~~~~~~~~~~~~~
+
+The kit's density rules judge each GDS alone, the partition's too. Routing and the grid
+leave most layers under their minimum, so both levels' GDS get the kit's filler shapes
+in their top cell after streaming: square and strip boxes on every metal, kept 0.42 um
+from the layer's own shapes (3 um on the top metals) and 0.42 um from each other, and
+Activ boxes in the free space beside the cells, never over one. The SRAMs keep their own
+density below Metal5 and are left alone there, and the top leaves the partitions alone
+below TopMetal2.
+
+The partition has no TopMetal2 of its own, since that layer is the top's, but the kit
+asks for 25% of it. The partition's GDS is therefore filled on TopMetal2 between the
+bands where the top's stripes cross it, and keeps 3.1 um from them. The bands follow
+from the top's grid: in partition coordinates the stripes are centred 11.38 um above the
+south edge and every 25 um after. A change of the top's stripe width, pitch or offset
+must move the partition's fill bands with it. The top's fill step stops with an error
+when one of its shapes comes within the kit's spacing of a partition's fill.
+
+The top's rows are mostly filler cells, whose Activ covers about 29% of their area
+against the kit's minimum of 35% over the die. The top therefore keeps a region of the
+band north of the partitions free of cells (x 2400 to 4700 um, y 1150 to 1450 um), where
+no logic sits, and its GDS fills it with Activ instead.
+
+Densities of the final GDS over the whole die, with the kit's range:
+
+========== ================ ================ =============
+layer      partition        top              kit
+========== ================ ================ =============
+Activ      36.2%            37.3%            35 to 55%
+GatPoly    22.1%            24.1%            at least 15%
+Metal1     46.5%            45.8%            35 to 60%
+Metal2     37.5%            40.9%            35 to 60%
+Metal3     39.8%            41.9%            35 to 60%
+Metal4     44.1%            43.8%            35 to 60%
+Metal5     46.0%            44.7%            35 to 60%
+TopMetal1  49.7%            50.8%            25 to 70%
+TopMetal2  28.0%            48.8%            25 to 70%
+========== ================ ================ =============
+
+Every 800 um window also lies within the kit's local ranges (Activ 25 to 65%, Metal1 to
+Metal5 25 to 75%).
 
 Budgets
 -------
