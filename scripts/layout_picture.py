@@ -19,12 +19,13 @@ lefdef.produce_placement_blockages = True
 lefdef.placement_blockage_layer = "PLACEMENT_BLK"
 # Signal wires, the supply grid and vias on layers of their own, with each wire's net
 # kept; the pins of cells and SRAMs are left out
-lefdef.special_routing_suffix = ".GRID"
-lefdef.special_routing_datatype = 10
-lefdef.via_geometry_suffix = ".VIA"
-lefdef.via_geometry_datatype = 20
-lefdef.net_property_name = "net"
-lefdef.produce_lef_pins = False
+if routed:
+    lefdef.special_routing_suffix = ".GRID"
+    lefdef.special_routing_datatype = 10
+    lefdef.via_geometry_suffix = ".VIA"
+    lefdef.via_geometry_datatype = 20
+    lefdef.net_property_name = "net"
+    lefdef.produce_lef_pins = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -113,7 +114,7 @@ while not layers.at_end():
     node.visible = style is not None
     if style:
         node.fill_color, node.frame_color, node.dither_pattern = style
-        if name == "HIGHLIGHT" or style == styles.get("PIN"):
+        if routed and (name == "HIGHLIGHT" or style == styles["PIN"]):
             node.width = 3
     view.set_layer_properties(layers, node)
     layers.next()
@@ -126,14 +127,15 @@ def rank(node):
     return order.index(name) if name in order else -1
 
 
-nodes = []
-layers = view.begin_layers()
-while not layers.at_end():
-    nodes.append(layers.current().dup())
-    layers.next()
-view.clear_layers()
-for node in sorted(nodes, key=rank):
-    view.insert_layer(view.end_layers(), node)
+if routed:
+    nodes = []
+    layers = view.begin_layers()
+    while not layers.at_end():
+        nodes.append(layers.current().dup())
+        layers.next()
+    view.clear_layers()
+    for node in sorted(nodes, key=rank):
+        view.insert_layer(view.end_layers(), node)
 
 box = cellview.cell.dbbox()
 if globals().get("window"):
