@@ -108,7 +108,11 @@ The density rules are now on at both levels (``[decks] density = true``)::
 
 The partition's runs include the kit's extra rules; the top's does not, as before. The
 top's DRC takes the partition as a black box, because ``layout-part-3`` passed DRC and
-LVS on the same GDS.
+LVS on the same GDS. LVS and the antenna check of the top pass on the filled GDS too::
+
+  signoff run signoff/fmt_top.toml --only lvs,antenna -j 4 --out build/signoff/layout-top-2
+  PASS  antenna      1 of 1 items passed, 36 s
+  PASS  lvs          11 of 11 items passed, 471 s
 
 The layout checks with the IR analysis, on the final layouts::
 
@@ -163,14 +167,27 @@ planted report with a ratio of 231.5 failed and one of 215.0 passed.
 Timing and pictures
 -------------------
 
-The flow's own estimate after the ECO stage is +0.776 ns setup and +0.165 ns hold in the
-partition, +0.719 ns and +0.168 ns at the top. The layout pictures in ``runs/`` now show
-the signal wires and the supply grid (``make run-pictures``).
+The grid and the cell-free region change placement and routing, so both levels were
+timed again::
+
+  signoff run signoff/fmt_top.toml --only slack,electrical,clocks -j 4 --out build/signoff/layout-top-3
+  signoff run signoff/fmt_part.toml --only slack,electrical,clocks -j 4 --out build/signoff/layout-part-5
+
+============================= ================ ================
+figure                        before           after
+============================= ================ ================
+top setup / hold slack (ns)   +0.725 / +0.139  +0.660 / +0.119
+top port skew, clk_core (ns)  0.485            0.300
+partition setup / hold (ns)   +0.714 / +0.151  +0.714 / +0.152
+============================= ================ ================
+
+Slack, electrical and clock checks pass at both levels. The layout pictures in
+``runs/`` now show the signal wires and the supply grid (``make run-pictures``).
 
 Not run
 -------
 
-The bench, gate simulation, equivalence, timing sign-off, LVS of the top and a whole
-``make signoff`` on the new layout; the top's DRC with the kit's extra rules. The IR
-figures of the project's check rest on the flow's nominal extraction, not on the
-sign-off corners' parasitics.
+The bench, gate simulation, equivalence, the remaining timing checks and a whole
+``make signoff`` on the new layout, and the top's DRC with the kit's extra rules. The
+project's IR figures rest on the flow's nominal extraction, not on the sign-off corners'
+parasitics.
