@@ -1,24 +1,19 @@
 name,figure,value
-fmt_part,bench_idle_end_ns,33054.9
-fmt_part,bench_idle_start_ns,928.1
 fmt_part,bench_mvectors_per_s,137.51
-fmt_part,bench_two_partitions_end_ns,36120
-fmt_part,bench_two_partitions_mvectors_per_s,137.51
-fmt_part,bench_two_partitions_start_ns,32396.8
-fmt_part,bench_workload_end_ns,64175.4
-fmt_part,bench_workload_start_ns,60452.1
-fmt_part,cell_area_um2,307668
+fmt_part,bench_workload_end_ns,5650.3
+fmt_part,bench_workload_start_ns,1927.1
+fmt_part,cell_area_um2,305989
 fmt_part,core_area_um2,813067
 fmt_part,die_area_um2,841481
 fmt_part,excepted_endpoints,0
-fmt_part,exceptions,6
-fmt_part,hold_slack_ns,0.150876
+fmt_part,exceptions,5
+fmt_part,hold_slack_ns,0.153844
 fmt_part,period_ns,7.272
-fmt_part,power_mw,49.2385
-fmt_part,setup_slack_ns,0.714016
+fmt_part,power_mw,48.4311
+fmt_part,setup_slack_ns,0.800688
 fmt_part,synth_cells,14537
-fmt_part,timed_endpoints,25368
-fmt_part,wire_length_um,1.02511e+06
+fmt_part,timed_endpoints,28019
+fmt_part,wire_length_um,1.03279e+06
 fmt_top,bench_idle_end_ns,33054.9
 fmt_top,bench_idle_start_ns,928.1
 fmt_top,bench_mvectors_per_s,137.51
@@ -27,16 +22,16 @@ fmt_top,bench_two_partitions_mvectors_per_s,137.51
 fmt_top,bench_two_partitions_start_ns,32396.8
 fmt_top,bench_workload_end_ns,64175.4
 fmt_top,bench_workload_start_ns,60452.1
-fmt_top,cell_area_um2,179138
+fmt_top,cell_area_um2,184299
 fmt_top,core_area_um2,7.23692e+06
 fmt_top,die_area_um2,7.31555e+06
 fmt_top,excepted_endpoints,3106
-fmt_top,exceptions,10
-fmt_top,hold_slack_ns,0.138963
+fmt_top,exceptions,11
+fmt_top,hold_slack_ns,0.14996
 fmt_top,max_delays_ns,47.272
 fmt_top,period_ns,7.272
-fmt_top,power_mw,220.687
-fmt_top,setup_slack_ns,0.725234
-fmt_top,synth_cells,5508
-fmt_top,timed_endpoints,16909
-fmt_top,wire_length_um,1.61153e+06
+fmt_top,power_mw,217.416
+fmt_top,setup_slack_ns,0.64083
+fmt_top,synth_cells,5470
+fmt_top,timed_endpoints,18253
+fmt_top,wire_length_um,1.60928e+06
