@@ -797,7 +797,7 @@ TopMetal2 fill (see Density and fill): between two 9 um stripes there is a band 
 9.8 um for it, which gives the partition 28% of TopMetal2 against the kit's minimum of
 25%, and each further micrometre of stripe costs it about 3 points. At 9 um the top's worst cell sees 0.57% and 0.59%.
 That is about two thirds of its share, so full-load power can grow by half before the
-top reaches it. Together with the partition, the drop at 1.25 times full load is 0.83%
+top reaches it. Together with the partition, the drop at 1.25 times full load is 0.82%
 and 0.80% against the plan's 1.75% and the limit of 2%.
 
 The top's analysis takes each partition's current into a single node, which crowds it

@@ -28,7 +28,7 @@ grid                                        top (0.9%)       partition (0.5%) To
 9 um stripes, TopMetal1 at 84 um            0.560% / 0.582%  0.089% / 0.053%  36.6%
 9 um stripes, TopMetal1 at 168 um           0.660% / 0.677%  0.156% / 0.173%  36.6%
 final: as row 2, with the top's cell-free   0.571% / 0.589%  0.089% / 0.053%  36.6%
-region
+region (see Sign-off for the final figures)
 =========================================== ================ ================ =========
 
 The TopMetal1 pitch is that of one net. The top's drop goes with the inverse of the
@@ -133,20 +133,28 @@ The sign-off command's top figure covers only the top's own cells (23.7 mW), fed
 six taps. The project's IR check above adds the partitions' current at their pins, with
 the whole 216 mW of full load.
 
-The project's IR check over the three runs, on the final layouts with the flow's
-netlists, DEFs and nominal extraction as the typical parasitics (``make activity`` and
-``make check-ir`` with those views named on the command line):
+The project's IR check over the three runs, on the netlists, DEFs and typical
+parasitics that these two sign-off runs exported, with the activity simulated on those
+netlists::
+
+  make activity FINAL_PART_NETLIST=build/signoff/layout-part-4/layout/final.v \
+    FINAL_TOP_NETLIST=build/signoff/layout-top-1/layout/final.v
+  make check-ir OWNCHECK_DIR=build/owncheck_signoff OWNCHECK_SIGNOFF_fmt_top=build/signoff/layout-top-1 \
+    OWNCHECK_SIGNOFF_fmt_part=build/signoff/layout-part-4
 
 ================= ================ ================ ================
 run               top VDD / VSS    partition        power
 ================= ================ ================ ================
-full load         0.571% / 0.589%  0.089% / 0.053%  216 mW
-idle              0.065% / 0.063%  0.000% / 0.000%  6.0 mW
-two partitions    0.369% / 0.373%  0.091% / 0.053%  113 mW
+full load         0.568% / 0.586%  0.089% / 0.053%  216 mW
+idle              0.065% / 0.063%  0.000% / 0.000%  5.9 mW
+two partitions    0.367% / 0.371%  0.091% / 0.053%  112 mW
 ================= ================ ================ ================
 
-Both levels together at 1.25 times full load come to 0.825% (VDD) and 0.802% (VSS),
-against the plan's 1.75% and the limit of 2%.
+Both levels together at 1.25 times full load come to 0.821% (VDD) and 0.799% (VSS),
+against the plan's 1.75% and the limit of 2%. The worst top cells are still the port
+buffers at the east end of the rows under the partitions, so the narrow TopMetal2 pair
+over those rows stays. The same check on the flow's own netlists and nominal extraction
+gave 0.571% and 0.589% at the top.
 
 Antennas
 --------
@@ -188,6 +196,4 @@ Not run
 -------
 
 The bench, gate simulation, equivalence, the remaining timing checks and a whole
-``make signoff`` on the new layout, and the top's DRC with the kit's extra rules. The
-project's IR figures rest on the flow's nominal extraction, not on the sign-off corners'
-parasitics.
+``make signoff`` on the new layout, and the top's DRC with the kit's extra rules.

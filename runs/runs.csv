@@ -27,5 +27,5 @@ signoff-2,fmt_top,signoff,0.879,0.000,0.133,0,0,,51.0,divider tapped at 1.0 ns; 
 signoff-4,fmt_part,signoff,0.714,0.000,0.151,0,0,307667.8,60.8,final whole run with --record: OPEN; mutants control 60% against 70% (pending)
 signoff-4,fmt_top,signoff,0.682,0.000,0.135,0,0,182252.9,51.0,final whole run with --record: OPEN; 29 checks pass; levels open through the partition
 irfix-1,fmt_top,routed ECO,0.725,0.000,0.139,0,0,,51.0,TopMetal2 pair over the port-buffer rows: own IR VDD 1.414% to 0.255% (runs/fmt_top-6-ir-grid.rst)
-grid-8,fmt_part,GDS with fill (flow slack),0.776,0.000,0.165,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
-grid-8,fmt_top,GDS with fill (flow slack),0.719,0.000,0.168,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.571% / 0.589%
+grid-8,fmt_part,GDS with fill,0.714,0.000,0.152,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
+grid-8,fmt_top,GDS with fill,0.660,0.000,0.119,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.568% / 0.586%
