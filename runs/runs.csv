@@ -32,3 +32,5 @@ scan-1,fmt_part,signoff,0.849,0.000,0.161,0,0,,,timing checks only: shift mode w
 scan-1,fmt_top,signoff,0.771,0.000,0.101,0,0,,,timing checks only: shift mode repaired; reset bypass on a kit mux; scan inputs idle in func (runs/fmt_top-7-scan-capture.rst)
 grid-8,fmt_part,GDS with fill (flow slack),0.776,0.000,0.165,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
 grid-8,fmt_top,GDS with fill (flow slack),0.719,0.000,0.168,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.571% / 0.589%
+grid-8,fmt_part,GDS with fill,0.714,0.000,0.152,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
+grid-8,fmt_top,GDS with fill,0.660,0.000,0.119,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.568% / 0.586%
