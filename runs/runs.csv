@@ -30,7 +30,5 @@ irfix-1,fmt_top,routed ECO,0.725,0.000,0.139,0,0,,51.0,TopMetal2 pair over the p
 views-1,fmt_top,signoff (clocks and slack),0.651,0.000,0.109,,,,51.0,partition views written from each corner's sign-off parasitics: port skew 0.474 to 0.284 ns (runs/handoff-1-views.rst)
 scan-1,fmt_part,signoff,0.849,0.000,0.161,0,0,,,timing checks only: shift mode with scan_en free timed and repaired in every stage (runs/fmt_top-7-scan-capture.rst)
 scan-1,fmt_top,signoff,0.771,0.000,0.101,0,0,,,timing checks only: shift mode repaired; reset bypass on a kit mux; scan inputs idle in func (runs/fmt_top-7-scan-capture.rst)
-grid-8,fmt_part,GDS with fill (flow slack),0.776,0.000,0.165,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
-grid-8,fmt_top,GDS with fill (flow slack),0.719,0.000,0.168,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.571% / 0.589%
 grid-8,fmt_part,GDS with fill,0.714,0.000,0.152,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
 grid-8,fmt_top,GDS with fill,0.660,0.000,0.119,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.568% / 0.586%
