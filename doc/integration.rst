@@ -12,8 +12,8 @@ The tables below marked as taken from the layout are written by
 ``scripts/handoff/layout_facts.tcl`` into ``doc/integration_layout.rst`` (``make
 layout-facts``), from the routed database and the abstract of each level. The commit
 they were taken from stands at the head of that file. Figures of timing are given with
-the run that measured them, and the last section lists what must be measured again on the
-final layout.
+the run that measured them. All figures here are from the layout of release 1.0 (commit
+287e19e).
 
 Outline
 -------
@@ -63,7 +63,7 @@ block. The block's supply pins are its TopMetal2 stripes:
    :end-before: .. fmt_top supply_pins end
 
 The narrow pair (4.5 um) lies over the port-buffer rows at the south edge, and the wide
-stripes (20 um, 50 um pitch) cover the rest. The block's IR analysis feeds the grid at
+stripes (9 um, 50 um pitch) cover the rest. The block's IR analysis feeds the grid at
 six taps per net, three on the north edge and three on the south edge, at a sixth, half
 and five sixths of the width. The chip must connect each of them:
 
@@ -107,18 +107,18 @@ SRAM clock pin is at most 5.1 ns at the slow corner.
 =============================================== ============ ======== ======== ====================
 figure (ns)                                     slow         typical  fast     measured by
 =============================================== ============ ======== ======== ====================
-mean arrival at the top's registers             3.610        2.227    1.476    sign-off, clocks
-arrival at the ``ser_`` launching registers     3.96 to 4.21                   ``check-insertion``
-largest insertion, flat                         4.570                          ``check-insertion``
-``ser_drive[0]`` clock to output at 10 fF, max  5.314        3.331    2.253    view check
-``ser_drive[0]`` clock to output at 10 fF, min  4.783        3.000    2.033    view check
+mean arrival at the top's registers             3.808        2.395    1.622    sign-off, clocks
+arrival at the ``ser_`` launching registers     4.43 to 4.58                   ``check-insertion``
+largest insertion, flat                         4.623                          ``check-insertion``
+``ser_drive[0]`` clock to output at 10 fF, max  5.560        3.498    2.384    view check
+``ser_drive[0]`` clock to output at 10 fF, min  5.005        3.151    2.151    view check
 =============================================== ============ ======== ======== ====================
 
 These come from the same layout as the tables above. The first row is the sign-off command's
 ``clock_arrival_clk_core_func_CORNER_ns`` on the top, whose registers the port budgets
 count from. The flat figures read both netlists with the hand-off parasitics at the slow
 corner. The clock-to-output figures are from the top's timing views, which agree with
-full timing of the layout to within 8 ps.
+full timing of the layout to within 8 ps (7.9 ps at the slow corner).
 
 Port budgets and loads
 ----------------------
@@ -201,6 +201,20 @@ the branch that clocks it. A partition chain's elements are in the partition's f
 the top's line for that chain names the partition instance and chain. The longest chain
 has 1,321 flops, so a full load takes 1,321 shifts (52.8 us at 25 MHz).
 
+A capture is one ``clk_core`` pulse at the same 40 ns period, with ``scan_en`` low and
+test mode still set. The tester holds ``rst_core_n`` and ``axi_rst_n`` high through shift
+and capture, because in test mode they act on the registers directly. The block is timed
+for capture in its shift mode, whose constraints leave ``scan_en`` free. ``scan_out`` is
+gated by the test enable and reads 0 while ``scan_en`` is low, so ``scan_en`` must be
+high again before the first unload bit is measured. The SRAMs are not scanned, so ATPG
+must treat their read data as unknown in capture.
+
+The project's own simulations of the final netlists cover shift through all ten chains,
+and load, capture and unload of 32 random patterns compared flop by flop with the RTL
+loaded with the same state. They measure no fault coverage, because no ATPG tool was
+used, and they run without delays. The TAP's flops, the synchronizers' first stages and
+the lockup and clock-gate latches are not compared in capture.
+
 Memory BIST
 -----------
 
@@ -219,8 +233,13 @@ addresses, some 19 us at 137.5 MHz). It runs on ``clk_core`` at the functional r
    leaves the SRAM contents undefined.
 
 A start that arrives while the pattern runs or an access is pending is refused, and bit
-21 then reads 1. Clearing the start bit during the March, or ``trst_n``, aborts the run,
-and the done bits stay low. The same results can be read over AXI in BIST_RESULT.
+21 then reads 1. Clearing the start bit during the March, or ``trst_n``, aborts the run.
+The SRAMs then leave their BIST port with both memory enables low, the done bits stay
+low, the functional ports work at once, and a new run can be started by setting bit 1
+again. The contents are undefined, as after a whole run. The final netlists were
+simulated through a clean run, a stuck cell planted in each SRAM in turn (each reported
+on that SRAM alone), and a run aborted by ``trst_n`` in the fourth March element followed
+by a clean run. The same results can be read over AXI in BIST_RESULT.
 
 Hand-off views
 --------------
@@ -295,24 +314,14 @@ abstract blocks Metal1 to TopMetal1 over the whole outline:
    :start-after: .. fmt_part supply_pins start
    :end-before: .. fmt_part supply_pins end
 
-Figures to refresh
-------------------
-
-These figures describe the layout that the tables above were taken from, and must be
-measured again on the final layout before the notes are released:
-
-* every table taken from the layout (``make layout-facts``, then commit
-  ``doc/integration_layout.rst``);
-* the table in "Clocks and insertion": the sign-off run's clock figures, ``make
-  check-insertion`` on the final netlists and parasitics, and the view checks of ``make
-  handoff`` (``build/fmt_top/view_check/CORNER.txt``);
-* the view agreement in that section, from ``build/handoff/MANIFEST``;
-* the open items below.
-
 Open items
 ----------
 
 * The south edge carries VSS shapes 0.63 um past the outline (see "Keep-outs"). The
   serializers' abutment must allow for them, or the grid must stop its TopMetal1 stubs
-  and Metal5 vias at the edge.
-* The block is not signed off yet; the README lists what is open.
+  and Metal5 vias at the edge in a later release.
+* The block's sign-off IR reading at the top's worst grid node is 0.886% against the
+  block's 0.9% share at full load, so the chip's own grid should not assume more of the
+  2% limit than its 1.1% share.
+* The README of the repository lists the other known weaknesses, none of which fails a
+  check.
