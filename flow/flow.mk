@@ -246,8 +246,11 @@ SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir
 
+# The activity dumps come first as well, since the faults of the power and IR checks read
+# them in the sign-off command's copies of the project.
 signoff: gds-part views-part gds-top views-top
 	@mkdir -p $(BUILD)/signoff
+	$(MAKE) activity
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top.status
 	$(MAKE) -k signoff-scripts; echo $$? > $(BUILD)/signoff/scripts.status
