@@ -13,7 +13,7 @@ The tables below marked as taken from the layout are written by
 layout-facts``), from the routed database and the abstract of each level. The commit
 they were taken from stands at the head of that file. Figures of timing are given with
 the run that measured them. All figures here are from the layout of release 1.0 (commit
-287e19e).
+952bca6).
 
 Outline
 -------

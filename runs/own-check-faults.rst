@@ -4,7 +4,9 @@ Own checks seen to fail
 Each of the project's own checks was run once on a planted fault, in a copy of the
 project, and failed as it should. The faults are written as ``[[fault]]`` entries in
 ``signoff/owncheck_faults.toml`` and ``signoff/owncheck_sta_faults.toml``. The outputs
-below are the lines the checks printed in those runs.
+below are the lines the checks printed in those runs. The entries have since moved into
+the two levels' configurations, with the built files that each reads, and the sign-off
+command's ``faults`` check runs them (``runs/own-checks-router.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -32,3 +32,8 @@ scan-1,fmt_part,signoff,0.849,0.000,0.161,0,0,,,timing checks only: shift mode w
 scan-1,fmt_top,signoff,0.771,0.000,0.101,0,0,,,timing checks only: shift mode repaired; reset bypass on a kit mux; scan inputs idle in func (runs/fmt_top-7-scan-capture.rst)
 grid-8,fmt_part,GDS with fill,0.714,0.000,0.152,,0,305884.3,60.5,TopMetal1 at 84 um a net; fill; DRC with density and extra rules passes; own IR 0.089% (runs/fmt_top-8-grid-density.rst)
 grid-8,fmt_top,GDS with fill,0.660,0.000,0.119,,0,180726.9,51.0,TopMetal2 stripes 9 um (79.0% to 48.8% with fill); cell-free Activ region; DRC with density passes; own IR 0.568% / 0.586%
+record-5,fmt_part,signoff,0.801,0.000,0.154,0,0,305989.5,60.6,whole run with --record on the filled layout: PASS (runs/signoff.csv)
+record-5,fmt_top,signoff,0.641,0.000,0.150,0,0,184299.5,51.0,whole run with --record: failed levels (a stale pending row) and faults (the insertion entry); both fixed in 07f8f9d
+release-1,fmt_part,signoff --release,0.801,0.000,0.154,0,0,305989.5,60.6,clean clone at 287e19e: faults failed; the IR fault's copy had no activity dumps (runs/release-1.0-signoff.rst)
+release-2,fmt_part,signoff --release,0.801,0.000,0.154,0,0,305989.5,60.6,release 1.0 at 952bca6: SIGNOFF PASS
+release-2,fmt_top,signoff --release,0.641,0.000,0.150,0,0,184299.5,51.0,release 1.0 at 952bca6: SIGNOFF PASS
