@@ -2,12 +2,13 @@ Power and IR drop of the full, idle and two-partition runs
 ==========================================================
 
 These are the hand-off figures for power and static IR drop, from the routed layouts of
-commit 287e19e, which release 1.0 (952bca6) signed off unchanged. The testbench's ``workload``, ``idle`` and ``two_partitions`` runs were
-simulated on the final netlists of both levels (``make activity``), and ``make
-check-power`` and ``make check-ir`` read each run's activity in its window with the
-parasitics of the typical corner (``typ_1p20V_25C``, 1.2 V, 25 C). The power analysis is
-flat, so the top's rows are its own cells and SRAMs, and each partition's rows are that
-instance's. The SRAM figures rest on the kit's Liberty power tables and are estimates.
+commit 287e19e, which release 1.0 (952bca6) signed off unchanged. The testbench's
+``workload``, ``idle`` and ``two_partitions`` runs were simulated on the final netlists
+of both levels (``make activity``), and ``make check-power`` and ``make check-ir`` read
+each run's activity in its window with the parasitics of the typical corner
+(``typ_1p20V_25C``, 1.2 V, 25 C). The power analysis is flat, so the top's rows are its
+own cells and SRAMs, and each partition's rows are that instance's. The SRAM figures
+rest on the kit's Liberty power tables and are estimates.
 
 Power
 -----
