@@ -3,10 +3,10 @@ The three known risks on the final layout
 
 The plan named three risks: root-level gate enables that cross the spine to gates whose
 clock arrives early, the mask shift that fans out beside the SRAM strips, and the 144
-outputs that leave each partition off one edge. We measured each on the routed layout of
-commit 287e19e, which release 1.0 (952bca6) signed off unchanged with ``make risks``
-(``scripts/handoff/risks.tcl``), which times both levels with the sign-off corners'
-parasitics from ``make handoff``: setup at the slow corner and hold at the fast one.
+outputs that leave each partition off one edge. We measured each with ``make risks``
+(``scripts/handoff/risks.tcl``) on the routed layout of commit 287e19e, which release 1.0
+(952bca6) signed off unchanged. The script times both levels with the sign-off corners'
+parasitics from ``make handoff``, setup at the slow corner and hold at the fast one.
 None of the three limits the design.
 
 Root-level gate enables
