@@ -92,13 +92,14 @@ set fill(layers) {
   {Metal4 0.42 0.42 1.0 {{3.0 3.0 3.42 3.42} {1.0 3.0 1.42 3.42} {1.0 1.0 1.42 1.42}}}
   {Metal5 0.42 0.42 1.0 {{3.0 3.0 4.2 4.2} {3.0 1.0 3.42 1.42}}}
   {TopMetal1 3.05 3.05 3.1 {{8.0 8.0 11.1 11.1} {5.0 5.0 8.1 8.1}}}
-  {TopMetal2 3.05 3.05 3.1 {{10.0 9.5 13.1 13.1} {5.0 5.0 8.1 8.1}}}
+  {TopMetal2 3.05 3.05 3.1 {{10.0 8.8 13.05 13.05} {5.0 5.0 8.05 8.05}}}
 }
-# TopMetal2 belongs to the top, whose stripes cross the partition 9 um wide at a 25 um
+# TopMetal2 belongs to the top, whose stripes cross the partition 10 um wide at a 25 um
 # pitch, the first centred 11.38 um above the south edge. The fill keeps out of these
-# bands and 3.1 um beyond them. Each entry: layer, lowest y, height and pitch in um.
+# bands and 3.05 um beyond them (the kit's fill spacing is 3 um), which leaves 8.9 um
+# bands for boxes 8.8 um tall. Each entry: layer, lowest y, height and pitch in um.
 set fill(clear) {
-  {TopMetal2 3.78 15.2 25.0}
+  {TopMetal2 3.33 16.1 25.0}
 }
 
 # global placement

@@ -8,10 +8,15 @@ set design(signal_layers) Metal2-TopMetal1
 
 # floorplan
 # The core is as wide as the row of four partitions with 30 um channels, and as tall as
-# 50% needs. No inset at the south, so the partitions' south edges are on the die's edge.
+# 50% needs. Its south edge lies one row (3.78 um) inside the die, so that the bottom
+# row's VSS rail (0.22 um below the row) and the grid's stacked vias on it (0.63 um below)
+# stay inside the outline, where the serializers abut. Rows start on whole row heights
+# from the die's origin, so the inset is a whole row. The north inset gives it up, so the
+# outline and the rows are those of release 1.0, and everything south of the band moves
+# up by that row.
 set floorplan(utilization) 50
 set floorplan(row_of_blocks) {fmt_part 4 30 0}
-set floorplan(core_inset) {0 10.08 10.08 10.08}
+set floorplan(core_inset) {3.78 6.30 10.08 10.08}
 
 # macros
 # Each entry: role, instance pattern, core edges or the macro it follows, orientation, gap
@@ -81,24 +86,29 @@ set stitch(block_chains) {
 }
 
 # grid
-# Stripes are {layer width pitch offset ?pairs?}. TopMetal1 pairs run down every channel
-# of the partition row and join the TopMetal2 stripes over the row to those of the band
-# above it; they stay under 5 um wide, because wider TopMetal1 needs 5 um of spacing and
-# a pair would no longer fit a channel. The TopMetal2 stripes cross the partitions'
-# TopMetal1 pins. At 9 um they hold the top's IR drop to about two thirds of its share
-# and leave a 9.8 um band between each two stripes for the partitions' TopMetal2 fill, so
-# the partition's fill(clear) bands must follow any change of their width, pitch or
-# offset. Six taps a rail feed the grid, three on each long edge, on the wide stripes.
-# The port-buffer rows under the partitions (y 0 to 15.12) get one narrow TopMetal2 pair
+# Stripes are {layer width pitch offset ?pairs?}; for TopMetal1 in the partition row's
+# channels the offset is 'channels', and pairs gives the centre of each VDD/VSS pair
+# against the channel's centre, and then the spacing inside a pair. The channels are the
+# only way down from the band above to the TopMetal2 stripes over the partitions, since
+# the partitions block TopMetal1, so each 29.76 um channel takes two pairs of 3.5 um
+# stripes, 2 um apart in a pair, 3.76 um between the pairs and 4 um from each partition.
+# Closer than that, the grid generator drops a stripe next to another command's stripe
+# or the partition, and stripes over 4.5 um get no stacked vias down to Metal1.
+# The TopMetal2 stripes cross the partitions' TopMetal1 pins. At 10 um they carry the
+# partitions' feed from the taps to the channels; the partition's TopMetal2 fill keeps to
+# 8.8 um bands between them (its fill(clear) entry follows their width, pitch and
+# offset), which holds it above the kit's 25% minimum. Six taps a rail feed the grid,
+# three on each long edge, on the wide stripes.
+# The port-buffer rows under the partitions (15.12 um) get one narrow TopMetal2 pair
 # of their own over the TopMetal1 stubs there. Without it their VDD came only through
 # Metal1 from the channels, over 1 mm apart. The pair stays under 5 um wide, and its
-# 13 um pitch only sets the 2 um gap between them. The wide pattern starts 5 um above
-# it, because wide TopMetal2 needs that much spacing.
+# 13 um pitch only sets the 2 um gap between them. The wide pattern starts 10 um above
+# it.
 set grid(rail_width) 0.44
 set grid(core_stripes) {
-  {TopMetal1 4.5 50.0 channels}
+  {TopMetal1 3.5 50.0 channels {-6.38 6.38} 2.0}
   {TopMetal2 4.5 13.0 2.75 1}
-  {TopMetal2 9.0 50.0 26.5}
+  {TopMetal2 10.0 50.0 26.5}
 }
 set grid(core_connects) {
   {Metal1 TopMetal1}

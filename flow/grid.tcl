@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid(pins)
 add_pdn_stripe -grid core -layer Metal1 -width $grid(rail_width) -followpins
 foreach stripe $grid(core_stripes) {
-  lassign $stripe layer width pitch offset pairs
+  lassign $stripe layer width pitch offset pairs spacing
   if {$offset ne "channels"} {
     set count {}
     if {$pairs ne ""} {
@@ -25,8 +25,9 @@ foreach stripe $grid(core_stripes) {
     continue
   }
 
-  # A pair in every channel of the partition row: the pitch divides the row's pitch and
-  # one pair is centred on the first channel. Pieces over the partitions are dropped.
+  # Pairs in every channel of the partition row: the pitch divides the row's pitch, and
+  # each pair's centre lies at its shift from the first channel's centre. Pieces over the
+  # partitions are dropped. The generator's offset is the first stripe's centre line.
   set extents {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $design(blocks)} {
@@ -37,10 +38,11 @@ foreach stripe $grid(core_stripes) {
   set row_pitch [expr {([lindex $second 0] - [lindex $first 0]) / double($dbu)}]
   set channel_centre [expr {([lindex $first 1] + [lindex $second 0]) / 2.0 / $dbu}]
   set pitch [expr {round(100.0 * $row_pitch / round($row_pitch / $pitch)) / 100.0}]
-  set spacing [expr {$width / 2.0}]
   set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-  set offset [expr {round(100.0 * fmod($channel_centre - $width - $spacing / 2.0 - $core_left, $pitch)) / 100.0}]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  foreach shift $pairs {
+    set offset [expr {round(100.0 * fmod($channel_centre + $shift - $width / 2.0 - $spacing / 2.0 - $core_left, $pitch)) / 100.0}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
 }
 foreach pair $grid(core_connects) {
   add_pdn_connect -grid core -layers $pair

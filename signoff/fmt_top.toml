@@ -28,8 +28,8 @@ gds = "build/fmt_top/fmt_top.gds"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 787.517, 1501.500], ["TopMetal2", 2362.080, 1501.500], ["TopMetal2", 3936.643, 1501.500], ["TopMetal2", 787.517, 51.500], ["TopMetal2", 2362.080, 51.500], ["TopMetal2", 3936.643, 51.500]]
-sources.VSS = [["TopMetal2", 787.517, 1526.500], ["TopMetal2", 2362.080, 1526.500], ["TopMetal2", 3936.643, 1526.500], ["TopMetal2", 787.517, 26.500], ["TopMetal2", 2362.080, 26.500], ["TopMetal2", 3936.643, 26.500]]
+sources.VDD = [["TopMetal2", 787.517, 1505.280], ["TopMetal2", 2362.080, 1505.280], ["TopMetal2", 3936.643, 1505.280], ["TopMetal2", 787.517, 55.280], ["TopMetal2", 2362.080, 55.280], ["TopMetal2", 3936.643, 55.280]]
+sources.VSS = [["TopMetal2", 787.517, 1530.280], ["TopMetal2", 2362.080, 1530.280], ["TopMetal2", 3936.643, 1530.280], ["TopMetal2", 787.517, 30.280], ["TopMetal2", 2362.080, 30.280], ["TopMetal2", 3936.643, 30.280]]
 
 # The top is over 10,000 cells, so its DRC runs as at a release, without the kit's extra
 # rules, which took over 40 minutes on the 7.2 mm2 core. The density rules run on the GDS
