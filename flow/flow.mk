@@ -178,8 +178,24 @@ check-antenna: $(BUILD)/antenna/fmt_part.lyrdb $(BUILD)/antenna/fmt_top.lyrdb
 
 .PHONY: check-antenna
 
+# Every shape of both levels inside the outline: the routed DEF, and the filled GDS with
+# the abstract LEF. A neighbour abuts the block at its outline.
+$(BUILD)/%/outline_def.txt: $(BUILD)/%/11_eco.odb scripts/check_outline.tcl scripts/outline.tcl flow/%.tcl
+	@LEVEL=$* DEF=$(basename $<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  $(PNR) scripts/check_outline.tcl > $@.new 2>&1 || { grep -E '^(outline|check_outline|Error)' $@.new; exit 1; }
+	@grep '^check_outline' $@.new; mv $@.new $@
+
+$(BUILD)/%/outline_gds.txt: $(BUILD)/%/%.gds $(BUILD)/%/%.lef scripts/check_outline.py
+	@klayout -zz -r scripts/check_outline.py -rd level=$* -rd gds=$(word 1,$^) -rd lef=$(word 2,$^) > $@.new 2>&1 \
+	  || { grep -E 'PAST|^check_outline|rror' $@.new; exit 1; }
+	@grep '^check_outline' $@.new; mv $@.new $@
+
+check-outline: $(foreach level,fmt_part fmt_top,$(BUILD)/$(level)/outline_def.txt $(BUILD)/$(level)/outline_gds.txt)
+
+.PHONY: check-outline
+
 # Floorplan rules and pictures
-$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/7_dplace.odb scripts/check_floorplan.tcl flow/%.tcl signoff/%.limits.toml
+$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/7_dplace.odb scripts/check_floorplan.tcl scripts/outline.tcl flow/%.tcl signoff/%.limits.toml
 	@LEVEL=$* DEF=$(basename $<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
 	  $(PNR) scripts/check_floorplan.tcl > $@.new 2>&1 || { grep -v '^ok:' $@.new; exit 1; }
 	@grep -E "^(FAIL|check_floorplan)" $@.new; mv $@.new $@
@@ -244,7 +260,7 @@ SIGNOFF_ARGS ?=
 # The project's own sign-off scripts, in order: the activity runs come before the power
 # and IR checks that read them
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
-  check-flat-timing check-power check-ir
+  check-flat-timing check-power check-ir check-outline
 
 # The activity dumps come first as well, since the faults of the power and IR checks read
 # them in the sign-off command's copies of the project.

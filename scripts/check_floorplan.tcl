@@ -337,6 +337,12 @@ foreach net [$block getNets] {
 verdict [expr {[llength $outside] == 0 && $wires_outside == 0}] \
   "layers: signal pins and wires on $design(signal_layers) ([llength $outside] pins and $wires_outside wires outside [lrange $outside 0 4])"
 
+# outline: every shape of the level inside its die, where neighbours abut
+source scripts/outline.tcl
+set outside [outline_report $block]
+verdict [expr {[llength $outside] == 0}] \
+  "outline: every shape inside the die[expr {[llength $outside] ? ", past it: $outside" : ""}]"
+
 if {$failures > 0} {
   puts "check_floorplan: $level FAILED, $failures rule(s) broken"
   exit 1
