@@ -90,9 +90,11 @@ if {$::env(SOURCES) ne ""} {
   }
 }
 
-# The level's figure is the worst drop at a cell or SRAM supply pin. The analysis takes
-# each partition's current into a single node per pin, which no real feed has, so the
-# drop there is reported apart and left to the partition's own run and the feed budget.
+# The level's figure is the worst drop at a supply pin: a cell's, an SRAM's or a
+# partition's. A partition draws its current at the nodes where the top's TopMetal2
+# stripes meet its TopMetal1 pins, and the drop there is the feed that the partition's
+# own drop adds to; it is reported on its own line as well, for the sum over both levels.
+array set partition_inst {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set partition_inst([$inst getName]) 1
@@ -118,6 +120,10 @@ foreach net {VDD VSS} {
   set drop 0.0
   set worst_pin ""
   set block_drop 0.0
+  set block_pin -
+  set block_x 0.0
+  set block_y 0.0
+  set block_count 0
   while {[gets $voltages line] >= 0} {
     lassign [split $line ,] inst term layer x y voltage
     if {![string is double -strict $voltage]} {
@@ -125,8 +131,13 @@ foreach net {VDD VSS} {
     }
     set pin_drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     if {[info exists partition_inst($inst)]} {
-      set block_drop [expr {max($block_drop, $pin_drop)}]
-      continue
+      incr block_count
+      if {$block_pin eq "-" || $pin_drop > $block_drop} {
+        set block_drop $pin_drop
+        set block_pin $inst/$term
+        set block_x $x
+        set block_y $y
+      }
     }
     incr pin_count
     if {$worst_pin eq "" || $pin_drop > $drop} {
@@ -140,12 +151,17 @@ foreach net {VDD VSS} {
   if {$pin_count == 0} {
     error "owncheck: no cell pin on $net in $::env(SCRATCH)/$net.voltage.csv"
   }
-  puts [format "ir: %s %s %s worst cell pin %s at (%.1f, %.1f) um, %.3f mV (grid %.3f mV)" $level $::env(RUN) \
-    $net $worst_pin $worst_x $worst_y [expr {1e3 * $drop}] [expr {1e3 * $grid_drop}]]
-  if {[llength $design(blocks)] > 0} {
-    puts [format "ir: %s %s %s at the partition pins %.3f mV, not judged" $level $::env(RUN) $net [expr {1e3 * $block_drop}]]
+  if {$block_count != [array size partition_inst]} {
+    error "owncheck: $block_count of [array size partition_inst] partitions on $net in $::env(SCRATCH)/$net.voltage.csv"
   }
-  puts $result [format "%s %s %s %.6e %.3f %.6e %.3f %.3f %s %s" $level $::env(RUN) $net $drop $supply $total \
-    $worst_x $worst_y [string map {\\ {}} $worst_pin] $instance]
+  puts [format "ir: %s %s %s worst supply pin %s at (%.1f, %.1f) um, %.3f mV (grid %.3f mV)" $level $::env(RUN) \
+    $net $worst_pin $worst_x $worst_y [expr {1e3 * $drop}] [expr {1e3 * $grid_drop}]]
+  if {$block_count > 0} {
+    puts [format "ir: %s %s %s worst partition pins %s at (%.1f, %.1f) um, %.3f mV" $level $::env(RUN) $net \
+      $block_pin $block_x $block_y [expr {1e3 * $block_drop}]]
+  }
+  puts $result [format "%s %s %s %.6e %.3f %.6e %.3f %.3f %s %s %.6e %.3f %.3f %s" $level $::env(RUN) $net $drop $supply \
+    $total $worst_x $worst_y [string map {\\ {}} $worst_pin] $instance $block_drop $block_x $block_y \
+    [string map {\\ {}} $block_pin]]
 }
 close $result

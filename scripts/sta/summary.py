@@ -230,21 +230,29 @@ def ir(arguments):
         with open(path) as stream:
             for line in stream:
                 words = line.split()
-                if len(words) != 10:
+                if len(words) != 14:
                     fail(f"{path}: can't read '{line.strip()}'")
-                level, run, net, drop_volts, supply, total, x, y, pin, instance = words
+                (level, run, net, drop_volts, supply, total, x, y, pin, instance,
+                 block_volts, block_x, block_y, block_pin) = words
                 results[(level, run, net)] = {
                     "drop": finite(float(drop_volts), f"{level} {run} {net} drop"), "supply": float(supply),
                     "total": float(total), "point": f"{pin} ({float(x):.1f}, {float(y):.1f})",
-                    "level": level if instance == "-" else f"{level}:{instance}"}
+                    "level": level if instance == "-" else f"{level}:{instance}",
+                    "block_drop": finite(float(block_volts), f"{level} {run} {net} partition pin drop"),
+                    "block_point": f"{block_pin} ({float(block_x):.1f}, {float(block_y):.1f})",
+                    "blocks": block_pin != "-"}
 
-    # A static drop scales with the current, and the drops of both levels add
+    # Each level's worst supply pin against its share at 1x. At the top, the partitions'
+    # supply pins count as well: the drop there is the feed that a partition's own drop
+    # adds to, so the sum over both levels starts from it. A static drop scales with the
+    # current.
     limits = {"fmt_part": arguments.part_limit, "fmt_top": arguments.top_limit}
     report = Report(arguments.report)
     failed = False
     over = {level: 0 for level in limits}
     rows = {level: 0 for level in limits}
-    report(f"ir: static drop at the typical corner, worst cell pin, x and y in um")
+    report(f"ir: static drop at the typical corner, worst supply pin (cells, SRAMs and, at the top, the "
+           f"partitions' pins), x and y in um")
     report(f"ir: {'level':16} {'run':15} {'rail':4} {'power mW':>9} {'drop mV':>8} {'1x':>7} {'budget':>6} "
            f"{f'{arguments.scale}x':>7}  worst point")
     for (level, run, net), figures in sorted(results.items()):
@@ -263,16 +271,25 @@ def ir(arguments):
                f"{verdict(over[level] == 0)}")
 
     runs = sorted({run for _, run, _ in results})
+    report(f"ir: both levels, {arguments.scale}x: the top's drop at the partitions' pins plus the busiest "
+           f"partition's own drop, against the top's worst supply pin alone")
     for run in runs:
         for net in ("VDD", "VSS"):
             keys = [("fmt_top", run, net), ("fmt_part", run, net)]
             for key in keys:
                 if key not in results:
                     fail(f"no result for {' '.join(key)}")
-            summed = sum(100.0 * results[key]["drop"] / results[key]["supply"] for key in keys) * arguments.scale
+            top, part = (results[key] for key in keys)
+            if not top["blocks"]:
+                fail(f"fmt_top {run} {net}: no partition pins in the grid analysis")
+            feed = 100.0 * top["block_drop"] / top["supply"]
+            own = 100.0 * part["drop"] / part["supply"]
+            alone = 100.0 * top["drop"] / top["supply"]
+            summed = max(feed + own, alone) * arguments.scale
             passed = summed <= arguments.total_limit
             failed |= not passed
-            report(f"ir: {net} both levels at {arguments.scale}x {run} {summed:.3f}%, "
+            report(f"ir: {net} both levels {run}: partition pins {feed:.3f}% at {top['block_point']} + partition "
+                   f"{own:.3f}% = {feed + own:.3f}% (top alone {alone:.3f}%), at {arguments.scale}x {summed:.3f}%, "
                    f"plan {arguments.budget:.2f}%, limit {arguments.total_limit:.2f}%, {verdict(passed)}")
     if arguments.full not in runs:
         fail(f"no result for the full-load run {arguments.full}")
