@@ -191,3 +191,19 @@ check-ir: $(OWNCHECK_IR_RESULTS)
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) \
 	  --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) --total-limit $(IR_LIMIT_PCT) \
 	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)
+
+# One flop's power as each timer reads the kit's Liberty, to show how each counts the
+# CLK pin's internal power (runs/release-1.0.1-edge-ir.rst)
+$(OWNCHECK_DIR)/flop_power.txt: scripts/sta/flop_power.tcl
+	@mkdir -p $(OWNCHECK_DIR)/flop_power
+	@LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib WORK=$(OWNCHECK_DIR)/flop_power TIMER=router \
+	  $(OWNCHECK_TOOL) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/router.log 2>&1
+	@LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA \
+	  $(OWNCHECK_STA) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/opensta.log 2>&1
+	@for log in router opensta; do sed -n '/^flop power:/,$$p' $(OWNCHECK_DIR)/flop_power/$$log.log; done > $@.new
+	@test $$(grep -c ' u_flop$$' $@.new) -eq 2 || { cat $@.new; echo "flop power: a report is missing"; exit 1; }
+	@mv $@.new $@ && cat $@
+
+flop-power: $(OWNCHECK_DIR)/flop_power.txt
+
+.PHONY: flop-power
