@@ -185,10 +185,13 @@ $(BUILD)/%/outline_def.txt: $(BUILD)/%/11_eco.odb scripts/check_outline.tcl scri
 	  $(PNR) scripts/check_outline.tcl > $@.new 2>&1 || { grep -E '^(outline|check_outline|Error)' $@.new; exit 1; }
 	@grep '^check_outline' $@.new; mv $@.new $@
 
-$(BUILD)/%/outline_gds.txt: $(BUILD)/%/%.gds $(BUILD)/%/%.lef scripts/check_outline.py
-	@klayout -zz -r scripts/check_outline.py -rd level=$* -rd gds=$(word 1,$^) -rd lef=$(word 2,$^) > $@.new 2>&1 \
-	  || { grep -E 'PAST|^check_outline|rror' $@.new; exit 1; }
-	@grep '^check_outline' $@.new; mv $@.new $@
+define outline_gds
+$(BUILD)/$(1)/outline_gds.txt: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef scripts/check_outline.py
+	@klayout -zz -r scripts/check_outline.py -rd level=$(1) -rd gds=$$(word 1,$$^) -rd lef=$$(word 2,$$^) > $$@.new 2>&1 \
+	  || { grep -E 'PAST|^check_outline|rror' $$@.new; exit 1; }
+	@grep '^check_outline' $$@.new; mv $$@.new $$@
+endef
+$(foreach level,fmt_part fmt_top,$(eval $(call outline_gds,$(level))))
 
 check-outline: $(foreach level,fmt_part fmt_top,$(BUILD)/$(level)/outline_def.txt $(BUILD)/$(level)/outline_gds.txt)
 
@@ -212,12 +215,19 @@ $(BUILD)/%/routed.png: $(BUILD)/%/11_eco.odb scripts/layout_picture.sh scripts/l
 	  scripts/layout_picture.sh $(basename $<).def $@ 2000 routed
 
 SOUTH_EDGE_WINDOW := 700 -4 960 160
+# The top's south edge under partition 0's mask pins: the ser_ pins on the die edge, their
+# buffers in the four rows above it, the partition's pins and the grid's lowest shapes
+TOP_SOUTH_EDGE_WINDOW := 880 -2 1040 60
 CHANNEL_WINDOW := 2190 620 2510 900
 SPINE_NETS := clk_core|clknet_.*clk_core|u_part[0-9]+_clock_trim[0-9]+
 
 $(BUILD)/fmt_part/south_edge.png: $(BUILD)/fmt_part/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
 	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
 	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(SOUTH_EDGE_WINDOW)"
+
+$(BUILD)/fmt_top/south_edge.png: $(BUILD)/fmt_top/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(TOP_SOUTH_EDGE_WINDOW)"
 
 $(BUILD)/fmt_top/channel.png: $(BUILD)/fmt_top/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
 	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
@@ -233,6 +243,9 @@ runs/fmt_part-south-edge.png: $(BUILD)/fmt_part/south_edge.png
 runs/fmt_top-channel.png: $(BUILD)/fmt_top/channel.png
 	cp $< $@
 
+runs/fmt_top-south-edge.png: $(BUILD)/fmt_top/south_edge.png
+	cp $< $@
+
 floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
 gplace-part: $(BUILD)/fmt_part/6_gplace.odb
 place-part: $(BUILD)/fmt_part/7_dplace.odb $(BUILD)/fmt_part/floorplan_check.txt
@@ -244,9 +257,9 @@ route-top: $(BUILD)/fmt_top/11_eco.odb
 gds-top: $(BUILD)/fmt_top/fmt_top.gds
 pictures: $(BUILD)/fmt_part/placed.png $(BUILD)/fmt_top/placed.png
 routed-pictures: $(BUILD)/fmt_part/routed.png $(BUILD)/fmt_top/routed.png $(BUILD)/fmt_part/south_edge.png \
-  $(BUILD)/fmt_top/channel.png
+  $(BUILD)/fmt_top/channel.png $(BUILD)/fmt_top/south_edge.png
 run-pictures: $(foreach level,fmt_part fmt_top,runs/$(level)-routed.png) runs/fmt_part-south-edge.png \
-  runs/fmt_top-channel.png
+  runs/fmt_top-channel.png runs/fmt_top-south-edge.png
 
 .PHONY: floorplan-part gplace-part place-part views-part floorplan-top place-top pictures FORCE
 .PHONY: route-part gds-part route-top gds-top routed-pictures run-pictures

@@ -63,12 +63,12 @@ if not extents:
 for name, box in sorted(extents.items(), key=lambda item: item[1][1]):
     judge("LEF", name, box)
 
-# GDS: the whole hierarchy per layer and datatype
+# GDS: the level's cell with its whole hierarchy, per layer and datatype
 layout = db.Layout()
 layout.read(gds_path)
-top = layout.top_cell()
-if top.name != level:
-    print(f"outline: the GDS's top cell is {top.name}, not {level}")
+top = layout.cell(level)
+if top is None:
+    print(f"outline: {gds_path} has no cell {level}")
     sys.exit(1)
 dbu = layout.dbu
 boxes = []
