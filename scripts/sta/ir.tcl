@@ -96,7 +96,7 @@ if {$::env(SOURCES) ne ""} {
 # own drop adds to; it is reported on its own line as well, for the sum over both levels.
 array set partition_inst {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $design(blocks)} {
     set partition_inst([$inst getName]) 1
   }
 }
@@ -123,7 +123,7 @@ foreach net {VDD VSS} {
   set block_pin -
   set block_x 0.0
   set block_y 0.0
-  set block_count 0
+  array unset block_seen
   while {[gets $voltages line] >= 0} {
     lassign [split $line ,] inst term layer x y voltage
     if {![string is double -strict $voltage]} {
@@ -131,7 +131,7 @@ foreach net {VDD VSS} {
     }
     set pin_drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     if {[info exists partition_inst($inst)]} {
-      incr block_count
+      set block_seen($inst) 1
       if {$block_pin eq "-" || $pin_drop > $block_drop} {
         set block_drop $pin_drop
         set block_pin $inst/$term
@@ -151,12 +151,12 @@ foreach net {VDD VSS} {
   if {$pin_count == 0} {
     error "owncheck: no cell pin on $net in $::env(SCRATCH)/$net.voltage.csv"
   }
-  if {$block_count != [array size partition_inst]} {
-    error "owncheck: $block_count of [array size partition_inst] partitions on $net in $::env(SCRATCH)/$net.voltage.csv"
+  if {[array size block_seen] != [array size partition_inst]} {
+    error "owncheck: [array size block_seen] of [array size partition_inst] partitions on $net in $::env(SCRATCH)/$net.voltage.csv"
   }
   puts [format "ir: %s %s %s worst supply pin %s at (%.1f, %.1f) um, %.3f mV (grid %.3f mV)" $level $::env(RUN) \
     $net $worst_pin $worst_x $worst_y [expr {1e3 * $drop}] [expr {1e3 * $grid_drop}]]
-  if {$block_count > 0} {
+  if {[array size block_seen] > 0} {
     puts [format "ir: %s %s %s worst partition pins %s at (%.1f, %.1f) um, %.3f mV" $level $::env(RUN) $net \
       $block_pin $block_x $block_y [expr {1e3 * $block_drop}]]
   }
