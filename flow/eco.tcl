@@ -1,5 +1,6 @@
-# ECO on the routed database: hold repair on extracted parasitics in every mode at the
-# slow and fast corners, then incremental placement and routing of the touched nets
+# ECO on the routed database: setup repair on extracted parasitics with sign-off's corner
+# capacitance, hold repair in every mode at the slow and fast corners, then incremental
+# placement and routing of the touched nets
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -21,6 +22,32 @@ puts [format "eco: before, hold %.3f ns, setup %.3f ns" [sta::worst_slack -min] 
 
 remove_fillers
 global_route -start_incremental
+
+# Setup at sign-off's capacitance: long wires behind weak repair buffers lose several
+# tenths of a nanosecond to the slow corner's 12%, which the nominal figures hide.
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  set factor {}
+  foreach library_corner $corners {
+    if {[string match *$library_corner $name]} {
+      set factor $eco(cap_scale,$library_corner)
+    }
+  }
+  if {$factor eq {}} {
+    error "eco: no capacitance scale for the scene $name"
+  }
+  set scaled $results/logs/11_eco_before_$name.spef
+  exec python3 scripts/spef_scale.py $results/logs/11_eco_before.spef $scaled $factor
+  read_spef -corner $name $scaled
+}
+puts [format "eco: at sign-off's capacitance, setup %.3f ns" [sta::worst_slack -max]]
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_cell_moves
+puts [format "eco: after setup repair, setup %.3f ns" [sta::worst_slack -max]]
+
+# Hold as before, on the nominal extraction with its margin
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $results/logs/11_eco_before.spef
+}
 repair_timing -hold -hold_margin $eco(hold_margin) -skip_cell_moves
 detailed_placement -max_displacement $dplace(max_displacement)
 check_placement -verbose

@@ -141,3 +141,8 @@ set route(netlist_skip) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Hold is repaired on nominal extraction with this margin, which covers sign-off's slow
 # corner with 12% more capacitance.
 set eco(hold_margin) 0.15
+# Setup is repaired at sign-off's slow and fast capacitance (x1.12 and x0.88 of the
+# nominal extraction) to this margin, as at the top
+set eco(cap_scale,slow) 1.12
+set eco(cap_scale,fast) 0.88
+set eco(setup_margin) 0.3

@@ -214,3 +214,10 @@ set route(netlist_skip) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Hold is repaired on nominal extraction with this margin, which covers sign-off's slow
 # corner with 12% more capacitance.
 set eco(hold_margin) 0.15
+# Setup is repaired at sign-off's slow and fast capacitance (x1.12 and x0.88 of the
+# nominal extraction) to this margin. The corner's capacitance took 0.45 ns from a 3.5 mm
+# path of the TSM bridge behind sg13g2_buf_1 repair buffers, which nominal timing put at
+# +0.70 ns and sign-off at +0.17 ns.
+set eco(cap_scale,slow) 1.12
+set eco(cap_scale,fast) 0.88
+set eco(setup_margin) 0.3
