@@ -165,11 +165,12 @@ command = "make activity CHECK_SIM_THREADS=1"
 says = "ACTIVITY FAIL: workload"
 needs = ["build/fmt_part/final.v", "build/fmt_top/final.v"]
 
-# A delay cell between the clk_core port and the root of the top's tree. More cells
-# leave their new nets without parasitics, and the check then stops on that instead.
+# Two delay cells between the clk_core port and the root of the top's tree. One cell
+# (about 0.5 ns at the slow corner) no longer takes release 1.0.1's 4.45 ns past the
+# 5.1 ns limit; their two new nets have no parasitics, which the check tolerates.
 [[fault]]
 name = "owncheck_insertion_clock_detour"
-build = "python3 scripts/sta/faults.py delay-clock build/fmt_top/final.v --count 1"
+build = "python3 scripts/sta/faults.py delay-clock build/fmt_top/final.v --count 2"
 command = "make check-insertion OWNCHECK_THREADS=1"
 says = "limit 5.10 ns, FAIL"
 needs = [

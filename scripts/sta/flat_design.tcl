@@ -38,13 +38,15 @@ if {$with_parasitics} {
     read_spef -path $instance $::env(PART_SPEF)
   }
 
-  # A parasitics file of another netlist leaves many drivers bare. A few bare nets are
-  # tolerated, because the extractor skips nets without wires.
+  # A parasitics file of another netlist leaves thousands of drivers bare. A few bare
+  # nets are tolerated, because the extractor skips nets without wires (input ports
+  # whose buffer's pin meets the port's; the top of release 1.0.1 has 10 of them).
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     error "owncheck: no parasitic annotation report"
   }
-  if {$bare > 10} {
+  puts "owncheck: $bare drivers without parasitics, at most 50 tolerated"
+  if {$bare > 50} {
     error "owncheck: $bare drivers have no parasitics, for example [lrange [regexp -all -inline -line {^ \S+$} $annotation] 0 4]"
   }
 }
