@@ -22,16 +22,16 @@ fmt_top,bench_two_partitions_mvectors_per_s,137.51
 fmt_top,bench_two_partitions_start_ns,32396.8
 fmt_top,bench_workload_end_ns,64175.4
 fmt_top,bench_workload_start_ns,60452.1
-fmt_top,cell_area_um2,184299
+fmt_top,cell_area_um2,193789
 fmt_top,core_area_um2,7.23692e+06
 fmt_top,die_area_um2,7.31555e+06
 fmt_top,excepted_endpoints,3106
 fmt_top,exceptions,11
-fmt_top,hold_slack_ns,0.14996
+fmt_top,hold_slack_ns,0.116423
 fmt_top,max_delays_ns,47.272
 fmt_top,period_ns,7.272
-fmt_top,power_mw,217.416
-fmt_top,setup_slack_ns,0.64083
+fmt_top,power_mw,217.541
+fmt_top,setup_slack_ns,0.408612
 fmt_top,synth_cells,5470
 fmt_top,timed_endpoints,18253
-fmt_top,wire_length_um,1.60928e+06
+fmt_top,wire_length_um,1.61444e+06
