@@ -12,8 +12,9 @@ The tables below marked as taken from the layout are written by
 ``scripts/handoff/layout_facts.tcl`` into ``doc/integration_layout.rst`` (``make
 layout-facts``), from the routed database and the abstract of each level. The commit
 they were taken from stands at the head of that file. Figures of timing are given with
-the run that measured them. All figures here are from the layout of release 1.0 (commit
-952bca6).
+the run that measured them. All figures here are from the layout of release 1.0.1,
+whose commit the README names; the layout facts were taken from commit 781e670, whose
+layout the release commit rebuilds unchanged.
 
 Outline
 -------
@@ -25,8 +26,9 @@ the layout:
    :start-after: .. fmt_top outline start
    :end-before: .. fmt_top outline end
 
-The partitions stand four rows (15.12 um) above the south edge. Those rows hold the port
-buffers of the ``ser_`` outputs, one under each partition pin.
+The partitions stand four rows (15.12 um) above the core's south edge, which lies one
+row (3.78 um) above the die's, so 18.90 um above the south edge. Those four rows hold the
+port buffers of the ``ser_`` outputs, one under each partition pin.
 
 Pins
 ----
@@ -63,16 +65,36 @@ block. The block's supply pins are its TopMetal2 stripes:
    :end-before: .. fmt_top supply_pins end
 
 The narrow pair (4.5 um) lies over the port-buffer rows at the south edge, and the wide
-stripes (9 um, 50 um pitch) cover the rest. The block's IR analysis feeds the grid at
+stripes (10 um, 50 um pitch) cover the rest. The block's IR analysis feeds the grid at
 six taps per net, three on the north edge and three on the south edge, at a sixth, half
-and five sixths of the width. The chip must connect each of them:
+and five sixths of the width, on the northmost and southmost wide stripe of the net.
+Release 1.0.1 moved them 3.78 um north with the grid. The chip must connect each of
+them:
 
 .. include:: integration_layout.rst
    :start-after: .. fmt_top taps start
    :end-before: .. fmt_top taps end
 
 The block's static IR limit (2% at 1.25 times full-load power) counts from these taps
-inward. The drop of the chip's grid up to the taps is the chip's own.
+inward. The drop of the chip's grid up to the taps is the chip's own. Of the block's 2%,
+the top takes at most 0.9% at full load and a partition 0.5%; the worst point of the top
+is at a partition's supply pins, where the partition's own drop adds to the feed:
+
+================================================= ============ ============ ==================
+figure, full load at the typical corner           VDD          VSS          run
+================================================= ============ ============ ==================
+top, at the partitions' pins, 217.9 mW            0.787%       0.787%       sign-off ``fmt_top``
+top, at the partitions' pins, 188.0 mW            0.662%       0.652%       ``check-ir``
+a partition's own drop, 48.43 mW                  0.105%       0.055%       sign-off ``fmt_part``
+a partition's own drop, 42.1 mW                   0.085%       0.070%       ``check-ir``
+both levels at 1.25 times, sign-off readings      1.116%       1.052%       the two above
+both levels at 1.25 times, own check              0.934%       0.903%       ``check-ir``
+================================================= ============ ============ ==================
+
+The sign-off command reads the flops' clock power twice and so takes 48.43 mW for a
+partition where the own check, which reads the kit's tables once, takes 42.1 mW
+(runs/release-1.0.1-edge-ir.rst). Both sums stay inside the plan's 1.75% and the limit
+of 2%; the chip's grid up to the taps is not part of them.
 
 Keep-outs
 ---------
@@ -85,11 +107,15 @@ abstract:
    :start-after: .. fmt_top keepouts start
    :end-before: .. fmt_top keepouts end
 
-The obstruction starts 0.63 um below the south edge, because the VSS rail of the bottom
-row is centred on the edge and the grid's vias to it reach further. The serializers
-abut that edge, so their own shapes on Metal1, Metal5 and TopMetal1 must keep the kit's
-spacing from those VSS shapes. On the other three edges the block keeps 10.08 um of core
-inset free of cells, and nothing of the block lies outside its outline there.
+No shape of the block lies outside its outline, on any layer, in the DEF, the GDS or the
+LEF (``make check-outline``). On the south edge, where the serializers abut, the only
+shapes on the edge itself are the ``ser_`` pins on Metal4. The core starts one row
+(3.78 um) above the edge, and the lowest shapes above it are the grid's: TopMetal1 at
+3.15 um, Metal5 at 3.47 um and the Metal1 rail at 3.56 um, with the signal wires from
+the pins to their buffers in between (runs/release-1.0.1-edge-ir.rst). In release 1.0
+the VSS rail of the bottom row lay on the edge, and the grid's shapes reached 0.63 um
+past it. The block keeps 10.08 um of core inset free of cells on the west and east edges
+and 6.30 um on the north edge.
 
 Clocks and insertion
 --------------------
@@ -107,18 +133,19 @@ SRAM clock pin is at most 5.1 ns at the slow corner.
 =============================================== ============ ======== ======== ====================
 figure (ns)                                     slow         typical  fast     measured by
 =============================================== ============ ======== ======== ====================
-mean arrival at the top's registers             3.808        2.395    1.622    sign-off, clocks
-arrival at the ``ser_`` launching registers     4.43 to 4.58                   ``check-insertion``
-largest insertion, flat                         4.623                          ``check-insertion``
-``ser_drive[0]`` clock to output at 10 fF, max  5.560        3.498    2.384    view check
-``ser_drive[0]`` clock to output at 10 fF, min  5.005        3.151    2.151    view check
+mean arrival at the top's registers             3.645        2.281    1.543    sign-off, clocks
+arrival at the ``ser_`` launching registers     4.19 to 4.41                   ``check-insertion``
+largest insertion, flat                         4.452                          ``check-insertion``
+``ser_drive[0]`` clock to output at 10 fF, max  5.265        3.320    2.262    view check
+``ser_drive[0]`` clock to output at 10 fF, min  4.728        2.984    2.039    view check
 =============================================== ============ ======== ======== ====================
 
 These come from the same layout as the tables above. The first row is the sign-off command's
 ``clock_arrival_clk_core_func_CORNER_ns`` on the top, whose registers the port budgets
 count from. The flat figures read both netlists with the hand-off parasitics at the slow
 corner. The clock-to-output figures are from the top's timing views, which agree with
-full timing of the layout to within 8 ps (7.9 ps at the slow corner).
+full timing of the layout to within 9 ps (8.5 ps at the slow corner, 5.1 ps at the
+typical and 1.8 ps at the fast one).
 
 Port budgets and loads
 ----------------------
@@ -317,11 +344,8 @@ abstract blocks Metal1 to TopMetal1 over the whole outline:
 Open items
 ----------
 
-* The south edge carries VSS shapes 0.63 um past the outline (see "Keep-outs"). The
-  serializers' abutment must allow for them, or the grid must stop its TopMetal1 stubs
-  and Metal5 vias at the edge in a later release.
-* The block's sign-off IR reading at the top's worst grid node is 0.886% against the
-  block's 0.9% share at full load, so the chip's own grid should not assume more of the
-  2% limit than its 1.1% share.
+* The block's sign-off IR reading at the partitions' supply pins is 0.787% against
+  the top's 0.9% share at full load (0.886% in release 1.0). The chip's own grid up to
+  the taps is outside the block's 2% limit and must be budgeted by the chip.
 * The README of the repository lists the other known weaknesses, none of which fails a
   check.

@@ -740,7 +740,12 @@ outline.
 The partitions stand in a row along the south edge, all in the same orientation. Below
 them four rows (15.12 um) of the top's core hold the buffers of the 576 ``ser_`` ports,
 144 under each partition's window. Four-drive buffers fill about a third of the rows
-under a window. Each top port lies on the die's south edge below its partition pin.
+under a window. Each top port lies on the die's south edge below its partition pin. The
+core itself starts one row (3.78 um) above the die's south edge, so that the bottom
+row's VSS rail and the grid's vias to it stay inside the outline (they reach 0.63 um
+below the row's edge), where the serializers abut. The rows start on whole row heights
+from the die's origin, which is why the inset is a whole row rather than the 0.63 um
+that the vias need.
 
 The spine and the distribution pipes run along the north side of the partition row. The
 distribution registers (for the ``cyc_`` and ``bist_`` ports) and the root gate of each
@@ -788,34 +793,45 @@ of its share.
 Top
 ~~~
 
-TopMetal2 stripes 9 um wide run east to west, VSS and VDD in turn 25 um apart (a 50 um
-pitch for each net). The first VSS stripe is centred 26.5 um above the die's south edge.
-The stripes cross the partitions' TopMetal1 pins and join them through 4 by 2 TopVia2
-arrays, 189 for each net of a partition. TopMetal1 pairs of 4.5 um run down every
-channel between partitions, and at the same pitch of about 49 um across the band north
-of the row, joining the Metal1 rails to the TopMetal2 stripes. The rows under the
-partitions, which hold the port buffers, get a narrow TopMetal2 pair of their own
-(4.5 um each, VSS at 0.5 to 5.0 um and VDD at 7.0 to 11.5 um), because wide TopMetal2
+TopMetal2 stripes 10 um wide run east to west, VSS and VDD in turn 25 um apart (a 50 um
+pitch for each net). The first VSS stripe is centred 30.28 um above the die's south edge
+(26.5 um above the core's). The stripes cross the partitions' TopMetal1 pins and join
+them through 5 by 2 TopVia2 arrays. The partitions block TopMetal1, so the only way from
+the band north of the row down to the stripes over the partitions is through the three
+30 um channels between them. Each channel takes two pairs of 3.5 um TopMetal1 stripes,
+2 um apart within a pair, 3.76 um between the pairs and 4 um from each partition; the
+same pattern runs at a pitch of about 49 um across the band north of the row, joining
+the Metal1 rails to the TopMetal2 stripes. The rows under the partitions, which hold the
+port buffers, get a narrow TopMetal2 pair of their own (4.5 um each, VSS at 4.28 to
+8.78 um and VDD at 10.78 to 15.28 um above the die's south edge), because wide TopMetal2
 needs 5 um of spacing. Each rail (VDD and VSS) is fed by six taps on its northmost and
 southmost wide stripe, at a sixth, half and five sixths of the die width. These taps are
 the grid's sources in the IR analysis.
 
-The top's current flows from the taps along the TopMetal2 stripes, so its drop goes
-roughly with the inverse of the share of the height that they cover. With 20 um stripes
-the drop was 0.26% (VDD) and 0.31% (VSS) at full load, but TopMetal2 covered 79% of the
-die against the kit's maximum of 70%. The width is also bounded by the partition's own
-TopMetal2 fill (see Density and fill): between two 9 um stripes there is a band of
-9.8 um for it, which gives the partition 28% of TopMetal2 against the kit's minimum of
-25%, and each further micrometre of stripe costs it about 3 points. At 9 um the top's worst cell sees 0.57% and 0.59%.
-That is about two thirds of its share, so full-load power can grow by half before the
-top reaches it. Together with the partition, the drop at 1.25 times full load is 0.82%
-and 0.80% against the plan's 1.75% and the limit of 2%.
+The top's current flows from the taps along the TopMetal2 stripes, and reaches the
+stripes over the partitions only down the TopMetal1 in the three channels, since the
+partitions block TopMetal1. Each partition draws its current at the nodes where the
+stripes meet its TopMetal1 pins (182 a net), and those nodes are the top's worst points:
+the drop there is the feed that the partition's own drop adds to, so both the top's
+figure and the sum over both levels count it (runs/release-1.0.1-edge-ir.rst). Release
+1.0's grid, with 9 um stripes and one 4.5 um TopMetal1 pair a channel, read 10.63 mV
+there in the sign-off command's analysis, 0.886% against the top's 0.9% share. Most of the
+loss lay in the channels' TopMetal1 and in the southmost stripes, which carry the south
+taps' current sideways to the channels. The second pair a channel and the 10 um stripes
+bring the sign-off reading to 0.787% (9.45 mV on VDD, 9.44 mV on VSS, at u_part0's pins) and the own check's, at its lower power, to
+0.662% / 0.652% (VDD / VSS) at full load. Together with the partition's own drop the sum
+at 1.25 times full load is 0.934% and 0.903% in the own check, against the plan's 1.75%
+and the limit of 2%.
 
-The top's analysis takes each partition's current into a single node, which crowds it
-there (10.6 mV at that node with 9 um stripes, 5.0 mV with 20 um). That figure is reported
-and not judged. The real feed spreads over the 189 TopVia2 arrays of each net, about
-1.5 milliohm in parallel, and along TopMetal1 for at most 25 um to the next array, which
-together come to well under 0.1 mV, inside the 0.25% left for the feed.
+Both margins are bounded. The stripes' width is bounded by the partition's own
+TopMetal2 fill (see Density and fill): between two 10 um stripes there is a band of
+8.9 um for it, which gives the partition 26.2% of TopMetal2 against the kit's minimum of
+25% (28% between 9 um stripes), and each further micrometre of stripe costs it about
+3 points. The channels' TopMetal1 is bounded by the channel: closer than 4 um to a
+partition, or 3.8 um to a stripe of the other pair, the grid generator drops the stripe,
+and stripes wider than 4.5 um get no stacked vias down to the Metal1 rails. With 20 um
+stripes (an early trial) the drop was about half, but TopMetal2 covered 79% of the die
+against the kit's maximum of 70%, and the partition's fill would have had no room.
 
 Density and fill
 ~~~~~~~~~~~~~~~~
@@ -830,7 +846,8 @@ below TopMetal2.
 
 The partition has no TopMetal2 of its own, since that layer is the top's, but the kit
 asks for 25% of it. The partition's GDS is therefore filled on TopMetal2 between the
-bands where the top's stripes cross it, and keeps 3.1 um from them. The bands follow
+bands where the top's stripes cross it, and keeps 3.05 um from them (the kit asks for
+3 um between fill and drawn TopMetal2). The bands follow
 from the top's grid: in partition coordinates the stripes are centred 11.38 um above the
 south edge and every 25 um after. A change of the top's stripe width, pitch or offset
 must move the partition's fill bands with it. The top's fill step stops with an error
@@ -841,20 +858,21 @@ against the kit's minimum of 35% over the die. The top therefore keeps a region 
 band north of the partitions free of cells (x 2400 to 4700 um, y 1150 to 1450 um), where
 no logic sits, and its GDS fills it with Activ instead.
 
-Densities of the final GDS over the whole die, with the kit's range:
+Densities of the final GDS over the whole die at release 1.0.1 (``build/*/density.txt``
+of the fill step), with the kit's range:
 
 ========== ================ ================ =============
 layer      partition        top              kit
 ========== ================ ================ =============
-Activ      36.2%            37.3%            35 to 55%
+Activ      36.2%            37.2%            35 to 55%
 GatPoly    22.1%            24.1%            at least 15%
-Metal1     46.5%            45.8%            35 to 60%
-Metal2     37.5%            40.9%            35 to 60%
-Metal3     39.8%            41.9%            35 to 60%
-Metal4     44.1%            43.8%            35 to 60%
-Metal5     46.0%            44.7%            35 to 60%
-TopMetal1  49.7%            50.8%            25 to 70%
-TopMetal2  28.0%            48.8%            25 to 70%
+Metal1     46.5%            46.1%            35 to 60%
+Metal2     37.6%            39.5%            35 to 60%
+Metal3     39.7%            40.6%            35 to 60%
+Metal4     43.9%            42.2%            35 to 60%
+Metal5     46.1%            43.1%            35 to 60%
+TopMetal1  49.7%            49.9%            25 to 70%
+TopMetal2  26.2%            51.9%            25 to 70%
 ========== ================ ================ =============
 
 Every 800 um window also lies within the kit's local ranges (Activ 25 to 65%, Metal1 to
@@ -977,7 +995,9 @@ fmt_part  1153.44 x 729.54    1138.08 x 714.42    51.8% of the core
 fmt_top   4724.16 x 1548.54   4704.00 x 1538.46   49.9% of the core
 ========= =================== =================== ============================
 
-The partitions stand 15.12 um (four rows) above the die's south edge rather than on it.
+The partitions stand four rows (15.12 um) above the core's south edge rather than on
+it, and the core starts one row (3.78 um) above the die's, so they stand 18.90 um above
+the die's south edge (15.12 um in release 1.0, whose core started on the edge).
 The rows below them hold the top's 576 serializer port buffers, one under each partition
 pin, because the sign-off rules want a buffer at every switching port and a partition pin
 on the die edge leaves no room for one.
