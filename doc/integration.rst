@@ -83,8 +83,8 @@ is at a partition's supply pins, where the partition's own drop adds to the feed
 ================================================= ============ ============ ==================
 figure, full load at the typical corner           VDD          VSS          run
 ================================================= ============ ============ ==================
-top, at the partitions' pins, 217.9 mW            0.787%       0.787%       sign-off ``fmt_top``
-top, at the partitions' pins, 188.0 mW            0.662%       0.652%       ``check-ir``
+top, at the partitions' pins, 217.5 mW            0.787%       0.787%       sign-off ``fmt_top``
+top, at the partitions' pins, 188.1 mW            0.662%       0.652%       ``check-ir``
 a partition's own drop, 48.43 mW                  0.105%       0.055%       sign-off ``fmt_part``
 a partition's own drop, 42.1 mW                   0.085%       0.070%       ``check-ir``
 both levels at 1.25 times, sign-off readings      1.116%       1.052%       the two above
