@@ -827,9 +827,10 @@ Both margins are bounded. The stripes' width is bounded by the partition's own
 TopMetal2 fill (see Density and fill): between two 10 um stripes there is a band of
 8.9 um for it, which gives the partition 26.2% of TopMetal2 against the kit's minimum of
 25% (28% between 9 um stripes), and each further micrometre of stripe costs it about
-3 points. The channels' TopMetal1 is bounded by the channel: closer than 4 um to a
-partition, or 3.8 um to a stripe of the other pair, the grid generator drops the stripe,
-and stripes wider than 4.5 um get no stacked vias down to the Metal1 rails. With 20 um
+3 points. The channels' TopMetal1 is bounded by the channel: in trials the grid
+generator dropped a stripe 3.2 um from a partition or 2.5 um from a stripe of the other
+pair (the taken layout keeps 4 um and 3.76 um), and stripes of 8 um got no stacked vias
+down to the Metal1 rails. With 20 um
 stripes (an early trial) the drop was about half, but TopMetal2 covered 79% of the die
 against the kit's maximum of 70%, and the partition's fill would have had no room.
 
