@@ -42,6 +42,7 @@ include tools/tools.mk
 -include tb/bench.mk
 include sim/owncheck.mk
 include sta/owncheck.mk
+include eco/eco.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs.
