@@ -1,0 +1,15 @@
+# Release 1.1: the functional ECO of release 1.0.1's routed top (no pattern in test mode)
+include = ["signoff/fmt_top.limits.toml", "signoff/fmt_top_common.toml"]
+design = "designs/fmt_top_eco.json"
+
+# The patched RTL resynthesized is the reference of the ECO's netlist
+[files]
+synth = "build/eco/fmt_top/synth.v"
+def = "build/eco/fmt_top/12_eco.def"
+gds = "build/eco/fmt_top/fmt_top.gds"
+
+# The ECO starts from release 1.0.1's routed top and only adds gates in free sites
+[frozen]
+start = "build/fmt_top/11_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on release 1.0.1's routed top: new gates go into free sites beside the logic they change, and no start cell, pin or clock tree cell moves"
