@@ -13,3 +13,25 @@ gds = "build/eco/fmt_top/fmt_top.gds"
 start = "build/fmt_top/11_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is a functional ECO on release 1.0.1's routed top: new gates go into free sites beside the logic they change, and no start cell, pin or clock tree cell moves"
+
+# Goals from the plan of the change: three gates (the stop request, the accept term and
+# the refusal), at most five more cells for antenna diodes or hold buffers, and the fill
+# cells under the new gates (at most two under each) cleared and the gaps refilled with
+# at most eight pieces. Ten nets change their pins (the three new ones, test mode, the
+# TAP reset, STOP, the BIST signal and its two copies that lose a pin, and the core reset
+# copy that leaves the synchronizer); the router may move as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
