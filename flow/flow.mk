@@ -7,6 +7,10 @@ STRICT_CONSTRAINTS ?= 1
 
 PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_gplace 7_dplace
 ROUTE_STAGES := 8_cts 9_groute 10_route 11_eco
+# The routed database of each level that views, GDS and checks read. The release 1.1
+# ECO names its own stage for the top (eco/eco.mk).
+ROUTED_fmt_part ?= 11_eco
+ROUTED_fmt_top ?= 11_eco
 # Hold is repaired at the slow and fast corners together, in every mode
 MULTI_CORNER_STAGES := 8_cts 9_groute 11_eco
 
@@ -124,10 +128,10 @@ define fill_gds
 	@tail -n 1 $(@D)/logs/fill.log
 endef
 
-$(BUILD)/fmt_part/routed.gds: $(BUILD)/fmt_part/11_eco.odb scripts/stream_gds.sh scripts/stream_gds.py
+$(BUILD)/fmt_part/routed.gds: $(BUILD)/fmt_part/$(ROUTED_fmt_part).odb scripts/stream_gds.sh scripts/stream_gds.py
 	$(call stream_gds,fmt_part)
 
-$(BUILD)/fmt_top/routed.gds: $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.gds \
+$(BUILD)/fmt_top/routed.gds: $(BUILD)/fmt_top/$(ROUTED_fmt_top).odb $(BUILD)/fmt_part/fmt_part.gds \
     scripts/stream_gds.sh scripts/stream_gds.py
 	$(call stream_gds,fmt_top)
 
@@ -180,10 +184,13 @@ check-antenna: $(BUILD)/antenna/fmt_part.lyrdb $(BUILD)/antenna/fmt_top.lyrdb
 
 # Every shape of both levels inside the outline: the routed DEF, and the filled GDS with
 # the abstract LEF. A neighbour abuts the block at its outline.
-$(BUILD)/%/outline_def.txt: $(BUILD)/%/11_eco.odb scripts/check_outline.tcl scripts/outline.tcl flow/%.tcl
-	@LEVEL=$* DEF=$(basename $<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  $(PNR) scripts/check_outline.tcl > $@.new 2>&1 || { grep -E '^(outline|check_outline|Error)' $@.new; exit 1; }
-	@grep '^check_outline' $@.new; mv $@.new $@
+define outline_def
+$(BUILD)/$(1)/outline_def.txt: $(BUILD)/$(1)/$(ROUTED_$(1)).odb scripts/check_outline.tcl scripts/outline.tcl flow/$(1).tcl
+	@LEVEL=$(1) DEF=$$(basename $$<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  $(PNR) scripts/check_outline.tcl > $$@.new 2>&1 || { grep -E '^(outline|check_outline|Error)' $$@.new; exit 1; }
+	@grep '^check_outline' $$@.new; mv $$@.new $$@
+endef
+$(foreach level,fmt_part fmt_top,$(eval $(call outline_def,$(level))))
 
 define outline_gds
 $(BUILD)/$(1)/outline_gds.txt: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef scripts/check_outline.py

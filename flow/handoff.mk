@@ -23,9 +23,9 @@ capacitance_fast := 0.88
 # with the kit's rules, and so does this.
 define level_parasitics
 $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/parasitics/$(corner_name_$(corner)).spef) &: \
-    $(BUILD)/$(1)/11_eco.odb $(if $(filter fmt_top,$(1)),$(BUILD)/fmt_part/fmt_part.lef) scripts/handoff/extract.tcl
+    $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(if $(filter fmt_top,$(1)),$(BUILD)/fmt_part/fmt_part.lef) scripts/handoff/extract.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) DEF=$(BUILD)/$(1)/11_eco.def \
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) DEF=$(BUILD)/$(1)/$(ROUTED_$(1)).def \
 	  SPEF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner_name_$(corner)) $(capacitance_$(corner)))" \
 	  SPEF_PREFIX=$$(@D)/ $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(BUILD)/$(1)/logs/parasitics.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/parasitics.log; exit 1; }
@@ -38,7 +38,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_parasitics,$(level))))
 view_blocks_fmt_top = $(BUILD)/fmt_part/fmt_part_$(1).lib
 
 define level_view
-$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
     flow/view.tcl $(wildcard constraints/$(1)_*.sdc) $(call view_blocks_$(1),$(2))
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=$$($(1)_SDC) FMT_VIEW_SDC=1 CORNER=$(2) INPUT_DB=$$< SPEF=$$(word 2,$$^) VIEW=$$@ \
@@ -47,7 +47,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
 
 define level_abstract
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/11_eco.odb flow/view.tcl
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(ROUTED_$(1)).odb flow/view.tcl
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  INPUT_DB=$$< VIEW=$$@ \
 	  $(PNR) flow/view.tcl > $$(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $$(@D)/logs/view_lef.log; exit 1; }
@@ -77,7 +77,7 @@ $(BUILD)/$(1)/view_check/$(2).txt: $(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/par
 	@mkdir -p $$(@D)/$(2)
 	@export LEVEL=$(1) CORNER=$(2) WORK_DIR=$$(@D)/$(2) VIEW=$$< SPEF=$$(word 2,$$^) REPORT=$$@.new \
 	  CHECK_INPUTS="$$(VIEW_CHECK_INPUTS_$(1))" CHECK_OUTPUTS="$$(VIEW_CHECK_OUTPUTS_$(1))" \
-	  RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/11_eco.odb SDC_FILE=$$($(1)_SDC) \
+	  RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb SDC_FILE=$$($(1)_SDC) \
 	  BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FMT_VIEW_SDC=1 \
 	  LOAD_PF=$(VIEW_CHECK_LOAD_PF) TOLERANCE_NS=$(VIEW_CHECK_TOLERANCE_NS); \
 	  for phase in layout view; do \
@@ -111,11 +111,11 @@ $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/%: $(BUILD)/$
 	cp $$< $$@
 
 # Scan chains in shift order, as stitched
-$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/11_eco.odb
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/$(ROUTED_$(1)).odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/scan_chains.txt $$@
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/11_eco.odb scripts/handoff/netlists.tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/$(ROUTED_$(1)).odb scripts/handoff/netlists.tcl
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  INPUT_DB=$$< NETLIST=$(HANDOFF)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v \
@@ -125,7 +125,7 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/11_eco.o
 
 # Each mode's constraints read with both timing corners loaded, so that the reference
 # register of every port budget is the one nearest the mean arrival at both
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/11_eco.odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_common.sdc) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/$(ROUTED_$(1)).odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_common.sdc) \
     scripts/handoff/constraints.tcl $(BUILD)/$(1)/parasitics/$(corner_name_slow).spef \
     $(BUILD)/$(1)/parasitics/$(corner_name_fast).spef
 	@mkdir -p $$(@D)
@@ -173,7 +173,7 @@ risk_env_fmt_part = SHIFT_REGISTERS="$(RISK_SHIFT_REGISTERS)" SHIFT_CHANNELS="$(
   STRIP_DEPTH_UM=$(RISK_STRIP_DEPTH_UM)
 
 define level_risks
-$(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+$(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
     scripts/handoff/risks.tcl $(wildcard constraints/$(1)_*.sdc)
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) CORNER=$(2) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
@@ -200,7 +200,7 @@ FACTS_SOURCES_fmt_top := $(BUILD)/fmt_top/power_sources.toml
 FACTS_CHAINS_fmt_top := $(BUILD)/fmt_part/scan_chains.txt $(BUILD)/fmt_top/scan_chains.txt
 
 define level_facts
-$(BUILD)/$(1)/layout_facts.rst: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/$(1).lef scripts/handoff/layout_facts.tcl
+$(BUILD)/$(1)/layout_facts.rst: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/$(1).lef scripts/handoff/layout_facts.tcl
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  INPUT_DB=$$< LEF=$$(word 2,$$^) FACTS=$$@ PIN_GROUPS='$$(FACTS_PIN_GROUPS_$(1))' \
 	  SINGLE_PINS='$$(FACTS_SINGLE_PINS_$(1))' SOURCES='$$(FACTS_SOURCES_$(1))' CHAINS='$$(FACTS_CHAINS_$(1))' \

@@ -8,7 +8,8 @@ CHECK_CELLS := $(CELL_MODELS_DIR)/sg13g2_udp.v $(CELL_MODELS_DIR)/sg13g2_stdcell
 CHECK_SRAMS := tests/sim/models/owncheck_sram.v \
   tests/sim/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   tests/sim/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-CHECK_RTL = $(shell awk '!seen[$$0]++' rtl/part.f rtl/top.f)
+CHECK_RTL_LISTS ?= rtl/part.f rtl/top.f
+CHECK_RTL = $(shell awk '!seen[$$0]++' $(CHECK_RTL_LISTS))
 CHECK_MASTERS := tests/sim/owncheck_tap.sv tests/sim/owncheck_axi.sv
 
 # Reset sequences of the X check: all three resets released together, and each for the

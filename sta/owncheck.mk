@@ -52,7 +52,7 @@ OWNCHECK_CLOCKS ?= ideal
 else
 owncheck_netlist = $(BUILD)/$(1)/final.v
 owncheck_spef = $(BUILD)/$(1)/parasitics/$(OWNCHECK_CORNER_$(2)).spef
-owncheck_def = $(BUILD)/$(1)/11_eco.def
+owncheck_def = $(BUILD)/$(1)/$(ROUTED_$(1)).def
 OWNCHECK_CLOCKS ?= propagated
 endif
 
