@@ -60,3 +60,28 @@ CHECK_SIM_DUMP = -vcd %VCD%
 
 # The layout tool's tree builder takes a skew bound; the level's value is in flow/
 export CTS_SKEW_OPTION := -max_skew
+
+# Equivalence of the release 1.1 ECO's routed netlist with the patched RTL as resynthesized,
+# both without the scan outputs; scan is held off, and the two clocks count apart
+EQ_ECO_DIR = $(abspath $(realpath $(BUILD)))/eco/fmt_top/eqcheck
+
+$(BUILD)/eco/fmt_top/equivalence_netlist.v: $(BUILD)/eco/fmt_top/12_eco.odb tools/eqcheck_netlist.tcl
+	INPUT_DB=$< OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/logs/eqcheck_netlist.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/eqcheck_netlist.log; exit 1; }
+
+$(BUILD)/eco/fmt_top/eqcheck/ref/ref.v: $(BUILD)/eco/fmt_top/synth.v
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) ref --top fmt_top $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $< $(BUILD)/fmt_part/synth.v > $(@D)/ref.log 2>&1 \
+	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+equiv-eco: $(BUILD)/eco/fmt_top/eqcheck/ref/ref.v $(BUILD)/eco/fmt_top/equivalence_netlist.v tools/eqcheck_eco.yaml
+	@rm -rf $(EQ_ECO_DIR)/net
+	@mkdir -p $(EQ_ECO_DIR)/net
+	cp $(BUILD)/eco/fmt_top/equivalence_netlist.v $(EQ_ECO_DIR)/net/netlist.v
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,]|]|' \
+	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck_eco.yaml > $(EQ_ECO_DIR)/job.yaml
+	cd $(EQ_ECO_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -n 1 eqcheck.log; exit $$status
+
+.PHONY: equiv-eco
