@@ -164,9 +164,11 @@ scan_out     out  10    chain outputs; zero in the RTL, driven once chains are s
 Test mode
 ~~~~~~~~~
 
-Test mode (TEST_CTRL bit 0) is meant for scan at the 40 ns test clock, and no pattern is
-run in it. While ``scan_en`` is low every register loads its functional input, so the
-AXI slave still answers. ``clk_axi`` is then ``clk_core`` itself, and the AXI master
+Test mode (TEST_CTRL bit 0) is meant for scan at the 40 ns test clock, and the core runs
+no pattern in it. The core acts on its own copy of the bit, which follows TEST_CTRL two
+core cycles late and reads as BIST_STATUS bit 22, and "test mode" below means that copy.
+While ``scan_en`` is low every register loads its functional input, so the AXI slave
+still answers. ``clk_axi`` is then ``clk_core`` itself, and the AXI master
 drives and samples on every ``clk_core`` edge. Handshakes, responses, register contents
 and timing-set accesses are as in functional mode, with these differences:
 
@@ -177,7 +179,10 @@ case                           outcome in test mode
                                running, although ``clk_axi`` now rises on every edge
 write to FILL_ADDR             acts only if ``axi_phase`` is high in the first core cycle in which
                                BVALID is high; otherwise it is answered OKAY and changes nothing
-write to CONTROL               not specified
+write to CONTROL               acts only if ``axi_phase`` is high in the first core cycle in which
+                               BVALID is high, exactly as a write to FILL_ADDR. Otherwise it is
+                               answered OKAY and changes nothing. A write that acts is taken as
+                               given in "Requests that meet".
 ``axi_rst_n`` low              bypasses its synchronizer: AWREADY, WREADY, ARREADY, BVALID and
                                RVALID fall at once, without a ``clk_core`` edge, and every AXI
                                register returns to its reset value. ``axi_phase`` is low from
@@ -185,10 +190,17 @@ write to CONTROL               not specified
 ``axi_rst_n`` rising           no synchronizer delay, and the first request after it is taken
                                normally. ``axi_phase`` is high again in the cycle after the
                                second ``clk_core`` edge that follows.
+``ser_`` outputs               carry no meaning. Shift leaves the sequencer and the output
+                               registers in whatever state the last pattern loaded, and a capture
+                               cycle can issue a vector to the ports.
 ============================== ==================================================================
 
 When test mode is cleared through the TAP or by ``trst_n``, ``clk_axi`` returns to the
 divider with the registers unchanged, and the master follows ``axi_phase`` again.
+
+The CONTROL row is the behaviour of release 1.1. Release 1.0.1 left a CONTROL write in
+test mode unspecified, and its core would start a pattern on a START there, with
+``clk_axi`` on ``clk_core`` and the reset synchronizers bypassed.
 
 Register map
 ~~~~~~~~~~~~
@@ -224,9 +236,10 @@ offset name           access reset    fields
 0x44   ID             R      0x1F0A8001
 ====== ============== ====== ======== =============================================================
 
-The core takes copies of PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN at START.
-Writes to them while running are stored at once and take effect at the next START.
-STICKY comes from the channels; every START clears it, so it describes the last run.
+The core takes copies of PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN at an
+accepted START. Writes to them while running are stored at once and take effect at the
+next accepted START. STICKY comes from the channels. Every accepted START clears it, so it
+describes the last run, and a refused START leaves it as it was.
 BIST_RESULT and the TAP's BIST_STATUS show the same flags.
 
 Timing-set access
@@ -274,6 +287,22 @@ BIST start bit cleared mid-March, or      BIST aborts with the SRAM enable seque
 trst_n low                                flags of SRAMs not finished stay low
 CHANNEL_EN written while running          stored; the run goes on with the channels latched at START
 same-cycle AXI read and write             write first, then the read (see AXI4-Lite)
+START in test mode while stopped          refused: START_REFUSED is set and nothing starts. The run
+                                          settings, STICKY and the gates are untouched.
+START in test mode while running or       ignored, as in functional mode, and no ERROR bit is set
+draining
+test mode first seen while a START waits  the core returns to stopped without a drain
+for an access (WAIT_ACCESS)
+test mode first seen while the gates      the run stops and drains as for STOP, and the gates close
+open, in the start preparation or while   after the drain
+running (WAKE, PREP, RUN)
+test mode first seen while draining       the drain goes on to its end
+(DRAIN)
+test mode cleared                         the core stays stopped until the next START
+``rst_core_n`` pulsed in test mode        test mode stays seen through the reset and after its release,
+                                          because the core's copy of the bit is cleared only by the
+                                          TAP's reset. A START in the first cycle after the release is
+                                          refused.
 ========================================= ===============================================================
 
 Resets of one domain
