@@ -209,32 +209,32 @@ All registers are on ``clk_axi`` and cleared by the AXI reset to the value given
 Reads of an unmapped address return zero with SLVERR; writes to one are ignored with
 SLVERR.
 
-====== ============== ====== ======== =============================================================
-offset name           access reset    fields
-====== ============== ====== ======== =============================================================
-0x00   CONTROL        W      --       bit 0 START, bit 1 STOP; reads zero
-0x04   STATUS         R      0        bit 0 RUNNING, 1 DRAINING, 2 FILL_PARTIAL (a triple is
-                                      incomplete), 3 TSM_BUSY, 4 BIST_RUNNING, 5 CORE_RESET
-0x08   PERIOD         RW     16       bits 15:0 tester period in slices; a write below 16 is
-                                      refused with SLVERR and leaves the register unchanged
-0x0C   LOOP_START     RW     0        bits 7:0 first loop-buffer address of the loop
-0x10   LOOP_END       RW     255      bits 7:0 last loop-buffer address of the loop
-0x14   LOOP_COUNT     RW     0        bits 15:0 passes of the loop; 0 repeats until STOP
-0x18   CHANNEL_EN     RW     0xFF     bit c enables channel c
-0x1C   FILL_ADDR      RW     0        bits 7:0 loop-buffer address of the next streamed vector
-0x20   TSM_ADDR       RW     0        bits 7:0 timing-set index, bits 10:8 channel
-0x24   TSM_WDATA_LO   RW     0        bits 31:0 of the timing set to write
-0x28   TSM_WDATA_HI   RW     0        bits 63:32 of the timing set to write
-0x2C   TSM_COMMAND    W      --       bit 0 WRITE, bit 1 READ (WRITE wins if both); reads zero
-0x30   TSM_RDATA_LO   R      0        bits 31:0 of the last timing set read
-0x34   TSM_RDATA_HI   R      0        bits 63:32 of the last timing set read
-0x38   STICKY         R      0        bits 7:0 clamp, 15:8 widen, 23:16 vernier conflict,
-                                      31:24 strobe cut, bit c of each field for channel c
-0x3C   ERROR          RW1C   0        bit 0 TSM_RANGE, 1 START_REFUSED, 2 TSM_REFUSED,
-                                      3 TSM_ABORTED, 4 BIST_REFUSED
-0x40   BIST_RESULT    R      0        bits 9:0 fail, 25:16 done (SRAM numbering as the TAP's)
+====== ============== ====== ========== =============================================================
+offset name           access reset      fields
+====== ============== ====== ========== =============================================================
+0x00   CONTROL        W      --         bit 0 START, bit 1 STOP; reads zero
+0x04   STATUS         R      0          bit 0 RUNNING, 1 DRAINING, 2 FILL_PARTIAL (a triple is
+                                        incomplete), 3 TSM_BUSY, 4 BIST_RUNNING, 5 CORE_RESET
+0x08   PERIOD         RW     16         bits 15:0 tester period in slices; a write below 16 is
+                                        refused with SLVERR and leaves the register unchanged
+0x0C   LOOP_START     RW     0          bits 7:0 first loop-buffer address of the loop
+0x10   LOOP_END       RW     255        bits 7:0 last loop-buffer address of the loop
+0x14   LOOP_COUNT     RW     0          bits 15:0 passes of the loop; 0 repeats until STOP
+0x18   CHANNEL_EN     RW     0xFF       bit c enables channel c
+0x1C   FILL_ADDR      RW     0          bits 7:0 loop-buffer address of the next streamed vector
+0x20   TSM_ADDR       RW     0          bits 7:0 timing-set index, bits 10:8 channel
+0x24   TSM_WDATA_LO   RW     0          bits 31:0 of the timing set to write
+0x28   TSM_WDATA_HI   RW     0          bits 63:32 of the timing set to write
+0x2C   TSM_COMMAND    W      --         bit 0 WRITE, bit 1 READ (WRITE wins if both); reads zero
+0x30   TSM_RDATA_LO   R      0          bits 31:0 of the last timing set read
+0x34   TSM_RDATA_HI   R      0          bits 63:32 of the last timing set read
+0x38   STICKY         R      0          bits 7:0 clamp, 15:8 widen, 23:16 vernier conflict,
+                                        31:24 strobe cut, bit c of each field for channel c
+0x3C   ERROR          RW1C   0          bit 0 TSM_RANGE, 1 START_REFUSED, 2 TSM_REFUSED,
+                                        3 TSM_ABORTED, 4 BIST_REFUSED
+0x40   BIST_RESULT    R      0          bits 9:0 fail, 25:16 done (SRAM numbering as the TAP's)
 0x44   ID             R      0x1F0A8001
-====== ============== ====== ======== =============================================================
+====== ============== ====== ========== =============================================================
 
 The core takes copies of PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN at an
 accepted START. Writes to them while running are stored at once and take effect at the
@@ -335,55 +335,55 @@ partition. Inputs are captured in registers beside the pins; outputs come straig
 registers. Channel ch of the partition uses the low half of each two-channel field for
 ch 0 and the high half for ch 1. The top's channel c is partition c/2, channel c mod 2.
 
-============== ==== ===== ==================================================================
-port           dir  width description
-============== ==== ===== ==================================================================
-clk_core       in   1     partition clock
-rst_core_n     in   1     core reset, already synchronized at the top
-cyc_start      in   1     one-cycle pulse at a run start: clears pipeline, tails, sticky bits
-cyc_valid      in   1     a tester cycle starts in this core cycle on both channels
-cyc_phase      in   4     slice of the core cycle at which it starts
-cyc_vector     in   24    channel 0 bits 11:0, channel 1 bits 23:12, fields as the stream's
-cyc_active     in   2     channel runs or drains; low gives idle masks and stops its clock
-tsm_req        in   1     one-cycle request for a timing-set access
-tsm_write      in   1     write (1) or read (0)
-tsm_channel    in   1     channel of the access
-tsm_addr       in   8     timing-set index
-tsm_wdata      in   64    timing set to write
-tsm_ack        out  1     one-cycle acknowledge of the access
-tsm_rdata      out  64    read data, valid with tsm_ack and held until the next ack
-bist_mode      in   1     drives A_BIST_EN of both SRAMs
-bist_men       in   1     BIST memory enable
-bist_wen       in   1     BIST write
-bist_ren       in   1     BIST read
-bist_addr      in   8     BIST address
-bist_data      in   1     background bit, written to all 64 bits
-bist_check     in   1     compare the data read by this command
-bist_expect    in   1     expected bit for that compare
-bist_clear     in   1     clears both fail and done flags
-bist_last      in   1     end of the March; sets done for each SRAM whose collar compared
-bist_fail      out  2     sticky fail flag for each SRAM
-bist_done      out  2     done flag for each SRAM
-status_clamp   out  2     sticky: an edge was clamped to the last slice of its window
-status_widen   out  2     sticky: a pulse shorter than one slice was widened
-status_conflict out 2     sticky: a vernier code was lost (see the vernier rule)
-status_cut     out  2     sticky: a strobe was cut by a later vector's data takeover
-ser_drive      out  32
-ser_enable     out  32
-ser_strobe     out  32
-ser_drive_rise out  8
-ser_drive_fall out  8
-ser_enable_rise out 8
-ser_enable_fall out 8
-ser_strobe_rise out 8
-ser_strobe_fall out 8
-scan_mode      in   1     test mode: clock-gate test enables follow scan_en
-scan_en        in   1     shift enable
-scan_in        in   2     chain inputs
-scan_out       out  2     chain outputs; zero in the RTL
-============== ==== ===== ==================================================================
+=============== ==== ===== ==================================================================
+port            dir  width description
+=============== ==== ===== ==================================================================
+clk_core        in   1     partition clock
+rst_core_n      in   1     core reset, already synchronized at the top
+cyc_start       in   1     one-cycle pulse at a run start: clears pipeline, tails, sticky bits
+cyc_valid       in   1     a tester cycle starts in this core cycle on both channels
+cyc_phase       in   4     slice of the core cycle at which it starts
+cyc_vector      in   24    channel 0 bits 11:0, channel 1 bits 23:12, fields as the stream's
+cyc_active      in   2     channel runs or drains; low gives idle masks and stops its clock
+tsm_req         in   1     one-cycle request for a timing-set access
+tsm_write       in   1     write (1) or read (0)
+tsm_channel     in   1     channel of the access
+tsm_addr        in   8     timing-set index
+tsm_wdata       in   64    timing set to write
+tsm_ack         out  1     one-cycle acknowledge of the access
+tsm_rdata       out  64    read data, valid with tsm_ack and held until the next ack
+bist_mode       in   1     drives A_BIST_EN of both SRAMs
+bist_men        in   1     BIST memory enable
+bist_wen        in   1     BIST write
+bist_ren        in   1     BIST read
+bist_addr       in   8     BIST address
+bist_data       in   1     background bit, written to all 64 bits
+bist_check      in   1     compare the data read by this command
+bist_expect     in   1     expected bit for that compare
+bist_clear      in   1     clears both fail and done flags
+bist_last       in   1     end of the March; sets done for each SRAM whose collar compared
+bist_fail       out  2     sticky fail flag for each SRAM
+bist_done       out  2     done flag for each SRAM
+status_clamp    out  2     sticky: an edge was clamped to the last slice of its window
+status_widen    out  2     sticky: a pulse shorter than one slice was widened
+status_conflict out  2     sticky: a vernier code was lost (see the vernier rule)
+status_cut      out  2     sticky: a strobe was cut by a later vector's data takeover
+ser_drive       out  32
+ser_enable      out  32
+ser_strobe      out  32
+ser_drive_rise  out  8
+ser_drive_fall  out  8
+ser_enable_rise out  8
+ser_enable_fall out  8
+ser_strobe_rise out  8
+ser_strobe_fall out  8
+scan_mode       in   1     test mode: clock-gate test enables follow scan_en
+scan_en         in   1     shift enable
+scan_in         in   2     chain inputs
+scan_out        out  2     chain outputs; zero in the RTL
+=============== ==== ===== ==================================================================
 
-The bist_ command fields take the same path through the partition to both SRAMs, so
+The ``bist_`` command fields take the same path through the partition to both SRAMs, so
 ``bist_mode`` and the memory enables keep the relation that the top gives them. A cycle
 in which ``cyc_valid`` is high on the ports shows its first slice on the ``ser_`` ports
 six cycles later. ``tsm_req`` arrives only while ``cyc_active`` is zero and no BIST runs.
