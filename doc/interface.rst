@@ -165,8 +165,8 @@ Test mode
 ~~~~~~~~~
 
 Test mode (TEST_CTRL bit 0) is meant for scan at the 40 ns test clock, and the core runs
-no pattern in it. The core acts on its own copy of the bit, which follows TEST_CTRL two
-core cycles late and reads as BIST_STATUS bit 22, and "test mode" below means that copy.
+no pattern in it. The core acts on its own copy of the bit, which follows TEST_CTRL within
+three core cycles and reads as BIST_STATUS bit 22, and "test mode" below means that copy.
 While ``scan_en`` is low every register loads its functional input, so the AXI slave
 still answers. ``clk_axi`` is then ``clk_core`` itself, and the AXI master
 drives and samples on every ``clk_core`` edge. Handshakes, responses, register contents

@@ -197,6 +197,42 @@ further vector issues. In both cases the pipeline then drains.
 A loop may wrap. With LOOP_START 250 and LOOP_END 3, a pass reads 250 to 255 and then
 0 to 3, which is ten vectors.
 
+A run passes through the states below. STATUS.RUNNING reads 1 from WAIT_ACCESS to RUN
+and STATUS.DRAINING reads 1 in DRAIN.
+
+============ =========================================================================
+state        what the sequencer does
+============ =========================================================================
+IDLE         stopped, watching for START
+WAIT_ACCESS  waits for a stream vector write or a timing-set access in flight to end
+WAKE         opens the gates of the loop buffer and of the partitions that it needs
+PREP         raises ``cyc_active`` for the enabled channels and, four cycles later,
+             sends the start cycle
+RUN          issues vectors
+DRAIN        waits 32 cycles, in which ``cyc_active`` falls first and the gates close
+             last
+============ =========================================================================
+
+A START is accepted when it arrives in IDLE with the AXI reset released, no BIST running
+and test mode not seen by the core. This one accept term moves the state out of IDLE,
+loads the run settings (PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN) and
+clears STICKY. Because all three hang on the same term, a START that does not start
+loads no setting and leaves STICKY alone. A START in IDLE that fails the term for BIST or
+test mode is refused and sets ERROR.START_REFUSED, and a START in any other state is
+ignored.
+
+The stop request is STOP, the AXI reset or test mode, and the last two hold it for as
+long as they last. In WAIT_ACCESS the request returns the sequencer to
+IDLE at once, because no gate has been opened yet. In WAKE, PREP and RUN it starts the
+drain, and the gates close at its end. DRAIN takes no notice of it and runs its 32
+cycles. The last vector of the last pass starts the drain too.
+
+Test mode in the accept term and in the stop request is the behaviour of release 1.1.
+Release 1.0.1 left a CONTROL write in test mode unspecified, and its sequencer would
+accept a START there and run a pattern with ``clk_axi`` on ``clk_core`` and the reset
+synchronizers bypassed. The test mode that the sequencer reads is the core's copy of the
+TAP's bit, described in "Modes" below.
+
 Edge placement and masks
 ------------------------
 
@@ -457,12 +493,12 @@ conflict    an earlier transition of the same direction in a cycle had a vernier
 cut         a strobe was cut by a later vector's data takeover
 =========== ==================================================================
 
-The bits are per channel, and every START clears them.
+The bits are per channel, and every accepted START clears them.
 
 Each partition holds them for its two channels on its ``status_`` ports, which
 ``cyc_start`` and the core reset clear. STICKY collects them at the AXI level. It is
-cleared by START and by the AXI reset, and keeps its bits through a core reset alone, as
-every AXI register does.
+cleared by an accepted START and by the AXI reset, and keeps its bits through a refused
+START and through a core reset alone, as every AXI register does.
 
 The other status bits that hold their value:
 
@@ -470,7 +506,7 @@ The other status bits that hold their value:
 bit                     set when                                                cleared by
 ======================= ======================================================= ==========================
 ERROR.TSM_RANGE         a timing-set write has a coarse field above 16W         writing 1, AXI reset
-ERROR.START_REFUSED     START while BIST runs                                   writing 1, AXI reset
+ERROR.START_REFUSED     START while stopped, in BIST or in test mode            writing 1, AXI reset
 ERROR.TSM_REFUSED       a timing-set access while running, draining or in BIST  writing 1, AXI reset
 ERROR.TSM_ABORTED       a core reset before or during a timing-set access       writing 1, AXI reset
 ERROR.BIST_REFUSED      a BIST start that is refused                            writing 1, AXI reset
@@ -548,6 +584,17 @@ lets every clock gate's test enable follow ``scan_en``. The capture cycle of a s
 pattern runs in the same mode at the same 40 ns clock, so this mode is timed with
 ``scan_en`` free and covers shift and capture paths at both corners.
 
+The core sees the test mode bit through a two-flop synchronizer on ``clk_core``
+(``u_clock_reset.u_test_mode_sync``). Its output ``test_mode_core`` feeds the sequencer
+and reads as BIST_STATUS bit 22, and it follows the TAP's bit within three core cycles.
+In release 1.1 the TAP's reset clears this synchronizer, where release 1.0.1 used the
+core's. In test mode a core reset bypasses its own synchronizer, and if it also cleared
+this one the core would see no test mode for the two cycles after the reset ends, so a
+START written during the reset would start a run. The release of the TAP's reset needs
+no synchronizing into ``clk_core``, because test mode is itself a TAP register cleared
+by the same reset. The synchronizer's input is therefore low whenever that reset ends,
+so a release close to a ``clk_core`` edge cannot change what the flops hold.
+
 Resets
 ~~~~~~
 
@@ -579,7 +626,8 @@ until it has ended, so an old response never answers a new request.
 
 ``trst_n`` is synchronized to tck, so tck must run while it is low. The TAP and
 TEST_CTRL clear, which ends test mode and aborts a BIST run through the core's
-synchronizers. Nothing else changes.
+synchronizers. The test-mode synchronizer is cleared directly, as described in "Modes".
+Nothing else changes.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -677,7 +725,9 @@ every flop loads its functional input (the AXI registers included, since they st
 clk_core), and then raises it for the next shift. In test mode the reset pins bypass
 their synchronizers through a kit multiplexer in each synchronizer and act directly on
 the clears, so the tester holds ``rst_core_n`` and ``axi_rst_n`` high through shift and
-capture.
+capture. Shift leaves the sequencer and the output registers in whatever state the last
+pattern loaded, so the tester ends scan by pulsing both resets while test mode is still
+set and clears test mode after them. The integration notes give the procedure.
 
 Chains follow the clock trees. Where a chain passes from one tree or root-gated branch
 to another, a lockup latch that is open while the clock is low is placed between the
