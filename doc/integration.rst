@@ -16,6 +16,13 @@ the run that measured them. All figures here are from the layout of release 1.0.
 whose commit the README names; the layout facts were taken from commit 781e670, whose
 layout the release commit rebuilds unchanged.
 
+Release 1.1 keeps the core from running a pattern in test mode. Its top is an ECO of
+release 1.0.1's routed top, which adds a few gates in free sites beside the sequencer's
+start and stop logic and rewires the clear of the test-mode synchronizer. The partitions,
+ports, pins, outline and clock tree are those of release 1.0.1, so the tables taken from
+the layout hold for both releases. The timing and IR figures were measured on release
+1.0.1.
+
 Outline
 -------
 
@@ -235,6 +242,28 @@ for capture in its shift mode, whose constraints leave ``scan_en`` free. ``scan_
 gated by the test enable and reads 0 while ``scan_en`` is low, so ``scan_en`` must be
 high again before the first unload bit is measured. The SRAMs are not scanned, so ATPG
 must treat their read data as unknown in capture.
+
+The ``ser_`` outputs carry no meaning in test mode. Shift leaves the sequencer and the
+output registers in whatever state the last pattern loaded, and a capture can issue a
+vector to the ``ser_`` ports, so the serializers must ignore them until scan has ended.
+The SRAMs' enables come from scanned registers as well, so their contents are undefined
+after scan. The core runs no pattern in test mode. A CONTROL write there acts only if
+``axi_phase`` is high in the first core cycle in which BVALID is high, and a START that
+acts starts no run (interface page, sections "Test mode" and "Requests that meet").
+
+Scan is ended as follows:
+
+1. With ``scan_en`` low and test mode still set, pulse ``rst_core_n`` and ``axi_rst_n``
+   low for at least two ``clk_core`` cycles. Both act directly in test mode, so the
+   sequencer, the pipeline and the AXI registers are cleared whatever the last pattern
+   left in them.
+2. Shift 00 into TEST_CTRL (0010), or pulse ``trst_n``, to clear test mode.
+3. Load BIST_STATUS (0011) and check that bit 22 reads 0. ``clk_axi`` then runs from the
+   divider again, and the AXI master follows ``axi_phase``.
+
+The core is then stopped and stays stopped until the next START. The AXI registers are
+back at their reset values and the SRAM contents are undefined, so the run registers, the
+vectors and the timing sets are loaded again before that START.
 
 The project's own simulations of the final netlists cover shift through all ten chains,
 and load, capture and unload of 32 random patterns compared flop by flop with the RTL
