@@ -178,3 +178,74 @@ specification now states the rule that closes it.
      - After an AXI reset a started access runs to its end with its acknowledge
        discarded, and the bridge takes no new access until it has ended.
      - reset_axi
+
+The change for release 1.1, which keeps the core from running a pattern in test mode, was
+reviewed in the same way against the requirements, the released RTL and documents and
+the sign-off configuration. Each finding was checked against the RTL, and release 1.1
+carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - high
+     - In test mode ``clk_axi`` is ``clk_core`` while the divider keeps running, and a
+       CONTROL write reaches the core only when ``axi_phase`` is high in the first cycle
+       of its response. A START written on the other alignment never reaches the
+       sequencer and is answered OKAY with no ERROR bit, so a test that expects the bit
+       on every START fails on half of them.
+     - A CONTROL write in test mode acts only if ``axi_phase`` is high in the first core
+       cycle in which BVALID is high, as a FILL_ADDR write does there, and is otherwise
+       answered OKAY with no effect.
+     - test_mode (START in test mode on both ``axi_phase`` alignments)
+   * - E2
+     - medium
+     - Test mode entered while running starts the 32-cycle drain, and a START in that
+       drain is ignored without an ERROR bit, as every START while draining is. From
+       WAIT_ACCESS the stop returns to stopped with no drain at all. The change as first
+       drawn promised a refusal and a drain in both cases.
+     - START in test mode is refused with START_REFUSED only while stopped, and ignored
+       while running or draining. WAIT_ACCESS stops without a drain. The interface gives
+       the outcome for test mode in every run state.
+     - test_mode (test mode entered in WAIT_ACCESS, WAKE, PREP, RUN and DRAIN, and a
+       START in the drain that follows)
+   * - E3
+     - medium
+     - In test mode a core reset bypasses its own synchronizer and also clears the one
+       that makes ``test_mode_core``, so the core sees no test mode for two cycles after
+       the release. A START written during the reset reaches the sequencer in the first
+       cycle after it and starts a run although test mode is set.
+     - The test-mode synchronizer is cleared by the TAP's reset. Its input is low
+       whenever that reset ends, so the release needs no synchronizing.
+     - test_mode_reset (a core reset in test mode, START in the first cycle after its
+       release)
+   * - E4
+     - medium
+     - The top's mutants stand at 26 of 30, on the bar, and the change draws the
+       sequencer's mutants again. If the settings load or the STICKY clear kept its own
+       copy of the start condition, a mutant that drops test mode from it would show
+       only in STICKY, which no planned test read, and one such survivor fails the mutation
+       check.
+     - One accept term drives the state change, the settings load and the STICKY clear.
+       A test reads STICKY after a refused START, and the mutants are drawn from the
+       patched RTL.
+     - mutation check of the ECO's configuration (``signoff/fmt_top_eco.toml``);
+       test_mode (STICKY read after a refused START that follows a run with sticky
+       bits and a rewrite of CHANNEL_EN)
+   * - E5
+     - medium
+     - Shift leaves the sequencer and the output registers in whatever state the last
+       pattern loaded, for example RUN with ``test_mode_core`` loaded low. The capture
+       cycle then issues a vector to the ``ser_`` ports in test mode, and if test mode
+       is cleared without a reset the core runs on from scan data.
+     - The ``ser_`` outputs carry no meaning in test mode. The test procedure ends scan
+       with a pulse on ``rst_core_n`` and ``axi_rst_n`` while test mode is set, and
+       clears test mode after it.
+     - integration notes, section "Test mode and scan"; test_mode_reset (end-of-scan
+       reset, test mode cleared, START in the first cycle after)
