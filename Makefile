@@ -63,7 +63,8 @@ synth-top: $(TOP_SYNTH)
 .PHONY: all synth-part synth-top FORCE
 FORCE:
 
-# Continuous integration: the sign-off command on sources, the partition's flow through
+# Continuous integration: the sign-off command on sources (with the release 1.1 patch
+# applied for the ECO's configuration), the partition's flow through
 # global placement with its equivalence proof, early constraint checks on both placed
 # levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
@@ -71,9 +72,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function ci-layout ci-early
 
-ci-function:
+ci-function: eco-src
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_part
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top
+	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top_eco
 
 ci-layout:
 	$(MAKE) gplace-part

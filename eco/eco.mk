@@ -83,10 +83,36 @@ eco-layout: $(ECO_TOP)/12_eco.odb $(ECO_BUILD)/fmt_part $(ECO_TOP)/scan_chains.t
 eco-activity: eco-src $(ECO_BUILD)/fmt_part
 	@$(eco_make) activity
 
+# The equivalence of the ECO's netlist, then every own check of release 1.0.1 on the ECO
 eco-signoff-scripts: eco-layout
-	@$(eco_make) -k signoff-scripts
+	@status=0; $(MAKE) --no-print-directory equiv-eco || status=1; \
+	  $(eco_make) -k signoff-scripts || status=1; exit $$status
 
 eco-%: eco-layout
 	@$(eco_make) $*
 
-.PHONY: eco-src eco-synth eco-route eco-layout eco-activity eco-signoff-scripts
+# Close view of the change: the three new gates beside the sequencer's logic, and the
+# test-mode synchronizer, with the nets that were routed again in red
+ECO_WINDOW := 720 880 960 1030
+ECO_NETS := eco_.*|u_clock_reset[.]u_tap_reset[.]rst_n|u_clock_reset[.]u_test_mode_sync[.]data_out
+
+$(ECO_TOP)/change.png: $(ECO_TOP)/12_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(ECO_WINDOW)" '$(ECO_NETS)'
+
+runs/fmt_top_eco-change.png: $(ECO_TOP)/change.png
+	cp $< $@
+
+runs/fmt_top_eco-routed.png: eco-layout
+	@$(eco_make) $(ECO_TOP)/routed.png
+	cp $(ECO_TOP)/routed.png $@
+
+# The hand-off of release 1.1: the ECO's top with the partition of release 1.0.1, and the
+# verdicts of all three configurations
+handoff: eco-layout
+	@$(eco_make) HANDOFF=$(BUILD)/handoff HANDOFF_SIGNOFF=$(BUILD)/signoff \
+	  HANDOFF_VERDICTS="fmt_part fmt_top fmt_top_eco" \
+	  HANDOFF_ORIGINS='fmt_part {the partition of release 1.0.1 (build/fmt_part), signed off as fmt_part} fmt_top {the release 1.1 ECO of release 1.0.1'"'"'s routed top (build/eco/fmt_top), signed off as fmt_top_eco; fmt_top is the 1.0.1 top it starts from}' \
+	  handoff-folder
+
+.PHONY: eco-src eco-synth eco-route eco-layout eco-activity eco-signoff-scripts handoff

@@ -150,12 +150,19 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 
 # The manifest is written afresh every time, because the commit and the sign-off reports
 # may have changed; files in the folder that are not hand-off files are removed first.
-handoff: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))
-	@find $(HANDOFF) -type f ! -path $(HANDOFF)/MANIFEST $(foreach file,$(HANDOFF_FILES),! -path $(file)) -print -delete | sed 's/^/removed: /'
-	@tclsh scripts/handoff/manifest.tcl -out $(HANDOFF)/MANIFEST -folder $(HANDOFF) -signoff $(BUILD)/signoff \
-	  -levels "$(HANDOFF_LEVELS)" -checks "$(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))"
+# The release's hand-off (eco/eco.mk) runs this in the ECO's build root, with the verdicts
+# of every configuration and a line on where each level comes from.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_VERDICTS ?= $(HANDOFF_LEVELS)
+HANDOFF_ORIGINS ?=
 
-.PHONY: handoff
+handoff-folder: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))
+	@find $(HANDOFF) -type f ! -path $(HANDOFF)/MANIFEST $(foreach file,$(HANDOFF_FILES),! -path $(file)) -print -delete | sed 's/^/removed: /'
+	@tclsh scripts/handoff/manifest.tcl -out $(HANDOFF)/MANIFEST -folder $(HANDOFF) -signoff $(HANDOFF_SIGNOFF) \
+	  -levels "$(HANDOFF_VERDICTS)" -checks "$(foreach level,$(HANDOFF_LEVELS),$(call view_check_files,$(level)))" \
+	  -origins "$(HANDOFF_ORIGINS)"
+
+.PHONY: handoff-folder
 
 # The three known risks on the routed levels, each corner in a session of its own: root-gate
 # enables across the spine (top), the mask shift beside the SRAM strips (partition), and

@@ -35,3 +35,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 20
+
+# Faults of the change in the patched copy: each half of the patch left out must fail a
+# run of the testbench
+[[fault]]
+name = "eco_stop_request_without_test_mode"
+build = "sed -i 's/ | ~axi_rst_n | test_mode;/ | ~axi_rst_n;/' build/eco/src/rtl/top/sequencer.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco_test_mode_sync_cleared_by_core_reset"
+build = "sed -i 's/[.]rst_n(tap_rst_n),/.rst_n(core_rst_n),/' build/eco/src/rtl/top/clock_reset.sv"
+fails = "bench"

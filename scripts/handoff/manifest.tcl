@@ -1,11 +1,11 @@
 # Manifest of the hand-off folder: every file with its size and sha256, the commit it was
 # built from, the sign-off verdict of each level on that commit and the view checks
 #
-#   tclsh scripts/handoff/manifest.tcl -out FILE -folder DIR -signoff DIR -levels {..} -checks {..}
+#   tclsh scripts/handoff/manifest.tcl -out FILE -folder DIR -signoff DIR -levels {..} -checks {..} -origins {..}
 
 package require json
 
-set options [dict create -checks {}]
+set options [dict create -checks {} -origins {}]
 foreach {name value} $argv {
   dict set options $name $value
 }
@@ -35,6 +35,15 @@ if {[llength $changes] == 0} {
   }
 }
 lappend lines ""
+
+# Where each level comes from, as pairs of level and origin
+if {[llength [dict get $options -origins]] > 0} {
+  lappend lines "levels:"
+  foreach {level origin} [dict get $options -origins] {
+    lappend lines "  $level: $origin"
+  }
+  lappend lines ""
+}
 
 # A report counts for this commit only if every input that it lists is unchanged since
 # the commit and equal to the file that the run read
