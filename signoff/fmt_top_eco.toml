@@ -10,9 +10,18 @@ gds = "build/eco/fmt_top/fmt_top.gds"
 
 # The ECO starts from release 1.0.1's routed top and only adds gates in free sites
 [frozen]
-start = "build/fmt_top/11_eco.odb"
+start = "build/fmt_top/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is a functional ECO on release 1.0.1's routed top: new gates go into free sites beside the logic they change, and no start cell, pin or clock tree cell moves"
+
+# The test-mode synchronizer is cleared by the TAP's reset (tck) in place of the core's.
+# Test mode is a TAP register cleared by the same reset, so the synchronizer's input is
+# low whenever that reset ends, and its release needs no synchronizing into clk_core.
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_tap_reset.rst_n"]
+to = ["u_clock_reset.u_test_mode_sync.first_stage", "u_clock_reset.u_test_mode_sync.data_out"]
+reason = "the TAP's reset clears the test-mode synchronizer, whose input (test mode, a TAP register under the same reset) is low whenever that reset ends"
 
 # Goals from the plan of the change: three gates (the stop request, the accept term and
 # the refusal), at most five more cells for antenna diodes or hold buffers, and the fill
