@@ -3,11 +3,14 @@ The three known risks on the final layout
 
 The plan named three risks: root-level gate enables that cross the spine to gates whose
 clock arrives early, the mask shift that fans out beside the SRAM strips, and the 144
-outputs that leave each partition off one edge. We measured each with ``make risks``
-(``scripts/handoff/risks.tcl``) on the routed layout of commit 287e19e, which release 1.0
-(952bca6) signed off unchanged. The script times both levels with the sign-off corners'
-parasitics from ``make handoff``, setup at the slow corner and hold at the fast one.
-None of the three limits the design.
+outputs that leave each partition off one edge. They are measured here on the layout of
+release 1.1. Its top is the functional ECO that main builds at commit 2269165 from
+release 1.0.1's routed top (a714742), which adds three gates and routes the touched nets
+again with no cell moved. Its partition is that of release 1.0.1, unchanged since 1.0.
+We ran ``make risks`` (``scripts/handoff/risks.tcl``) in the ECO's build root, which is
+the last step of ``make eco-risks``. The script times both levels with the sign-off
+corners' parasitics of the routed databases (``12_eco`` at the top), setup at the slow
+corner and hold at the fast one. None of the three limits the design.
 
 Root-level gate enables
 -----------------------
@@ -21,25 +24,25 @@ hop across the die ends at that flop and not at the gate. The table gives the sl
 gate                        clock at  enable setup enable hold  request      request      flop
                             gate, ns  slack, ns    slack, ns    setup, ns    hold, ns     apart
 =========================== ========= ============ ============ ============ ============ =======
-partition 0, distribution   3.295     5.352        0.426        5.296        0.340        11.9 um
-partition 0, partition      2.149     3.233        1.164        5.480        0.289        99.3 um
-partition 1, distribution   3.310     5.398        0.421        6.300        0.195        35.9 um
-partition 1, partition      2.181     4.281        0.889        6.329        0.187        95.0 um
-partition 2, distribution   3.368     5.652        0.382        4.867        0.404        14.3 um
-partition 2, partition      2.324     4.156        0.924        5.251        0.309        13.0 um
-partition 3, distribution   3.575     6.093        0.266        3.691        0.716        16.3 um
-partition 3, partition      2.169     4.642        0.785        3.595        0.743        7.6 um
-BIST                        3.487     6.012        0.292        6.237        0.196        58.0 um
-loop buffer and sequencer   2.875     5.018        0.578        6.261        0.201        442.8 um
+partition 0, distribution   3.049     5.472        0.374        5.126        0.398        5.7 um
+partition 0, partition      1.884     3.398        1.112        5.051        0.413        17.7 um
+partition 1, distribution   3.298     5.302        0.518        6.323        0.189        17.3 um
+partition 1, partition      2.083     4.320        0.883        6.285        0.199        9.5 um
+partition 2, distribution   2.875     5.522        0.411        4.659        0.483        8.1 um
+partition 2, partition      1.924     4.602        0.821        4.646        0.463        16.3 um
+partition 3, distribution   3.361     6.051        0.281        3.652        0.813        8.1 um
+partition 3, partition      1.938     4.545        0.820        3.338        0.849        10.5 um
+BIST                        3.320     5.710        0.313        6.349        0.180        51.1 um
+loop buffer and sequencer   2.583     4.700        0.685        6.267        0.193        616.1 um
 =========================== ========= ============ ============ ============ ============ =======
 
-The gates' clock arrives at 2.1 to 3.6 ns and the flops beside them at 3.9 to 4.2 ns,
+The gates' clock arrives at 1.9 to 3.4 ns and the flops beside them at 3.8 to 4.1 ns,
 so a gate sees its enable launched late, as the plan expected. The worst enable still has
-3.233 ns of setup and 0.266 ns of hold. The request paths keep at least 3.595 ns of
-setup although they run up to 2,600 um (partition 3's from x = 1,799 to 3,712 um).
-Three flops stand far from their gate: the loop buffer's at 443 um and partition 0's and
-1's partition gates at about 100 um. They were placed toward their own fan-in, and the
-slack shows that this costs nothing.
+3.398 ns of setup and 0.281 ns of hold. The request paths keep at least 3.338 ns of
+setup and 0.180 ns of hold, although partition 3's distribution request starts at
+x = 1,656 um and ends beside its gate at x = 3,715 um. One flop stands far from its
+gate: the loop buffer's, 616 um from ``u_gate_lbs``. It was placed toward its own
+fan-in, and its 4.700 ns of setup and 0.685 ns of hold show that this costs nothing.
 
 Mask shift beside the SRAM strips
 ---------------------------------
@@ -80,15 +83,43 @@ launching registers against the mean     -0.034 to +0.043 ns (slow), limit 0.5 n
 ======================================== ==================================
 
 At the top the 576 ``ser_`` ports leave the die's south edge on Metal4 below their
-partitions, with at least 2.165 ns of setup (``ser_strobe[49]``) and 0.295 ns of hold
-(``ser_strobe[125]``). The window is narrower than the 415 um of the plan, because the
+partitions, from x = 810.24 to 4,604.64 um, with at least 2.115 ns of setup
+(``ser_enable_rise[14]``, from ``u_part1``) and 0.288 ns of hold (``ser_drive_rise[21]``,
+from ``u_part2``). The window is narrower than the 415 um of the plan, because the
 pins are packed at two tracks beside the output registers, and it leaves gaps of up to
 28.8 um where the output stage's register groups end.
+
+Against release 1.0
+-------------------
+
+The previous record measured release 1.0's layout (commit 287e19e). The partition's
+figures are unchanged to the last digit. At the top the root gates and their flops
+stand elsewhere, because release 1.0.1 placed and routed the top again with the core
+raised one row and a second TopMetal1 pair in each channel. The same script on release
+1.0.1's routed top gives the figures above within 0.008 ns (the BIST gate's setup, 5.718
+against 5.710 ns), with the same positions and the same mask-output paths, so the ECO
+itself changed none of the three risks.
+
+=================================== ================== ==================
+worst figure                        1.0 (287e19e)      1.1 (2269165)
+=================================== ================== ==================
+enable setup at a root gate         3.233 ns           3.398 ns
+enable hold at a root gate          0.266 ns           0.281 ns
+request setup across the spine      3.595 ns           3.338 ns
+request hold across the spine       0.187 ns           0.180 ns
+enable flop farthest from its gate  442.8 um           616.1 um
+top ``ser_`` setup, slow            2.165 ns           2.115 ns
+top ``ser_`` hold, fast             0.295 ns           0.288 ns
+=================================== ================== ==================
+
+Partition 0's and 1's partition gates, whose flops stood about 100 um away in 1.0, now
+have them within 18 um. The loop buffer's flop moved farther from its gate, and every
+slack stays above 3.3 ns of setup and 0.18 ns of hold.
 
 Not covered
 -----------
 
 Usage counts global routing only, and the detailed router's own crowding is not
-measured beyond its violation count (zero). The figures are from the same layout as the
-sign-off runs in ``runs/signoff.csv`` and were not repeated on the release build, which
-rebuilds the same layout.
+measured beyond its violation count (zero). The risks read the routed database and
+parasitics that the ECO's GDS, views and own checks were made from. They were not
+repeated in a release run.
