@@ -35,3 +35,24 @@ fmt_top,setup_slack_ns,0.408612
 fmt_top,synth_cells,5470
 fmt_top,timed_endpoints,18253
 fmt_top,wire_length_um,1.61444e+06
+fmt_top_eco,bench_idle_end_ns,33054.9
+fmt_top_eco,bench_idle_start_ns,928.1
+fmt_top_eco,bench_mvectors_per_s,137.51
+fmt_top_eco,bench_two_partitions_end_ns,36120
+fmt_top_eco,bench_two_partitions_mvectors_per_s,137.51
+fmt_top_eco,bench_two_partitions_start_ns,32396.8
+fmt_top_eco,bench_workload_end_ns,64175.4
+fmt_top_eco,bench_workload_start_ns,60452.1
+fmt_top_eco,cell_area_um2,193814
+fmt_top_eco,core_area_um2,7.23692e+06
+fmt_top_eco,die_area_um2,7.31555e+06
+fmt_top_eco,excepted_endpoints,3114
+fmt_top_eco,exceptions,11
+fmt_top_eco,hold_slack_ns,0.116243
+fmt_top_eco,max_delays_ns,47.272
+fmt_top_eco,period_ns,7.272
+fmt_top_eco,power_mw,217.541
+fmt_top_eco,setup_slack_ns,0.408612
+fmt_top_eco,synth_cells,5485
+fmt_top_eco,timed_endpoints,18253
+fmt_top_eco,wire_length_um,1.61482e+06
