@@ -37,3 +37,8 @@ record-5,fmt_top,signoff,0.641,0.000,0.150,0,0,184299.5,51.0,whole run with --re
 release-1,fmt_part,signoff --release,0.801,0.000,0.154,0,0,305989.5,60.6,clean clone at 287e19e: faults failed; the IR fault's copy had no activity dumps (runs/release-1.0-signoff.rst)
 release-2,fmt_part,signoff --release,0.801,0.000,0.154,0,0,305989.5,60.6,release 1.0 at 952bca6: SIGNOFF PASS
 release-2,fmt_top,signoff --release,0.641,0.000,0.150,0,0,184299.5,51.0,release 1.0 at 952bca6: SIGNOFF PASS
+eco-1,fmt_top_eco,12_eco,0.865,0.000,0.156,0,0,,,ECO stage on release 1.0.1's routed top at 0f8f65e: 3 gates and 10 nets; nominal extraction; router 4/2/0 violations
+record-eco,fmt_top_eco,signoff,0.409,0.000,0.116,0,0,193814.2,,whole run with --record at 7132ad6: SIGNOFF PASS (runs/signoff.csv)
+release-1.1,fmt_part,signoff --release,0.801,0.000,0.154,0,0,305989.5,60.6,release 1.1 at 0c838df: SIGNOFF PASS
+release-1.1,fmt_top,signoff --release,0.409,0.000,0.116,0,0,193788.8,,release 1.1 at 0c838df (release 1.0.1's top): SIGNOFF PASS
+release-1.1,fmt_top_eco,signoff --release,0.409,0.000,0.116,0,0,193814.2,,release 1.1 at 0c838df (the ECO): SIGNOFF PASS; 3 cells added; 11 nets rerouted
