@@ -43,6 +43,7 @@ include tools/tools.mk
 include sim/owncheck.mk
 include sta/owncheck.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs.

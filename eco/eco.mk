@@ -7,21 +7,11 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_TOP := $(ECO_BUILD)/fmt_top
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
-ECO_TREE := rtl model tb
-ECO_TREE_FILES := $(shell find $(ECO_TREE) -type f)
 ECO_LISTS = $(ECO_SRC)/part.f $(ECO_SRC)/top.f
 
-# Each patch must apply exactly, with no offset fuzz, to the released files
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_TREE_FILES) eco/eco.mk
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r $(ECO_TREE) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch < $$patch > $(ECO_BUILD)/patch.log 2>&1; \
-	  status=$$?; sed 's/^/  /' $(ECO_BUILD)/patch.log; [ $$status -eq 0 ] || exit 1; \
-	done
-	@for list in part top; do sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/$$list.f > $(ECO_SRC)/$$list.f; done
-	@touch $@
+# The copy is made again when the content of a patch or of the released tree changes
+$(ECO_SRC)/.applied: FORCE
+	@scripts/patched_copy.sh $(ECO_SRC) $(ECO_PATCHES)
 
 eco-src: $(ECO_SRC)/.applied
 
@@ -31,9 +21,9 @@ $(ECO_BUILD)/fmt_part:
 	@mkdir -p $(ECO_BUILD)
 	ln -sfn ../fmt_part $@
 
-$(ECO_TOP)/scan_chains.txt $(ECO_TOP)/power_sources.toml: $(ECO_TOP)/%: $(BUILD)/fmt_top/%
+$(ECO_TOP)/scan_chains.txt $(ECO_TOP)/power_sources.toml: $(ECO_TOP)/%: FORCE | $(BUILD)/fmt_top/%
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $(BUILD)/fmt_top/$* $@ || cp $(BUILD)/fmt_top/$* $@
 
 # Make in the ECO's build root, with the patched sources
 ECO_BENCH = $(ECO_SRC)/rtl/common/fmt_pkg.sv $(addprefix $(ECO_SRC)/,$(shell cat tb/bench.f))
@@ -54,13 +44,13 @@ ECO_STAGE_FILES := flow/setup.tcl flow/kit.tcl flow/timing.tcl flow/func_eco.tcl
 ECO_STAGE_INPUTS := $(BUILD)/fmt_top/11_eco.odb $(BUILD)/fmt_part/fmt_part.lef \
   $(BUILD)/fmt_part/fmt_part_slow.lib $(BUILD)/fmt_part/fmt_part_fast.lib
 
-$(ECO_TOP)/12_eco.sum: FORCE
+$(ECO_TOP)/12_eco.sum: FORCE | $(ECO_STAGE_INPUTS)
 	@mkdir -p $(@D)
 	@{ echo '$(PNR_VERSION)'; cat $(ECO_STAGE_FILES); md5sum $(ECO_STAGE_INPUTS) | cut -d' ' -f1; } \
 	  | md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(ECO_TOP)/12_eco.odb: $(ECO_TOP)/12_eco.sum $(ECO_STAGE_INPUTS)
+$(ECO_TOP)/12_eco.odb: $(ECO_TOP)/12_eco.sum | $(ECO_STAGE_INPUTS)
 	$(if $(PNR),,$(error PNR is not set; tools/tools.mk sets it))
 	@mkdir -p $(@D)/logs
 	@echo "fmt_top 12_eco"
