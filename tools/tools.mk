@@ -3,6 +3,8 @@
 
 GATESYN := gatesyn
 PNR := laypnr -no_init -no_splash -exit
+# The router's own commands that layout scripts call by a neutral name
+PNR_HOOKS := tools/pnr_hooks.tcl
 POPPY := poppy
 EQCHECK := eqcheck
 
@@ -85,3 +87,32 @@ equiv-eco: $(BUILD)/eco/fmt_top/eqcheck/ref/ref.v $(BUILD)/eco/fmt_top/equivalen
 	  tail -n 1 eqcheck.log; exit $$status
 
 .PHONY: equiv-eco
+
+# Equivalence of the release 1.2 ECO's routed netlist with the twice-patched RTL as
+# resynthesized, on the same terms as release 1.1's
+EQ_ECO2_DIR = $(abspath $(realpath $(BUILD)))/eco2/fmt_top/eqcheck
+
+$(BUILD)/eco2/fmt_top/equivalence_netlist.v: $(BUILD)/eco2/fmt_top/13_eco.odb tools/eqcheck_netlist.tcl
+	INPUT_DB=$< OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/logs/eqcheck_netlist.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/eqcheck_netlist.log; exit 1; }
+
+$(BUILD)/eco2/fmt_top/eqcheck/ref/ref.v: $(BUILD)/eco2/fmt_top/synth.v
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) ref --top fmt_top $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $< $(BUILD)/fmt_part/synth.v > $(@D)/ref.log 2>&1 \
+	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+# EQ_NETLIST picks the netlist: release 1.2's by default, or release 1.1's
+# ($(BUILD)/eco/fmt_top/equivalence_netlist.v), which must come out unequal
+EQ_NETLIST ?= $(BUILD)/eco2/fmt_top/equivalence_netlist.v
+
+equiv-eco2: $(BUILD)/eco2/fmt_top/eqcheck/ref/ref.v $(EQ_NETLIST) tools/eqcheck_eco.yaml
+	@rm -rf $(EQ_ECO2_DIR)/net
+	@mkdir -p $(EQ_ECO2_DIR)/net
+	cp $(EQ_NETLIST) $(EQ_ECO2_DIR)/net/netlist.v
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,]|]|' \
+	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck_eco.yaml > $(EQ_ECO2_DIR)/job.yaml
+	cd $(EQ_ECO2_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -n 1 eqcheck.log; exit $$status
+
+.PHONY: equiv-eco2
