@@ -35,8 +35,8 @@ $(ECO2_TOP)/synth.v: $(ECO2_SRC)/.applied $(ECO2_BUILD)/fmt_part FORCE
 eco2-synth: $(ECO2_TOP)/synth.v
 
 # The ECO stage on release 1.1's routed top
-ECO2_STAGE_FILES := flow/setup.tcl flow/kit.tcl flow/timing.tcl flow/func_eco2.tcl flow/fmt_top.tcl \
-  flow/fmt_top_eco2.tcl $(wildcard constraints/fmt_top_*.sdc)
+ECO2_STAGE_FILES := flow/setup.tcl flow/kit.tcl flow/timing.tcl flow/eco_queries.tcl flow/func_eco2.tcl flow/fmt_top.tcl \
+  flow/fmt_top_eco2.tcl $(PNR_HOOKS) $(wildcard constraints/fmt_top_*.sdc)
 ECO2_STAGE_INPUTS := $(ECO_TOP)/12_eco.odb $(BUILD)/fmt_part/fmt_part.lef \
   $(BUILD)/fmt_part/fmt_part_slow.lib $(BUILD)/fmt_part/fmt_part_fast.lib
 
@@ -52,7 +52,7 @@ $(ECO2_TOP)/13_eco.odb: $(ECO2_TOP)/13_eco.sum | $(ECO2_STAGE_INPUTS)
 	@echo "fmt_top 13_eco"
 	@LEVEL=fmt_top RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=$(STRICT_CONSTRAINTS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(fmt_top_SDC) MODE_SDC_FILES="$(fmt_top_MODE_SDCS)" CORNERS="slow fast" \
-	  INPUT_DB=$(ECO_TOP)/12_eco.odb OUTPUT_DB=$@ \
+	  INPUT_DB=$(ECO_TOP)/12_eco.odb OUTPUT_DB=$@ PNR_HOOKS=$(PNR_HOOKS) \
 	  /usr/bin/time -f "13_eco: %e s, %M kB" \
 	  $(PNR) flow/func_eco2.tcl > $(@D)/logs/13_eco.log 2>&1 \
 	  || { tail -n 30 $(@D)/logs/13_eco.log; exit 1; }
