@@ -64,8 +64,8 @@ synth-top: $(TOP_SYNTH)
 .PHONY: all synth-part synth-top FORCE
 FORCE:
 
-# Continuous integration: the sign-off command on sources (with the release 1.1 patch
-# applied for the ECO's configuration), the partition's flow through
+# Continuous integration: the sign-off command on sources (with the release 1.1 and 1.2
+# patches applied for the ECOs' configurations), the partition's flow through
 # global placement with its equivalence proof, early constraint checks on both placed
 # levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
@@ -73,10 +73,11 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function ci-layout ci-early
 
-ci-function: eco-src
+ci-function: eco-src eco2-src
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_part
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top
 	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top_eco
+	signoff run signoff/fmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top_eco2
 
 ci-layout:
 	$(MAKE) gplace-part

@@ -97,12 +97,4 @@ runs/fmt_top_eco-routed.png: eco-layout
 	@$(eco_make) $(ECO_TOP)/routed.png
 	cp $(ECO_TOP)/routed.png $@
 
-# The hand-off of release 1.1: the ECO's top with the partition of release 1.0.1, and the
-# verdicts of all three configurations
-handoff: eco-layout
-	@$(eco_make) HANDOFF=$(BUILD)/handoff HANDOFF_SIGNOFF=$(BUILD)/signoff \
-	  HANDOFF_VERDICTS="fmt_part fmt_top fmt_top_eco" \
-	  HANDOFF_ORIGINS='fmt_part {the partition of release 1.0.1 (build/fmt_part), signed off as fmt_part} fmt_top {the release 1.1 ECO of release 1.0.1'"'"'s routed top (build/eco/fmt_top), signed off as fmt_top_eco; fmt_top is the 1.0.1 top it starts from}' \
-	  handoff-folder
-
-.PHONY: eco-src eco-synth eco-route eco-layout eco-activity eco-signoff-scripts handoff
+.PHONY: eco-src eco-synth eco-route eco-layout eco-activity eco-signoff-scripts

@@ -76,4 +76,24 @@ eco2-signoff-scripts: eco2-layout
 eco2-%: eco2-layout
 	@$(eco2_make) $*
 
-.PHONY: eco2-src eco2-synth eco2-route eco2-layout eco2-activity eco2-signoff-scripts
+# Close view of the change: the new gate beside the view's load logic, with the five nets
+# that were routed again in red
+ECO2_WINDOW := 700 860 920 1030
+ECO2_NETS := eco_sticky_load_out|_01372_|_03156_|u_axi_regs[.]start_pulse|net3328
+
+$(ECO2_TOP)/change.png: $(ECO2_TOP)/13_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(ECO2_WINDOW)" '$(ECO2_NETS)'
+
+runs/fmt_top_eco2-change.png: $(ECO2_TOP)/change.png
+	cp $< $@
+
+# The hand-off of release 1.2: its top with the partition of release 1.0.1, and the
+# verdicts of all four configurations
+handoff: eco2-layout
+	@$(eco2_make) HANDOFF=$(BUILD)/handoff HANDOFF_SIGNOFF=$(BUILD)/signoff \
+	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS)" \
+	  HANDOFF_ORIGINS='fmt_part {the partition of release 1.0.1 (build/fmt_part), signed off as fmt_part} fmt_top {the release 1.2 ECO (build/eco2/fmt_top) of release 1.1'"'"'s routed top (build/eco/fmt_top, signed off as fmt_top_eco), which is itself the release 1.1 ECO of release 1.0.1'"'"'s routed top (build/fmt_top, signed off as fmt_top); release 1.2'"'"'s top is signed off as fmt_top_eco2}' \
+	  handoff-folder
+
+.PHONY: eco2-src eco2-synth eco2-route eco2-layout eco2-activity eco2-signoff-scripts handoff

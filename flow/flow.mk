@@ -272,30 +272,33 @@ run-pictures: $(foreach level,fmt_part fmt_top,runs/$(level)-routed.png) runs/fm
 .PHONY: route-part gds-part route-top gds-top routed-pictures run-pictures
 FORCE:
 
-# Sign-off: both levels from the netlists to GDS and the release 1.1 ECO of the top, then
-# the checks: the partition first, because the top reads its views and the result of its
-# run, then release 1.0.1's top, then the ECO. The project's own checks run on the ECO's
-# layout, which is the top that goes out. A failed configuration does not stop the
-# others; the target fails at the end if any did.
+# Sign-off: both levels from the netlists to GDS and the release 1.1 and 1.2 ECOs of the
+# top, then the checks: the partition first, because the top reads its views and the
+# result of its run, then release 1.0.1's top, then each ECO. The project's own checks and
+# both ECO equivalences run on release 1.2's layout, which is the top that goes out. A
+# failed configuration does not stop the others; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 # The project's own sign-off scripts, in order: the activity runs come before the power
 # and IR checks that read them
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir check-outline
+SIGNOFF_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2
 
 # The activity dumps come first as well, since the faults of the power and IR checks read
 # them in the sign-off command's copies of the project.
-signoff: gds-part views-part gds-top views-top eco-layout
+signoff: gds-part views-part gds-top views-top eco-layout eco2-layout
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) activity
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top.status
 	$(MAKE) eco-activity
 	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco.status
-	$(MAKE) -k eco-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts.status
-	@! grep -qv '^0$$' $(BUILD)/signoff/fmt_part.status $(BUILD)/signoff/fmt_top.status \
-	  $(BUILD)/signoff/fmt_top_eco.status $(BUILD)/signoff/scripts.status
+	$(MAKE) eco2-activity
+	signoff run signoff/fmt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco2.status
+	$(MAKE) -k eco2-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts.status
+	@! grep -qv '^0$$' $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff/$(config).status) \
+	  $(BUILD)/signoff/scripts.status
 
 # Release 1.0.1's own checks, on its top
 signoff-scripts: $(SIGNOFF_SCRIPTS)
