@@ -76,6 +76,17 @@ eco2-signoff-scripts: eco2-layout
 eco2-%: eco2-layout
 	@$(eco2_make) $*
 
+# The core reset's shortest paths to the STICKY view at the edge that asserts it, at both
+# corners with the ECO's extraction (a report for the run record, not a pass or fail)
+$(ECO2_TOP)/sticky_reset_paths.rpt: $(ECO2_TOP)/13_eco.odb sta/sticky_reset_paths.tcl
+	@LEVEL=fmt_top RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(fmt_top_SDC) CORNERS="slow fast" INPUT_DB=$< SPEF=$(ECO2_TOP)/final.spef \
+	  $(PNR) sta/sticky_reset_paths.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep -v '^\[INFO' $@.log > $@
+	@grep -E 'slack|Corner' $@
+
+eco2-reset-paths: $(ECO2_TOP)/sticky_reset_paths.rpt
+
 # Close view of the change: the new gate beside the view's load logic, with the five nets
 # that were routed again in red
 ECO2_WINDOW := 700 860 920 1030
@@ -96,4 +107,4 @@ handoff: eco2-layout
 	  HANDOFF_ORIGINS='fmt_part {the partition of release 1.0.1 (build/fmt_part), signed off as fmt_part} fmt_top {the release 1.2 ECO (build/eco2/fmt_top) of release 1.1'"'"'s routed top (build/eco/fmt_top, signed off as fmt_top_eco), which is itself the release 1.1 ECO of release 1.0.1'"'"'s routed top (build/fmt_top, signed off as fmt_top); release 1.2'"'"'s top is signed off as fmt_top_eco2}' \
 	  handoff-folder
 
-.PHONY: eco2-src eco2-synth eco2-route eco2-layout eco2-activity eco2-signoff-scripts handoff
+.PHONY: eco2-src eco2-synth eco2-route eco2-layout eco2-activity eco2-signoff-scripts eco2-reset-paths handoff
