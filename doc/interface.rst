@@ -190,6 +190,10 @@ write to CONTROL               acts only if ``axi_phase`` is high in the first c
 ``axi_rst_n`` rising           no synchronizer delay, and the first request after it is taken
                                normally. ``axi_phase`` is high again in the cycle after the
                                second ``clk_core`` edge that follows.
+``rst_core_n`` low             acts from the pin without its synchronizer. STICKY keeps the last
+                               run's bits if the pin falls outside the setup and hold window of
+                               a ``clk_core`` rising edge and stays low across at least one
+                               rising edge.
 ``ser_`` outputs               carry no meaning. Shift leaves the sequencer and the output
                                registers in whatever state the last pattern loaded, and a capture
                                cycle can issue a vector to the ports.
@@ -238,9 +242,29 @@ offset name           access reset      fields
 
 The core takes copies of PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN at an
 accepted START. Writes to them while running are stored at once and take effect at the
-next accepted START. STICKY comes from the channels. Every accepted START clears it, so it
-describes the last run, and a refused START leaves it as it was.
-BIST_RESULT and the TAP's BIST_STATUS show the same flags.
+next accepted START. BIST_RESULT and the TAP's BIST_STATUS show the same flags.
+
+STICKY
+~~~~~~
+
+STICKY shows the sticky bits of the channels enabled in the run, so it describes the
+current or the last run. An accepted START clears it, and it reads 0 until the new run's
+channels set bits. A refused START leaves it as it was.
+
+A core reset clears the channels' bits, but STICKY keeps the bits of the last run before
+the reset until the next accepted START. In functional mode this holds on either
+``axi_phase`` alignment and whatever core cycle the reset pin falls in. It holds after the
+reset has been released and through any number of STARTs refused in the meantime (during
+BIST or in test mode). A START that
+reaches the core while the core reset is asserted leaves STICKY as it is, because the
+reset has priority. An AXI reset in that time clears STICKY to 0, and STICKY then follows
+the channels, which the core reset has cleared, so it reads 0 until a run sets bits. In
+test mode the core reset acts from its pin, and STICKY is kept under the condition given
+in "Test mode".
+
+This is the behaviour of release 1.2. In releases 1.0.1 and 1.1 a START refused after a
+core reset makes STICKY read 0, and on one of the two ``axi_phase`` alignments a core
+reset alone already does.
 
 Timing-set access
 ~~~~~~~~~~~~~~~~~
@@ -313,9 +337,10 @@ reset           effect
 =============== ===================================================================================
 rst_core_n      The pattern stops at once with no drain. The pipeline, the pending tails and the
                 stream packer are cleared, every ``ser_`` output goes idle (data mask 0), every
-                root gate closes and every SRAM enable falls. AXI registers keep their values.
-                An access in flight ends with SLVERR and TSM_ABORTED. vec_ready stays low until
-                the reset has been released for one cycle.
+                root gate closes and every SRAM enable falls. AXI registers keep their values,
+                and STICKY keeps the last run's bits until the next accepted START (see
+                "STICKY"). An access in flight ends with SLVERR and TSM_ABORTED. vec_ready
+                stays low until the reset has been released for one cycle.
 axi_rst_n       Every AXI register returns to its reset value and the slave accepts nothing. The
                 core stops as for STOP, with drain, from its own copies. An access that the
                 bridge has not started is dropped. One that has started runs to its end, its

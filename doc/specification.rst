@@ -219,7 +219,8 @@ loads the run settings (PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN)
 clears STICKY. Because all three hang on the same term, a START that does not start
 loads no setting and leaves STICKY alone. A START in IDLE that fails the term for BIST or
 test mode is refused and sets ERROR.START_REFUSED, and a START in any other state is
-ignored.
+ignored. Since release 1.2 the term (``start_accepted``) also ends the freeze of STICKY
+after a core reset, described in "Sticky bits".
 
 The stop request is STOP, the AXI reset or test mode, and the last two hold it for as
 long as they last. In WAIT_ACCESS the request returns the sequencer to
@@ -496,9 +497,58 @@ cut         a strobe was cut by a later vector's data takeover
 The bits are per channel, and every accepted START clears them.
 
 Each partition holds them for its two channels on its ``status_`` ports, which
-``cyc_start`` and the core reset clear. STICKY collects them at the AXI level. It is
-cleared by an accepted START and by the AXI reset, and keeps its bits through a refused
-START and through a core reset alone, as every AXI register does.
+``cyc_start`` and the core reset clear. The sequencer passes them on through the sticky
+mask, which holds the channels enabled in the run. An accepted START and the core reset
+clear the mask, and it opens again a few cycles after the new run's start cycle has
+cleared the partitions' bits. ``axi_regs`` loads the masked bits into STICKY in every
+clk_core cycle with ``axi_phase`` low. STICKY is therefore cleared by an accepted START
+and keeps its bits through a refused START.
+
+A core reset clears the partitions' bits and the mask, so ``axi_regs`` freezes STICKY
+instead. The freeze flag (``sticky_frozen``, in the AXI reset's domain) sets at every
+clk_core edge at which the core reset is low, and STICKY is not loaded while the flag is
+set or while the core reset is low. Besides the AXI reset, only the sequencer's accept
+term clears the flag, at the edge at which that START clears the mask. From a core reset
+until the next accepted START, STICKY therefore keeps the last run's bits, after the
+reset's release and through any number of refused STARTs. In functional mode this holds
+on either ``axi_phase`` alignment and at any cycle offset of the reset, and in test mode
+under the condition given below. A START that reaches the core while the core reset is
+low cannot end the freeze, because the reset sets the flag with priority over the accept
+term. This is the behaviour of release 1.2.
+
+In functional mode the load and the mask's clear cannot race. The core reset's
+synchronizer has no asynchronous clear, so its output falls just after a clk_core edge
+(edge k+2 in "Resets", called E0 here, with E1 the edge after it). The mask's registers
+and the hold on STICKY's load both change after E0, driven from that one net through
+ordinary timed clk_core paths. At E0 STICKY therefore still loads the bits as they were
+before the reset, if the cycle that E0 ends has ``axi_phase`` low. At E1 and every later
+edge of the reset the reset itself holds the load, and after the reset the flag holds
+it, because the flag has set at E1.
+
+The end of the freeze meets the mask's clear at one edge. The START pulse is high in a
+cycle with ``axi_phase`` low, and the accept term follows it without a register. At the
+edge that ends that cycle the flag still holds the load, while the flag and the mask
+clear together. The mask stays 0 until the new run's start cycle has cleared the
+partitions' bits, so STICKY loads 0 at its next load and reads 0 until the new run sets
+bits.
+
+An AXI reset clears the flag and STICKY. STICKY then follows the channels again, and
+after a core reset these read 0, so STICKY stays 0 until a run sets bits.
+
+In test mode the reset synchronizers are bypassed and the core reset comes straight
+from ``rst_core_n``. The mask's clear and the hold on the load then both follow the pin
+without a clock, and the flag sets at the first clk_core rising edge at which the pin is
+low. STICKY is kept when the pin falls outside the setup and hold window of a clk_core
+rising edge and stays low across at least one rising edge, which the two-cycle minimum
+in "Resets" ensures. A tester changes its pins away from the clock edge, and so does
+the testbench.
+
+Releases 1.0.1 and 1.1 differ in two ways. They hold the load on the flag alone, and
+the flag sets one edge after the mask has cleared. When the cycle from E0 to E1 has
+``axi_phase`` low, STICKY loads 0 at E1 and the flag then holds that 0, so on one of the
+two alignments a plain core reset loses the last run's bits. And any START pulse,
+accepted or refused, ends their freeze. A START refused after a core reset (during BIST,
+or in test mode in 1.1) then lets STICKY load the cleared channels and read 0.
 
 The other status bits that hold their value:
 
@@ -609,7 +659,8 @@ stay low for at least two cycles of its synchronizer's clock.
 ``rst_core_n`` is synchronized to clk_core. The pattern stops at once, without a drain.
 The pipeline, the pending tails and the stream packer clear, every ``ser_`` output goes
 idle with its data mask at 0, every root gate closes and every SRAM enable falls. The AXI
-registers keep their values, and STATUS.CORE_RESET reads 1. A timing-set access in
+registers keep their values, and STATUS.CORE_RESET reads 1. STICKY keeps the last run's
+bits until the next accepted START, as "Sticky bits" describes. A timing-set access in
 flight ends with SLVERR and TSM_ABORTED. ``vec_ready`` stays low until the reset has been
 released for one cycle.
 
