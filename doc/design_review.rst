@@ -249,3 +249,53 @@ carries the fix.
        clears test mode after it.
      - integration notes, section "Test mode and scan"; test_mode_reset (end-of-scan
        reset, test mode cleared, START in the first cycle after)
+
+The change for release 1.2, which keeps STICKY through a core reset and a refused START,
+was reviewed in the same way by reading, against the requirements, the RTL of release
+1.0.1 with release 1.1's patch, the interface and specification, and release 1.1's ECO
+record, build rules and sign-off configuration. No simulation was run for the review.
+Both findings were checked against the RTL, and release 1.2 carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - high
+     - In functional mode the synchronized core reset falls just after a clk_core edge
+       and clears the sequencer's sticky mask at once, so the STICKY bus is 0 in that
+       cycle, while the freeze flag sets only at the next edge. When that cycle has
+       ``axi_phase`` low, STICKY loads the 0 at the edge at which the flag sets, and the
+       freeze then holds it, so on one of the two alignments a plain core reset loses
+       the last run's bits.
+       The bench of release 1.1 asserts the reset on one alignment only, and passes.
+       Moving only the freeze's release to the accept term, as first planned, cannot
+       bring the bits back.
+     - STICKY's load is held while the core reset is low as well as while the freeze
+       flag is set, so the hold starts after the same edge as the mask's clear. Only
+       the sequencer's accept term (``start_accepted``) ends the freeze, so a refused
+       START leaves it on. The hold needs one gate, so the ECO keeps placement but is
+       not metal-only.
+     - sticky_reset (core reset at four consecutive cycle offsets in functional mode
+       and on both alignments in test mode, STICKY read after each) and fault
+       eco2_view_load_not_held_in_core_reset of ``signoff/fmt_top_eco2.toml``. For the
+       freeze's end: sticky_reset, test_mode_reset and fault
+       eco2_freeze_released_by_any_start
+   * - S2
+     - high
+     - The build rules of release 1.1 apply its patches to one copy, which 1.1's design
+       file, resynthesized reference and ECO stage all read. Applying 1.2's patches
+       there would make 1.1's RTL and equivalence checks compare 1.1's netlist with
+       1.2's RTL, run the new STICKY reads against 1.1, and write 1.2's ECO stage over
+       1.1's routed database, which is where 1.2 starts.
+     - Release 1.2 has its own source copy (``build/eco2/src``, 1.1's patches and then
+       1.2's), build root (``build/eco2``), design file (``designs/fmt_top_eco2.json``),
+       reference netlist (``build/eco2/fmt_top/synth.v``) and configuration
+       (``signoff/fmt_top_eco2.toml``). Its [frozen] table starts at release 1.1's
+       routed top, and it carries 1.1's reset crossing of the test-mode synchronizer.
+     - release run, which signs off fmt_part, fmt_top, fmt_top_eco and fmt_top_eco2
