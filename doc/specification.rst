@@ -536,8 +536,9 @@ An AXI reset clears the flag and STICKY. STICKY then follows the channels again,
 after a core reset these read 0, so STICKY stays 0 until a run sets bits. An AXI reset
 alone leaves the partitions' bits and the mask as they are, so STICKY reads 0 while it
 lasts and shows the last run's bits again once it ends. Earlier editions of this section
-said that the AXI reset clears STICKY, which no release has done. The difference is
-listed as open, and no bench run reads STICKY after an AXI reset alone.
+said that the AXI reset clears STICKY, which the RTL of no release does (found by reading
+it, not simulated). The difference is listed as open, and no bench run reads STICKY
+after an AXI reset alone.
 
 In test mode the reset synchronizers are bypassed and the core reset comes straight
 from ``rst_core_n``. The mask's clear and the hold on the load then both follow the pin
