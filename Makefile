@@ -46,15 +46,16 @@ include eco/eco.mk
 include eco/eco2.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
-# the inputs stands beside the netlist and is replaced only when it differs.
+# the inputs stands beside the netlist and is replaced only when it differs. Sums are
+# worked out in a dry run too (+), so make -n shows only the steps that would run.
 $(BUILD)/%/synth.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(SYNTH_VERSION)' $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS); \
+	+@mkdir -p $(@D)
+	+@{ echo '$(SYNTH_VERSION)' $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS); \
 	  for file in tools/synth.tcl $(RTL_LIST_$*) $$(sed -e 's@//.*@@' $(RTL_LIST_$*)) \
 	    $(sort $(wildcard constraints/$*_*.sdc)); do \
 	    echo "$$file"; cat "$$file"; \
 	  done; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PRECIOUS: $(BUILD)/%/synth.sha256
 

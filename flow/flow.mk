@@ -58,14 +58,15 @@ endef
 .PRECIOUS: $(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),$(BUILD)/%/$(stage).odb) $(BUILD)/%.sum $(BUILD)/fmt_part/fmt_part_%.lib \
   $(BUILD)/%/routed.gds $(BUILD)/%/fill.sum
 
-# A stage reruns when the content of its inputs changes, not their dates
+# A stage reruns when the content of its inputs changes, not their dates. The sum is
+# worked out in a dry run too.
 $(BUILD)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(PNR_VERSION)'; cat flow/setup.tcl flow/kit.tcl $(call stage_script,$*) $(call stage_files,$*); \
+	+@mkdir -p $(@D)
+	+@{ echo '$(PNR_VERSION)'; cat flow/setup.tcl flow/kit.tcl $(call stage_script,$*) $(call stage_files,$*); \
 	  tclsh scripts/stage_settings.tcl flow/$(call level_of,$*).tcl design $(call stage_name,$*) \
 	    $(stage_arrays_$(call stage_name,$*)); } \
 	  | md5sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/fmt_part/1_floorplan.sum: $(fmt_part_NETLIST)
 $(BUILD)/fmt_top/1_floorplan.sum: $(fmt_top_NETLIST) $(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_slow.lib
@@ -137,10 +138,10 @@ $(BUILD)/fmt_top/routed.gds: $(BUILD)/fmt_top/$(ROUTED_fmt_top).odb $(BUILD)/fmt
 
 # The fill reruns when its scripts or the level's fill settings change
 $(BUILD)/%/fill.sum: FORCE
-	@mkdir -p $(@D)
-	@{ cat scripts/fill_gds.sh scripts/fill_gds.py; tclsh scripts/stage_settings.tcl flow/$*.tcl fill; } \
+	+@mkdir -p $(@D)
+	+@{ cat scripts/fill_gds.sh scripts/fill_gds.py; tclsh scripts/stage_settings.tcl flow/$*.tcl fill; } \
 	  | md5sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/fmt_part/fmt_part.gds: $(BUILD)/fmt_part/routed.gds $(BUILD)/fmt_part/fill.sum
 	$(call fill_gds,fmt_part)
