@@ -59,6 +59,19 @@ $(BUILD)/%/synth.sha256: FORCE
 
 .PRECIOUS: $(BUILD)/%/synth.sha256
 
+# The later steps rerun on content as well. Each target depends on a stamp, mostly
+# TARGET.inputs, with the sums of the files and settings that the step reads, and the
+# upstream build files are order-only prerequisites of the stamp, so they are built first.
+# A stamp's recipe is $(call input_sums,FILES,LEVEL ARRAYS,SETTINGS[,TARGET]): the files,
+# a level and those of its setting arrays that the step reads (levels apart by ;), the
+# settings on its command line, and the target where the stamp is named otherwise. Like
+# the sums above, it runs in a dry run too.
+input_sums = +@BUILD=$(BUILD) LEVEL_ARRAYS='$(2)' SETTINGS='$(subst ','\'',$(3))' \
+  scripts/input_sums.sh $@ $(or $(4),$(basename $@)) $(1)
+
+# A copy that is replaced only when its source differs
+copy_changed = @mkdir -p $(@D) && cmp -s $(1) $@ || cp -v $(1) $@
+
 synth-part: $(PART_SYNTH)
 synth-top: $(TOP_SYNTH)
 

@@ -23,6 +23,10 @@ fmt_top_SDC ?= constraints/fmt_top_func.sdc
 fmt_part_MODE_SDCS ?= constraints/fmt_part_shift.sdc
 fmt_top_MODE_SDCS ?= constraints/fmt_top_shift.sdc
 
+# The partition's views that the top's sessions read, by corner for timing
+block_lef_fmt_top = $(BUILD)/fmt_part/fmt_part.lef
+block_libs_fmt_top = $(foreach corner,$(1),$(BUILD)/fmt_part/fmt_part_$(corner).lib)
+
 level_of = $(patsubst %/,%,$(dir $(1)))
 stage_script = flow/$(word 2,$(subst _, ,$(notdir $(1)))).tcl
 stage_name = $(word 2,$(subst _, ,$(notdir $(1))))
@@ -116,7 +120,7 @@ GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
 
 define stream_gds
 	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/stream_gds.sh $(basename $<).def $@ "$(gds_cells_$(1))" "$(GDS_EMPTY_CELLS)" \
+	  scripts/stream_gds.sh $(BUILD)/$(1)/$(ROUTED_$(1)).def $@ "$(gds_cells_$(1))" "$(GDS_EMPTY_CELLS)" \
 	  > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
 	@tail -n 1 $(@D)/logs/stream.log
 endef
@@ -129,12 +133,15 @@ define fill_gds
 	@tail -n 1 $(@D)/logs/fill.log
 endef
 
-$(BUILD)/fmt_part/routed.gds: $(BUILD)/fmt_part/$(ROUTED_fmt_part).odb scripts/stream_gds.sh scripts/stream_gds.py
-	$(call stream_gds,fmt_part)
+define level_stream
+$(BUILD)/$(1)/routed.gds.inputs: FORCE | $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(filter $(BUILD)/%,$(gds_cells_$(1))) $(block_lef_$(1))
+	$$(call input_sums,$(BUILD)/$(1)/$(ROUTED_$(1)).def $(filter $(BUILD)/%,$(gds_cells_$(1))) $(block_lef_$(1)) \
+	  scripts/stream_gds.sh scripts/stream_gds.py flow/kit.tcl,$(1) design,$(gds_cells_$(1)) $(GDS_EMPTY_CELLS))
 
-$(BUILD)/fmt_top/routed.gds: $(BUILD)/fmt_top/$(ROUTED_fmt_top).odb $(BUILD)/fmt_part/fmt_part.gds \
-    scripts/stream_gds.sh scripts/stream_gds.py
-	$(call stream_gds,fmt_top)
+$(BUILD)/$(1)/routed.gds: $(BUILD)/$(1)/routed.gds.inputs
+	$$(call stream_gds,$(1))
+endef
+$(foreach level,fmt_part fmt_top,$(eval $(call level_stream,$(level))))
 
 # The fill reruns when its scripts or the level's fill settings change
 $(BUILD)/%/fill.sum: FORCE
@@ -157,26 +164,27 @@ ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LIMIT ?= 220
 ANTENNA_THREADS ?= 4
 
-$(BUILD)/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+# The copy is written afresh every time and replaced only when it differs
+$(BUILD)/antenna/strict.drc: FORCE
 	@mkdir -p $(@D)
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
-	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "antenna: the kit's deck no longer takes the edits"; exit 1; }
-	@mv $@.new $@
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $@.new
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $@.new | grep -c '^>') -eq 4 \
+	  || { echo "antenna: the kit's deck no longer takes the edits"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 define antenna_deck
-	@echo "antenna deck on $<"
-	@klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(abspath $<) -rd topcell=$(1) -rd report=$(abspath $@.new) \
-	  -rd threads=$(ANTENNA_THREADS) -rd log=$(abspath $(@D))/$(1).log > $(@D)/$(1).out 2>&1 \
-	  || { tail -n 20 $(@D)/$(1).out; exit 1; }
-	@mv $@.new $@
+$(BUILD)/antenna/$(1).lyrdb.inputs: FORCE | $(BUILD)/$(1)/$(1).gds $(BUILD)/antenna/strict.drc
+	$$(call input_sums,$(BUILD)/$(1)/$(1).gds $(BUILD)/antenna/strict.drc,,$(1))
+
+$(BUILD)/antenna/$(1).lyrdb: $(BUILD)/antenna/$(1).lyrdb.inputs
+	@echo "antenna deck on $(BUILD)/$(1)/$(1).gds"
+	@klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(abspath $(BUILD)/$(1)/$(1).gds) -rd topcell=$(1) \
+	  -rd report=$$(abspath $$@.new) -rd threads=$(ANTENNA_THREADS) -rd log=$$(abspath $$(@D))/$(1).log \
+	  > $$(@D)/$(1).out 2>&1 || { tail -n 20 $$(@D)/$(1).out; exit 1; }
+	@mv $$@.new $$@
 endef
-
-$(BUILD)/antenna/fmt_part.lyrdb: $(BUILD)/fmt_part/fmt_part.gds $(BUILD)/antenna/strict.drc
-	$(call antenna_deck,fmt_part)
-
-$(BUILD)/antenna/fmt_top.lyrdb: $(BUILD)/fmt_top/fmt_top.gds $(BUILD)/antenna/strict.drc
-	$(call antenna_deck,fmt_top)
+$(foreach level,fmt_part fmt_top,$(eval $(call antenna_deck,$(level))))
 
 check-antenna: $(BUILD)/antenna/fmt_part.lyrdb $(BUILD)/antenna/fmt_top.lyrdb
 	@python3 scripts/antenna_report.py --limit $(ANTENNA_LIMIT) $(foreach level,fmt_part fmt_top,$(level)=$(BUILD)/antenna/$(level).lyrdb)
@@ -186,17 +194,24 @@ check-antenna: $(BUILD)/antenna/fmt_part.lyrdb $(BUILD)/antenna/fmt_top.lyrdb
 # Every shape of both levels inside the outline: the routed DEF, and the filled GDS with
 # the abstract LEF. A neighbour abuts the block at its outline.
 define outline_def
-$(BUILD)/$(1)/outline_def.txt: $(BUILD)/$(1)/$(ROUTED_$(1)).odb scripts/check_outline.tcl scripts/outline.tcl flow/$(1).tcl
-	@LEVEL=$(1) DEF=$$(basename $$<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+$(BUILD)/$(1)/outline_def.txt.inputs: FORCE | $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(block_lef_$(1))
+	$$(call input_sums,$(BUILD)/$(1)/$(ROUTED_$(1)).def $(block_lef_$(1)) scripts/check_outline.tcl scripts/outline.tcl \
+	  flow/kit.tcl flow/$(1).tcl)
+
+$(BUILD)/$(1)/outline_def.txt: $(BUILD)/$(1)/outline_def.txt.inputs
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/$(ROUTED_$(1)).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
 	  $(PNR) scripts/check_outline.tcl > $$@.new 2>&1 || { grep -E '^(outline|check_outline|Error)' $$@.new; exit 1; }
 	@grep '^check_outline' $$@.new; mv $$@.new $$@
 endef
 $(foreach level,fmt_part fmt_top,$(eval $(call outline_def,$(level))))
 
 define outline_gds
-$(BUILD)/$(1)/outline_gds.txt: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef scripts/check_outline.py
-	@klayout -zz -r scripts/check_outline.py -rd level=$(1) -rd gds=$$(word 1,$$^) -rd lef=$$(word 2,$$^) > $$@.new 2>&1 \
-	  || { grep -E 'PAST|^check_outline|rror' $$@.new; exit 1; }
+$(BUILD)/$(1)/outline_gds.txt.inputs: FORCE | $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef
+	$$(call input_sums,$(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef scripts/check_outline.py,,$(1))
+
+$(BUILD)/$(1)/outline_gds.txt: $(BUILD)/$(1)/outline_gds.txt.inputs
+	@klayout -zz -r scripts/check_outline.py -rd level=$(1) -rd gds=$(BUILD)/$(1)/$(1).gds -rd lef=$(BUILD)/$(1)/$(1).lef \
+	  > $$@.new 2>&1 || { grep -E 'PAST|^check_outline|rror' $$@.new; exit 1; }
 	@grep '^check_outline' $$@.new; mv $$@.new $$@
 endef
 $(foreach level,fmt_part fmt_top,$(eval $(call outline_gds,$(level))))
@@ -206,21 +221,36 @@ check-outline: $(foreach level,fmt_part fmt_top,$(BUILD)/$(level)/outline_def.tx
 .PHONY: check-outline
 
 # Floorplan rules and pictures
-$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/7_dplace.odb scripts/check_floorplan.tcl scripts/outline.tcl flow/%.tcl signoff/%.limits.toml
-	@LEVEL=$* DEF=$(basename $<).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  $(PNR) scripts/check_floorplan.tcl > $@.new 2>&1 || { grep -v '^ok:' $@.new; exit 1; }
-	@grep -E "^(FAIL|check_floorplan)" $@.new; mv $@.new $@
+define floorplan_check
+$(BUILD)/$(1)/floorplan_check.txt.inputs: FORCE | $(BUILD)/$(1)/7_dplace.odb $(block_lef_$(1))
+	$$(call input_sums,$(BUILD)/$(1)/7_dplace.def $(BUILD)/$(1)/1_floorplan.def $(block_lef_$(1)) \
+	  scripts/check_floorplan.tcl scripts/outline.tcl flow/kit.tcl flow/$(1).tcl signoff/$(1).limits.toml)
 
-$(BUILD)/%/placed.png: $(BUILD)/%/7_dplace.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1200
+$(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/floorplan_check.txt.inputs
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/7_dplace.def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  $(PNR) scripts/check_floorplan.tcl > $$@.new 2>&1 || { grep -v '^ok:' $$@.new; exit 1; }
+	@grep -E "^(FAIL|check_floorplan)" $$@.new; mv $$@.new $$@
+endef
+$(foreach level,fmt_part fmt_top,$(eval $(call floorplan_check,$(level))))
+
+# One picture of a level: $(call layout_picture,PICTURE,LEVEL,DATABASE,WIDTH,VIEW,WINDOW,HIGHLIGHT),
+# drawn from the database's DEF
+define layout_picture
+$(1).inputs: FORCE | $(3) $(block_lef_$(2))
+	$$(call input_sums,$(basename $(3)).def $(block_lef_$(2)) scripts/layout_picture.sh scripts/layout_picture.py \
+	  flow/kit.tcl,$(2) design,$(4) $(5) $(6) $(7))
+
+$(1): $(1).inputs
+	@LEVEL=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
+	  scripts/layout_picture.sh $(basename $(3)).def $$@ $(4) $(5) "$(6)" '$(7)'
+endef
+
+$(foreach level,fmt_part fmt_top,$(eval $(call layout_picture,$(BUILD)/$(level)/placed.png,$(level),$(BUILD)/$(level)/7_dplace.odb,1200,cells)))
 
 # Routed levels with their signal wires and supply grid, and two close views: the
 # partition's south edge with the mask pins beside the channel 1 SRAM, and the top's
 # channel between partitions 1 and 2 with the clock spine (in red) above it
-$(BUILD)/%/routed.png: $(BUILD)/%/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 2000 routed
+$(foreach level,fmt_part fmt_top,$(eval $(call layout_picture,$(BUILD)/$(level)/routed.png,$(level),$(BUILD)/$(level)/$(ROUTED_$(level)).odb,2000,routed)))
 
 SOUTH_EDGE_WINDOW := 700 -4 960 160
 # The top's south edge under partition 0's mask pins: the ser_ pins on the die edge, their
@@ -229,30 +259,22 @@ TOP_SOUTH_EDGE_WINDOW := 880 -2 1040 60
 CHANNEL_WINDOW := 2190 620 2510 900
 SPINE_NETS := clk_core|clknet_.*clk_core|u_part[0-9]+_clock_trim[0-9]+
 
-$(BUILD)/fmt_part/south_edge.png: $(BUILD)/fmt_part/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=fmt_part PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(SOUTH_EDGE_WINDOW)"
-
-$(BUILD)/fmt_top/south_edge.png: $(BUILD)/fmt_top/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(TOP_SOUTH_EDGE_WINDOW)"
-
-$(BUILD)/fmt_top/channel.png: $(BUILD)/fmt_top/11_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(CHANNEL_WINDOW)" '$(SPINE_NETS)'
+$(eval $(call layout_picture,$(BUILD)/fmt_part/south_edge.png,fmt_part,$(BUILD)/fmt_part/$(ROUTED_fmt_part).odb,1400,routed,$(SOUTH_EDGE_WINDOW)))
+$(eval $(call layout_picture,$(BUILD)/fmt_top/south_edge.png,fmt_top,$(BUILD)/fmt_top/$(ROUTED_fmt_top).odb,1400,routed,$(TOP_SOUTH_EDGE_WINDOW)))
+$(eval $(call layout_picture,$(BUILD)/fmt_top/channel.png,fmt_top,$(BUILD)/fmt_top/$(ROUTED_fmt_top).odb,1400,routed,$(CHANNEL_WINDOW),$(SPINE_NETS)))
 
 # The committed pictures in runs/
-runs/%-routed.png: $(BUILD)/%/routed.png
-	cp $< $@
+runs/%-routed.png: FORCE | $(BUILD)/%/routed.png
+	$(call copy_changed,$(BUILD)/$*/routed.png)
 
-runs/fmt_part-south-edge.png: $(BUILD)/fmt_part/south_edge.png
-	cp $< $@
+runs/fmt_part-south-edge.png: FORCE | $(BUILD)/fmt_part/south_edge.png
+	$(call copy_changed,$(BUILD)/fmt_part/south_edge.png)
 
-runs/fmt_top-channel.png: $(BUILD)/fmt_top/channel.png
-	cp $< $@
+runs/fmt_top-channel.png: FORCE | $(BUILD)/fmt_top/channel.png
+	$(call copy_changed,$(BUILD)/fmt_top/channel.png)
 
-runs/fmt_top-south-edge.png: $(BUILD)/fmt_top/south_edge.png
-	cp $< $@
+runs/fmt_top-south-edge.png: FORCE | $(BUILD)/fmt_top/south_edge.png
+	$(call copy_changed,$(BUILD)/fmt_top/south_edge.png)
 
 floorplan-part: $(BUILD)/fmt_part/1_floorplan.odb
 gplace-part: $(BUILD)/fmt_part/6_gplace.odb
