@@ -20,36 +20,52 @@ capacitance_typ := 1.0
 capacitance_fast := 0.88
 
 # Parasitics of a routed level at each sign-off corner. Sign-off extracts from the DEF
-# with the kit's rules, and so does this.
+# with the kit's rules, and so does this. One stamp, named after the slow corner's file,
+# stands for all three.
+SPEF_CORNERS := $(foreach corner,$(HANDOFF_CORNERS),$(corner_name_$(corner)) $(capacitance_$(corner)))
+
 define level_parasitics
+$(BUILD)/$(1)/parasitics/$(corner_name_slow).spef.inputs: FORCE | $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(block_lef_$(1))
+	$$(call input_sums,$(BUILD)/$(1)/$(ROUTED_$(1)).def $(block_lef_$(1)) scripts/handoff/extract.tcl \
+	  flow/kit.tcl,$(1) design route,$(SPEF_CORNERS))
+
 $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/parasitics/$(corner_name_$(corner)).spef) &: \
-    $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(if $(filter fmt_top,$(1)),$(BUILD)/fmt_part/fmt_part.lef) scripts/handoff/extract.tcl
+    $(BUILD)/$(1)/parasitics/$(corner_name_slow).spef.inputs
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) DEF=$(BUILD)/$(1)/$(ROUTED_$(1)).def \
-	  SPEF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner_name_$(corner)) $(capacitance_$(corner)))" \
-	  SPEF_PREFIX=$$(@D)/ $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(BUILD)/$(1)/logs/parasitics.log 2>&1 \
+	  SPEF_CORNERS="$(SPEF_CORNERS)" SPEF_PREFIX=$$(@D)/ $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(BUILD)/$(1)/logs/parasitics.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/parasitics.log; exit 1; }
 	@grep -h '^extract:' $(BUILD)/$(1)/logs/parasitics.log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_parasitics,$(level))))
 
+# A session on a routed level, $(call session_files,LEVEL,CORNERS), reads the level's
+# database and the partition's timing views of its corners (flow/setup.tcl)
+session_files = flow/setup.tcl flow/kit.tcl $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(call block_libs_$(1),$(2))
+
 # Abstracts and timing views. Each corner's view is written in a session of its own from
 # that corner's parasitics, and the top's reads the partition's of the same corner.
-view_blocks_fmt_top = $(BUILD)/fmt_part/fmt_part_$(1).lib
 
 define level_view
-$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
-    flow/view.tcl $(wildcard constraints/$(1)_*.sdc) $(call view_blocks_$(1),$(2))
+$(BUILD)/$(1)/$(1)_$(2).lib.inputs: FORCE | $(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+	$$(call input_sums,$(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+	  flow/view.tcl $(wildcard constraints/$(1)_*.sdc),$(1) design,$(2))
+
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).lib.inputs
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$$($(1)_SDC) FMT_VIEW_SDC=1 CORNER=$(2) INPUT_DB=$$< SPEF=$$(word 2,$$^) VIEW=$$@ \
+	  SDC_FILE=$$($(1)_SDC) FMT_VIEW_SDC=1 CORNER=$(2) INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb \
+	  SPEF=$(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef VIEW=$$@ \
 	  $(PNR) flow/view.tcl > $$(@D)/logs/view_$(2).log 2>&1 || { tail -n 30 $$(@D)/logs/view_$(2).log; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
 
 define level_abstract
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(ROUTED_$(1)).odb flow/view.tcl
+$(BUILD)/$(1)/$(1).lef.inputs: FORCE | $(call session_files,$(1),slow)
+	$$(call input_sums,$(call session_files,$(1),slow) flow/view.tcl,$(1) design)
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef.inputs
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$$< VIEW=$$@ \
+	  INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb VIEW=$$@ \
 	  $(PNR) flow/view.tcl > $$(@D)/logs/view_lef.log 2>&1 || { tail -n 30 $$(@D)/logs/view_lef.log; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_abstract,$(level))))
@@ -71,11 +87,19 @@ VIEW_CHECK_INPUTS_fmt_top ?= vec_valid clk_core vec_data[0] clk_core vec_data[63
 VIEW_CHECK_OUTPUTS_fmt_top ?= ser_drive[0] clk_core ser_strobe[127] clk_core ser_enable_fall[31] clk_core \
   vec_ready clk_core axi_phase clk_core s_axi_rdata[0] clk_core s_axi_bvalid clk_core jtag_tdo tck
 
+view_check_settings = $(2) $(VIEW_CHECK_INPUTS_$(1)) $(VIEW_CHECK_OUTPUTS_$(1)) $(VIEW_CHECK_LOAD_PF) $(VIEW_CHECK_TOLERANCE_NS)
+
 define view_check
-$(BUILD)/$(1)/view_check/$(2).txt: $(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
-    scripts/handoff/view_check.tcl
+$(BUILD)/$(1)/view_check/$(2).txt.inputs: FORCE | $(call session_files,$(1),$(2)) $(BUILD)/$(1)/$(1)_$(2).lib \
+    $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+	$$(call input_sums,$(call session_files,$(1),$(2)) $(BUILD)/$(1)/$(1)_$(2).lib \
+	  $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef scripts/handoff/view_check.tcl \
+	  $(wildcard constraints/$(1)_*.sdc),$(1) design,$$(call view_check_settings,$(1),$(2)))
+
+$(BUILD)/$(1)/view_check/$(2).txt: $(BUILD)/$(1)/view_check/$(2).txt.inputs
 	@mkdir -p $$(@D)/$(2)
-	@export LEVEL=$(1) CORNER=$(2) WORK_DIR=$$(@D)/$(2) VIEW=$$< SPEF=$$(word 2,$$^) REPORT=$$@.new \
+	@export LEVEL=$(1) CORNER=$(2) WORK_DIR=$$(@D)/$(2) VIEW=$(BUILD)/$(1)/$(1)_$(2).lib \
+	  SPEF=$(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef REPORT=$$@.new \
 	  CHECK_INPUTS="$$(VIEW_CHECK_INPUTS_$(1))" CHECK_OUTPUTS="$$(VIEW_CHECK_OUTPUTS_$(1))" \
 	  RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb SDC_FILE=$$($(1)_SDC) \
 	  BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FMT_VIEW_SDC=1 \
@@ -105,46 +129,57 @@ handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
+# The stamps of the folder's netlists and constraints stand in a folder beside it, because
+# the folder keeps only hand-off files. Every build root that fills the folder finds them.
+HANDOFF_INPUTS = $(HANDOFF)_inputs
+
 define level_handoff
-$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/%
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/%: FORCE | $(BUILD)/$(1)/%
+	$$(call copy_changed,$(BUILD)/$(1)/$$*)
 
 # Scan chains in shift order, as stitched
-$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/$(ROUTED_$(1)).odb
-	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/scan_chains.txt $$@
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: FORCE | $(BUILD)/$(1)/$(ROUTED_$(1)).odb
+	$$(call copy_changed,$(BUILD)/$(1)/scan_chains.txt)
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/$(ROUTED_$(1)).odb scripts/handoff/netlists.tcl
+$(HANDOFF_INPUTS)/$(1)/$(1).v.inputs: FORCE | $(call session_files,$(1),slow)
+	$$(call input_sums,$(call session_files,$(1),slow) scripts/handoff/netlists.tcl,$(1) design,,$(HANDOFF)/$(1)/$(1).v)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(HANDOFF_INPUTS)/$(1)/$(1).v.inputs
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$$< NETLIST=$(HANDOFF)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v \
+	  INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb NETLIST=$(HANDOFF)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v \
 	  $(PNR) scripts/handoff/netlists.tcl > $(BUILD)/$(1)/logs/handoff_netlists.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_netlists.log; exit 1; }
 	@grep -h '^netlists:' $(BUILD)/$(1)/logs/handoff_netlists.log
-
-# Each mode's constraints read with both timing corners loaded, so that the reference
-# register of every port budget is the one nearest the mean arrival at both
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/$(ROUTED_$(1)).odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_common.sdc) \
-    scripts/handoff/constraints.tcl $(BUILD)/$(1)/parasitics/$(corner_name_slow).spef \
-    $(BUILD)/$(1)/parasitics/$(corner_name_fast).spef
-	@mkdir -p $$(@D)
-	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$$< CORNERS="slow fast" SDC_FILE=constraints/$(1)_$$*.sdc SDC_OUT=$$@ \
-	  SPEF_slow=$(BUILD)/$(1)/parasitics/$(corner_name_slow).spef SPEF_fast=$(BUILD)/$(1)/parasitics/$(corner_name_fast).spef \
-	  $(PNR) scripts/handoff/constraints.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$$*.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_handoff,$(level))))
 
-define handoff_view
-$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).lib: $(BUILD)/$(1)/$(1)_$(2).lib
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Each mode's constraints read with both timing corners loaded, so that the reference
+# register of every port budget is the one nearest the mean arrival at both
+handoff_sdc_files = $(call session_files,$(1),slow fast) \
+  $(foreach corner,slow fast,$(BUILD)/$(1)/parasitics/$(corner_name_$(corner)).spef)
 
-$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).spef: $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+define handoff_constraints
+$(HANDOFF_INPUTS)/$(1)/$(1)_$(2).sdc.inputs: FORCE | $(call handoff_sdc_files,$(1))
+	$$(call input_sums,$(call handoff_sdc_files,$(1)) constraints/$(1)_$(2).sdc $(wildcard constraints/$(1)_common.sdc) \
+	  scripts/handoff/constraints.tcl,$(1) design,,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_INPUTS)/$(1)/$(1)_$(2).sdc.inputs
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb CORNERS="slow fast" SDC_FILE=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	  SPEF_slow=$(BUILD)/$(1)/parasitics/$(corner_name_slow).spef SPEF_fast=$(BUILD)/$(1)/parasitics/$(corner_name_fast).spef \
+	  $(PNR) scripts/handoff/constraints.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$(2).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
+
+define handoff_view
+$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).lib: FORCE | $(BUILD)/$(1)/$(1)_$(2).lib
+	$$(call copy_changed,$(BUILD)/$(1)/$(1)_$(2).lib)
+
+$(HANDOFF)/$(1)/$(1)_$(corner_name_$(2)).spef: FORCE | $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+	$$(call copy_changed,$(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(level),$(corner)))))
 
@@ -179,12 +214,18 @@ risk_env_fmt_top = ROOT_GATES="$(RISK_ROOT_GATES)"
 risk_env_fmt_part = SHIFT_REGISTERS="$(RISK_SHIFT_REGISTERS)" SHIFT_CHANNELS="$(RISK_SHIFT_CHANNELS)" \
   STRIP_DEPTH_UM=$(RISK_STRIP_DEPTH_UM)
 
+risk_settings = $(2) $(RISK_MASK_PORTS) $(RISK_PORT_SKEW_LIMIT_NS) $(risk_env_$(1))
+
 define level_risks
-$(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
-    scripts/handoff/risks.tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/risks/$(1)_$(2).txt.inputs: FORCE | $(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
+	$$(call input_sums,$(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
+	  scripts/handoff/risks.tcl $(wildcard constraints/$(1)_*.sdc),$(1) design scan,$$(call risk_settings,$(1),$(2)))
+
+$(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/risks/$(1)_$(2).txt.inputs
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) CORNER=$(2) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$$< SPEF=$$(word 2,$$^) SDC_FILE=$$($(1)_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb \
+	  SPEF=$(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef SDC_FILE=$$($(1)_SDC) \
 	  MASK_PORTS="$(RISK_MASK_PORTS)" PORT_SKEW_LIMIT_NS=$(RISK_PORT_SKEW_LIMIT_NS) $$(risk_env_$(1)) \
 	  $(PNR) scripts/handoff/risks.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 	@sed -n '/^risks:/,$$$$p' $$@.log > $$@
@@ -206,10 +247,16 @@ FACTS_SINGLE_PINS_fmt_top := clk_core tck rst_core_n axi_rst_n trst_n axi_phase 
 FACTS_SOURCES_fmt_top := $(BUILD)/fmt_top/power_sources.toml
 FACTS_CHAINS_fmt_top := $(BUILD)/fmt_part/scan_chains.txt $(BUILD)/fmt_top/scan_chains.txt
 
+facts_settings = $(FACTS_PIN_GROUPS_$(1)) $(FACTS_SINGLE_PINS_$(1))
+
 define level_facts
-$(BUILD)/$(1)/layout_facts.rst: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/$(1).lef scripts/handoff/layout_facts.tcl
+$(BUILD)/$(1)/layout_facts.rst.inputs: FORCE | $(call session_files,$(1),slow) $(BUILD)/$(1)/$(1).lef
+	$$(call input_sums,$(call session_files,$(1),slow) $(BUILD)/$(1)/$(1).lef $(FACTS_SOURCES_$(1)) $(FACTS_CHAINS_$(1)) \
+	  scripts/handoff/layout_facts.tcl,$(1) design,$$(call facts_settings,$(1)))
+
+$(BUILD)/$(1)/layout_facts.rst: $(BUILD)/$(1)/layout_facts.rst.inputs
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$$< LEF=$$(word 2,$$^) FACTS=$$@ PIN_GROUPS='$$(FACTS_PIN_GROUPS_$(1))' \
+	  INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb LEF=$(BUILD)/$(1)/$(1).lef FACTS=$$@ PIN_GROUPS='$$(FACTS_PIN_GROUPS_$(1))' \
 	  SINGLE_PINS='$$(FACTS_SINGLE_PINS_$(1))' SOURCES='$$(FACTS_SOURCES_$(1))' CHAINS='$$(FACTS_CHAINS_$(1))' \
 	  $(PNR) scripts/handoff/layout_facts.tcl > $$(@D)/logs/layout_facts.log 2>&1 \
 	  || { tail -n 20 $$(@D)/logs/layout_facts.log; exit 1; }
