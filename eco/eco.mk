@@ -86,16 +86,14 @@ eco-%: eco-layout
 ECO_WINDOW := 720 880 960 1030
 ECO_NETS := eco_.*|u_clock_reset[.]u_tap_reset[.]rst_n|u_clock_reset[.]u_test_mode_sync[.]data_out
 
-$(ECO_TOP)/change.png: $(ECO_TOP)/12_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(ECO_WINDOW)" '$(ECO_NETS)'
+$(eval $(call layout_picture,$(ECO_TOP)/change.png,fmt_top,$(ECO_TOP)/12_eco.odb,1400,routed,$(ECO_WINDOW),$(ECO_NETS)))
 
-runs/fmt_top_eco-change.png: $(ECO_TOP)/change.png
-	cp $< $@
+runs/fmt_top_eco-change.png: FORCE | $(ECO_TOP)/change.png
+	$(call copy_changed,$(ECO_TOP)/change.png)
 
 runs/fmt_top_eco-routed.png: eco-layout
 	@$(eco_make) $(ECO_TOP)/routed.png
-	cp $(ECO_TOP)/routed.png $@
+	$(call copy_changed,$(ECO_TOP)/routed.png)
 
 # The hand-off of release 1.1: the ECO's top with the partition of release 1.0.1, and the
 # verdicts of all three configurations
