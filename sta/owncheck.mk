@@ -91,12 +91,19 @@ endef
 .PHONY: check-insertion check-gating check-flat-timing check-power check-ir owncheck-placed owncheck-power-files
 
 # Placed levels as netlists with estimated parasitics
-$(OWNCHECK_DIR)/placed/%.v $(OWNCHECK_DIR)/placed/%.spef: $(BUILD)/%/7_dplace.def scripts/sta/placed_views.tcl
-	@mkdir -p $(@D)
-	@LEVEL=$* DEF=$< BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  NETLIST_OUT=$(@D)/$*.v SPEF_OUT=$(@D)/$*.spef \
-	  $(OWNCHECK_OPENROAD) scripts/sta/placed_views.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+define placed_views
+$(OWNCHECK_DIR)/placed/$(1).v.inputs: FORCE | $(BUILD)/$(1)/7_dplace.odb $(block_lef_$(1)) $(call block_libs_$(1),slow)
+	$$(call input_sums,$(BUILD)/$(1)/7_dplace.def $(block_lef_$(1)) $(call block_libs_$(1),slow) \
+	  scripts/sta/placed_views.tcl flow/kit.tcl,$(1) design)
+
+$(OWNCHECK_DIR)/placed/$(1).v $(OWNCHECK_DIR)/placed/$(1).spef &: $(OWNCHECK_DIR)/placed/$(1).v.inputs
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/7_dplace.def BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST_OUT=$$(@D)/$(1).v SPEF_OUT=$$(@D)/$(1).spef \
+	  $(OWNCHECK_OPENROAD) scripts/sta/placed_views.tcl > $$(@D)/$(1).log 2>&1 \
+	  || { tail -n 20 $$(@D)/$(1).log; exit 1; }
+endef
+$(foreach level,fmt_top fmt_part,$(eval $(call placed_views,$(level))))
 
 owncheck-placed: $(foreach level,fmt_top fmt_part,$(OWNCHECK_DIR)/placed/$(level).v)
 
@@ -119,9 +126,17 @@ check-gating:
 # Flat setup and hold in every mode at the slow and fast corners, one session each
 OWNCHECK_FLAT_RESULTS := $(foreach mode,$(OWNCHECK_MODES),$(foreach corner,slow fast,$(OWNCHECK_DIR)/flat/$(mode)_$(corner).result))
 
-$(OWNCHECK_DIR)/flat/%.result: scripts/sta/flat_timing.tcl scripts/sta/flat_design.tcl \
-    $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST) $(wildcard constraints/fmt_top_*.sdc) \
-    $(OWNCHECK_TOP_SPEF_slow) $(OWNCHECK_PART_SPEF_slow) $(OWNCHECK_TOP_SPEF_fast) $(OWNCHECK_PART_SPEF_fast)
+# The flat design of both levels, with the settings that it reads
+OWNCHECK_NETLISTS = $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST)
+OWNCHECK_FLAT_FILES = scripts/sta/flat_design.tcl flow/kit.tcl
+OWNCHECK_FLAT_ARRAYS = fmt_top design;fmt_part design
+OWNCHECK_FLAT_INPUTS = $(OWNCHECK_NETLISTS) $(foreach corner,slow fast,$(OWNCHECK_TOP_SPEF_$(corner)) $(OWNCHECK_PART_SPEF_$(corner)))
+
+$(OWNCHECK_DIR)/flat/%.result.inputs: FORCE | $(OWNCHECK_FLAT_INPUTS)
+	$(call input_sums,$(OWNCHECK_FLAT_INPUTS) $(OWNCHECK_FLAT_FILES) scripts/sta/flat_timing.tcl \
+	  $(wildcard constraints/fmt_top_*.sdc),$(OWNCHECK_FLAT_ARRAYS),$* $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
+
+$(OWNCHECK_DIR)/flat/%.result: $(OWNCHECK_DIR)/flat/%.result.inputs
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(lastword $(subst _, ,$*))) \
 	  CORNER=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) \
 	  SDC=constraints/fmt_top_$(firstword $(subst _, ,$*)).sdc CLOCKS=$(OWNCHECK_CLOCKS) \
@@ -139,26 +154,47 @@ check-flat-timing: $(OWNCHECK_FLAT_RESULTS)
 	    exit negative ? 1 : 0 }'
 
 # Activity: each run's window cut from its dump, with the SRAM enables watched
-$(OWNCHECK_DIR)/power/%.vcd: $(OWNCHECK_VCD_DIR)/%.vcd $(OWNCHECK_VCD_DIR)/%$(OWNCHECK_WINDOW_SUFFIX) \
-    scripts/sta/vcd_window.py $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST)
+$(OWNCHECK_DIR)/power/%.vcd.inputs: FORCE | $(OWNCHECK_VCD_DIR)/%.vcd $(OWNCHECK_VCD_DIR)/%$(OWNCHECK_WINDOW_SUFFIX) \
+    $(OWNCHECK_NETLISTS)
+	$(call input_sums,$(OWNCHECK_VCD_DIR)/$*.vcd $(OWNCHECK_VCD_DIR)/$*$(OWNCHECK_WINDOW_SUFFIX) $(OWNCHECK_NETLISTS) \
+	  scripts/sta/vcd_window.py,,$(OWNCHECK_VCD_SCOPE) $(OWNCHECK_PARTITIONS) $(OWNCHECK_SRAMS))
+
+$(OWNCHECK_DIR)/power/%.vcd: $(OWNCHECK_DIR)/power/%.vcd.inputs
 	@mkdir -p $(@D)
-	@$(OWNCHECK_PYTHON) scripts/sta/vcd_window.py $< $(word 2,$^) $@.new --scope $(OWNCHECK_VCD_SCOPE) \
+	@$(OWNCHECK_PYTHON) scripts/sta/vcd_window.py $(OWNCHECK_VCD_DIR)/$*.vcd $(OWNCHECK_VCD_DIR)/$*$(OWNCHECK_WINDOW_SUFFIX) \
+	  $@.new --scope $(OWNCHECK_VCD_SCOPE) \
 	  --enables $(@D)/$*.enables --top-netlist $(OWNCHECK_TOP_NETLIST) --part-netlist $(OWNCHECK_PART_NETLIST) \
 	  --partitions "$(OWNCHECK_PARTITIONS)" --masters "$(OWNCHECK_SRAMS)"
 	@mv $@.new $@
 
 # Flat power of a run, and its per-instance power split by level for the grid
-$(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.vcd scripts/sta/power.tcl scripts/sta/flat_design.tcl \
-    $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_PART_NETLIST) \
-    $(OWNCHECK_TOP_SPEF_$(OWNCHECK_POWER_CORNER)) $(OWNCHECK_PART_SPEF_$(OWNCHECK_POWER_CORNER))
+OWNCHECK_POWER_INPUTS = $(OWNCHECK_NETLISTS) $(OWNCHECK_TOP_SPEF_$(OWNCHECK_POWER_CORNER)) \
+  $(OWNCHECK_PART_SPEF_$(OWNCHECK_POWER_CORNER))
+
+$(OWNCHECK_DIR)/power/%.groups.json.inputs: FORCE | $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_POWER_INPUTS)
+	$(call input_sums,$(OWNCHECK_DIR)/power/$*.vcd $(OWNCHECK_POWER_INPUTS) $(OWNCHECK_FLAT_FILES) scripts/sta/power.tcl \
+	  constraints/fmt_top_func.sdc,$(OWNCHECK_FLAT_ARRAYS),$(OWNCHECK_POWER_CORNER) $(OWNCHECK_VCD_SCOPE) \
+	  $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
+
+$(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.groups.json.inputs
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(OWNCHECK_POWER_CORNER)) \
-	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=constraints/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$< \
+	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=constraints/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$(@D)/$*.vcd \
 	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
 	  $(OWNCHECK_TOOL) scripts/sta/power.tcl,$(@D)/$*.power.log)
 
-$(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_DIR)/power/%.levels.json: \
-    $(OWNCHECK_DIR)/power/%.groups.json scripts/sta/summary.py
-	@$(OWNCHECK_PYTHON) scripts/sta/summary.py split --dir $(@D) --run $* --partitions "$(OWNCHECK_PARTITIONS)"
+# The split also reads the instances and classes that the power session writes. Its files
+# are a named group for each run, because make would run a pattern rule with several
+# targets again for the second target after checking the stamp.
+define power_split
+$(OWNCHECK_DIR)/power/$(1).levels.json.inputs: FORCE | $(OWNCHECK_DIR)/power/$(1).groups.json
+	$$(call input_sums,$(foreach name,groups.json instances.json classes,$(OWNCHECK_DIR)/power/$(1).$(name)) \
+	  scripts/sta/summary.py,,$(OWNCHECK_PARTITIONS))
+
+$(foreach name,fmt_top.power fmt_part.power levels.json,$(OWNCHECK_DIR)/power/$(1).$(name)) &: \
+    $(OWNCHECK_DIR)/power/$(1).levels.json.inputs
+	@$(OWNCHECK_PYTHON) scripts/sta/summary.py split --dir $$(@D) --run $(1) --partitions "$(OWNCHECK_PARTITIONS)"
+endef
+$(foreach run,$(OWNCHECK_RUNS),$(eval $(call power_split,$(run))))
 
 .PRECIOUS: $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_DIR)/power/%.groups.json \
   $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_DIR)/power/%.levels.json
@@ -174,18 +210,32 @@ check-power: $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).levels.
 	  --report $(OWNCHECK_DIR)/power.txt
 
 # Static IR drop of each level for each run
-$(OWNCHECK_DIR)/ir/fmt_top.%.result: $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_TOP_DEF) \
-    $(OWNCHECK_TOP_SOURCES) scripts/sta/ir.tcl
-	$(call owncheck_session,LEVEL=fmt_top RUN=$* DEF=$(OWNCHECK_TOP_DEF) POWER=$< SOURCES=$(OWNCHECK_TOP_SOURCES) \
+ir_files = $(OWNCHECK_DIR)/power/$(2).$(1).power $(block_lef_$(1)) scripts/sta/ir.tcl flow/kit.tcl
+
+$(OWNCHECK_DIR)/ir/fmt_top.%.result.inputs: FORCE | $(OWNCHECK_DIR)/power/%.fmt_top.power $(OWNCHECK_TOP_DEF) \
+    $(OWNCHECK_TOP_SOURCES) $(block_lef_fmt_top)
+	$(call input_sums,$(call ir_files,fmt_top,$*) $(OWNCHECK_TOP_DEF) $(OWNCHECK_TOP_SOURCES),fmt_top design,$(OWNCHECK_POWER_CORNER))
+
+$(OWNCHECK_DIR)/ir/fmt_top.%.result: $(OWNCHECK_DIR)/ir/fmt_top.%.result.inputs
+	$(call owncheck_session,LEVEL=fmt_top RUN=$* DEF=$(OWNCHECK_TOP_DEF) POWER=$(OWNCHECK_DIR)/power/$*.fmt_top.power \
+	  SOURCES=$(OWNCHECK_TOP_SOURCES) \
 	  BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=$(OWNCHECK_SUPPLY_$(OWNCHECK_POWER_CORNER)) \
 	  SCRATCH=$(@D)/fmt_top.$* RESULT=$@ $(OWNCHECK_TOOL) scripts/sta/ir.tcl,$(@D)/fmt_top.$*.log)
 
-$(OWNCHECK_DIR)/ir/fmt_part.%.result: $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_PART_DEF) scripts/sta/ir.tcl
-	$(call owncheck_session,LEVEL=fmt_part RUN=$* DEF=$(OWNCHECK_PART_DEF) POWER=$< SOURCES= \
+$(OWNCHECK_DIR)/ir/fmt_part.%.result.inputs: FORCE | $(OWNCHECK_DIR)/power/%.fmt_part.power $(OWNCHECK_PART_DEF)
+	$(call input_sums,$(call ir_files,fmt_part,$*) $(OWNCHECK_PART_DEF),fmt_part design,$(OWNCHECK_POWER_CORNER))
+
+$(OWNCHECK_DIR)/ir/fmt_part.%.result: $(OWNCHECK_DIR)/ir/fmt_part.%.result.inputs
+	$(call owncheck_session,LEVEL=fmt_part RUN=$* DEF=$(OWNCHECK_PART_DEF) POWER=$(OWNCHECK_DIR)/power/$*.fmt_part.power SOURCES= \
 	  BLOCKS_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=$(OWNCHECK_SUPPLY_$(OWNCHECK_POWER_CORNER)) \
 	  SCRATCH=$(@D)/fmt_part.$* RESULT=$@ $(OWNCHECK_TOOL) scripts/sta/ir.tcl,$(@D)/fmt_part.$*.log)
 
 OWNCHECK_IR_RESULTS := $(foreach level,fmt_top fmt_part,$(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/ir/$(level).$(run).result))
+
+# The pattern rules' stamps are named here as targets. Make would otherwise treat them as
+# intermediate files, remove them after each run and rerun a step whose stamp is new.
+$(addsuffix .inputs,$(OWNCHECK_FLAT_RESULTS) $(OWNCHECK_IR_RESULTS) \
+  $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).vcd $(OWNCHECK_DIR)/power/$(run).groups.json)):
 
 check-ir: $(OWNCHECK_IR_RESULTS)
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) \
@@ -194,11 +244,16 @@ check-ir: $(OWNCHECK_IR_RESULTS)
 
 # One flop's power as each timer reads the kit's Liberty, to show how each counts the
 # CLK pin's internal power (runs/release-1.0.1-edge-ir.rst)
-$(OWNCHECK_DIR)/flop_power.txt: scripts/sta/flop_power.tcl
+FLOP_POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(OWNCHECK_DIR)/flop_power.txt.inputs: FORCE
+	$(call input_sums,scripts/sta/flop_power.tcl,,$(FLOP_POWER_LIBERTY))
+
+$(OWNCHECK_DIR)/flop_power.txt: $(OWNCHECK_DIR)/flop_power.txt.inputs
 	@mkdir -p $(OWNCHECK_DIR)/flop_power
-	@LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib WORK=$(OWNCHECK_DIR)/flop_power TIMER=router \
+	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=router \
 	  $(OWNCHECK_TOOL) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/router.log 2>&1
-	@LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA \
+	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA \
 	  $(OWNCHECK_STA) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/opensta.log 2>&1
 	@for log in router opensta; do sed -n '/^flop power:/,$$p' $(OWNCHECK_DIR)/flop_power/$$log.log; done > $@.new
 	@test $$(grep -c ' u_flop$$' $@.new) -eq 2 || { cat $@.new; echo "flop power: a report is missing"; exit 1; }
