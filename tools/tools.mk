@@ -30,11 +30,19 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha256
 # folder with its inputs one level down.
 EQ_PART_DIR = $(abspath $(realpath $(BUILD)))/fmt_part/eqcheck
 
-$(BUILD)/fmt_part/equivalence_netlist.v: $(PART_GPLACE) tools/eqcheck_netlist.tcl
-	INPUT_DB=$< OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/eqcheck_netlist.log 2>&1 \
+$(BUILD)/fmt_part/equivalence_netlist.v.inputs: FORCE | $(PART_GPLACE)
+	$(call input_sums,$(PART_GPLACE) tools/eqcheck_netlist.tcl)
+
+$(BUILD)/fmt_part/equivalence_netlist.v: $(BUILD)/fmt_part/equivalence_netlist.v.inputs
+	INPUT_DB=$(PART_GPLACE) OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/eqcheck_netlist.log 2>&1 \
 	  || { tail -n 30 $(@D)/eqcheck_netlist.log; exit 1; }
 
-$(BUILD)/fmt_part/eqcheck/ref/ref.v: $(BUILD)/fmt_part/synth.v
+# The reference is read from the RTL. Its stamp stands outside ref/, which the step
+# clears first.
+$(BUILD)/fmt_part/eqcheck/ref.inputs: FORCE
+	$(call input_sums,$(RTL_LIST_fmt_part) $$(sed -e 's@//.*@@' $(RTL_LIST_fmt_part)),,$(SYNTH_VERSION) $(SLOW_LIBS),$(@D)/ref/ref.v)
+
+$(BUILD)/fmt_part/eqcheck/ref/ref.v: $(BUILD)/fmt_part/eqcheck/ref.inputs
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(GATESYN) ref --top fmt_part $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/findings.txt -o $@ -f $(RTL_LIST_fmt_part) > $(@D)/ref.log 2>&1 \
@@ -65,15 +73,21 @@ export CTS_SKEW_OPTION := -max_skew
 # both without the scan outputs; scan is held off, and the two clocks count apart
 EQ_ECO_DIR = $(abspath $(realpath $(BUILD)))/eco/fmt_top/eqcheck
 
-$(BUILD)/eco/fmt_top/equivalence_netlist.v: $(BUILD)/eco/fmt_top/12_eco.odb tools/eqcheck_netlist.tcl
-	INPUT_DB=$< OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/logs/eqcheck_netlist.log 2>&1 \
-	  || { tail -n 30 $(@D)/logs/eqcheck_netlist.log; exit 1; }
+$(BUILD)/eco/fmt_top/equivalence_netlist.v.inputs: FORCE | $(BUILD)/eco/fmt_top/12_eco.odb
+	$(call input_sums,$(BUILD)/eco/fmt_top/12_eco.odb tools/eqcheck_netlist.tcl)
 
-$(BUILD)/eco/fmt_top/eqcheck/ref/ref.v: $(BUILD)/eco/fmt_top/synth.v
+$(BUILD)/eco/fmt_top/equivalence_netlist.v: $(BUILD)/eco/fmt_top/equivalence_netlist.v.inputs
+	INPUT_DB=$(BUILD)/eco/fmt_top/12_eco.odb OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl \
+	  > $(@D)/logs/eqcheck_netlist.log 2>&1 || { tail -n 30 $(@D)/logs/eqcheck_netlist.log; exit 1; }
+
+$(BUILD)/eco/fmt_top/eqcheck/ref.inputs: FORCE | $(BUILD)/eco/fmt_top/synth.v $(BUILD)/fmt_part/synth.v
+	$(call input_sums,$(BUILD)/eco/fmt_top/synth.v $(BUILD)/fmt_part/synth.v,,$(SYNTH_VERSION) $(SLOW_LIBS),$(@D)/ref/ref.v)
+
+$(BUILD)/eco/fmt_top/eqcheck/ref/ref.v: $(BUILD)/eco/fmt_top/eqcheck/ref.inputs
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(GATESYN) ref --top fmt_top $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
-	  --findings $(@D)/findings.txt -o $@ $< $(BUILD)/fmt_part/synth.v > $(@D)/ref.log 2>&1 \
-	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+	  --findings $(@D)/findings.txt -o $@ $(BUILD)/eco/fmt_top/synth.v $(BUILD)/fmt_part/synth.v \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
 
 equiv-eco: $(BUILD)/eco/fmt_top/eqcheck/ref/ref.v $(BUILD)/eco/fmt_top/equivalence_netlist.v tools/eqcheck_eco.yaml
 	@rm -rf $(EQ_ECO_DIR)/net
