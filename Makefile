@@ -46,17 +46,31 @@ include eco/eco.mk
 include eco/eco2.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
-# the inputs stands beside the netlist and is replaced only when it differs.
+# the inputs stands beside the netlist and is replaced only when it differs. Sums are
+# worked out in a dry run too (+), so make -n shows only the steps that would run.
 $(BUILD)/%/synth.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(SYNTH_VERSION)' $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS); \
+	+@mkdir -p $(@D)
+	+@{ echo '$(SYNTH_VERSION)' $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS); \
 	  for file in tools/synth.tcl $(RTL_LIST_$*) $$(sed -e 's@//.*@@' $(RTL_LIST_$*)) \
 	    $(sort $(wildcard constraints/$*_*.sdc)); do \
 	    echo "$$file"; cat "$$file"; \
 	  done; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PRECIOUS: $(BUILD)/%/synth.sha256
+
+# The later steps rerun on content as well. Each target depends on a stamp, mostly
+# TARGET.inputs, with the sums of the files and settings that the step reads, and the
+# upstream build files are order-only prerequisites of the stamp, so they are built first.
+# A stamp's recipe is $(call input_sums,FILES,LEVEL ARRAYS,SETTINGS[,TARGET]): the files,
+# a level and those of its setting arrays that the step reads (levels apart by ;), the
+# settings on its command line, and the target where the stamp is named otherwise. Like
+# the sums above, it runs in a dry run too.
+input_sums = +@BUILD=$(BUILD) LEVEL_ARRAYS='$(2)' SETTINGS='$(subst ','\'',$(3))' \
+  scripts/input_sums.sh $@ $(or $(4),$(basename $@)) $(1)
+
+# A copy that is replaced only when its source differs
+copy_changed = @mkdir -p $(@D) && cmp -s $(1) $@ || cp -v $(1) $@
 
 synth-part: $(PART_SYNTH)
 synth-top: $(TOP_SYNTH)
