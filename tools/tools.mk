@@ -106,15 +106,21 @@ equiv-eco: $(BUILD)/eco/fmt_top/eqcheck/ref/ref.v $(BUILD)/eco/fmt_top/equivalen
 # resynthesized, on the same terms as release 1.1's
 EQ_ECO2_DIR = $(abspath $(realpath $(BUILD)))/eco2/fmt_top/eqcheck
 
-$(BUILD)/eco2/fmt_top/equivalence_netlist.v: $(BUILD)/eco2/fmt_top/13_eco.odb tools/eqcheck_netlist.tcl
-	INPUT_DB=$< OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $(@D)/logs/eqcheck_netlist.log 2>&1 \
-	  || { tail -n 30 $(@D)/logs/eqcheck_netlist.log; exit 1; }
+$(BUILD)/eco2/fmt_top/equivalence_netlist.v.inputs: FORCE | $(BUILD)/eco2/fmt_top/13_eco.odb
+	$(call input_sums,$(BUILD)/eco2/fmt_top/13_eco.odb tools/eqcheck_netlist.tcl)
 
-$(BUILD)/eco2/fmt_top/eqcheck/ref/ref.v: $(BUILD)/eco2/fmt_top/synth.v
+$(BUILD)/eco2/fmt_top/equivalence_netlist.v: $(BUILD)/eco2/fmt_top/equivalence_netlist.v.inputs
+	INPUT_DB=$(BUILD)/eco2/fmt_top/13_eco.odb OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl \
+	  > $(@D)/logs/eqcheck_netlist.log 2>&1 || { tail -n 30 $(@D)/logs/eqcheck_netlist.log; exit 1; }
+
+$(BUILD)/eco2/fmt_top/eqcheck/ref.inputs: FORCE | $(BUILD)/eco2/fmt_top/synth.v $(BUILD)/fmt_part/synth.v
+	$(call input_sums,$(BUILD)/eco2/fmt_top/synth.v $(BUILD)/fmt_part/synth.v,,$(SYNTH_VERSION) $(SLOW_LIBS),$(@D)/ref/ref.v)
+
+$(BUILD)/eco2/fmt_top/eqcheck/ref/ref.v: $(BUILD)/eco2/fmt_top/eqcheck/ref.inputs
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(GATESYN) ref --top fmt_top $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
-	  --findings $(@D)/findings.txt -o $@ $< $(BUILD)/fmt_part/synth.v > $(@D)/ref.log 2>&1 \
-	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+	  --findings $(@D)/findings.txt -o $@ $(BUILD)/eco2/fmt_top/synth.v $(BUILD)/fmt_part/synth.v \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
 
 # EQ_NETLIST picks the netlist: release 1.2's by default, or release 1.1's
 # ($(BUILD)/eco/fmt_top/equivalence_netlist.v), which must come out unequal
