@@ -11,7 +11,7 @@ ECO_LISTS = $(ECO_SRC)/part.f $(ECO_SRC)/top.f
 
 # The copy is made again when the content of a patch or of the released tree changes
 $(ECO_SRC)/.applied: FORCE
-	@scripts/patched_copy.sh $(ECO_SRC) $(ECO_PATCHES)
+	+@scripts/patched_copy.sh $(ECO_SRC) $(ECO_PATCHES)
 
 eco-src: $(ECO_SRC)/.applied
 

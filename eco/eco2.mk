@@ -10,7 +10,7 @@ ECO2_PATCHES := $(ECO_PATCHES) eco/rtl-1.2.patch $(wildcard eco/model-1.2.patch)
 ECO2_LISTS = $(ECO2_SRC)/part.f $(ECO2_SRC)/top.f
 
 $(ECO2_SRC)/.applied: FORCE
-	@scripts/patched_copy.sh $(ECO2_SRC) $(ECO2_PATCHES)
+	+@scripts/patched_copy.sh $(ECO2_SRC) $(ECO2_PATCHES)
 
 eco2-src: $(ECO2_SRC)/.applied
 
@@ -41,10 +41,10 @@ ECO2_STAGE_INPUTS := $(ECO_TOP)/12_eco.odb $(BUILD)/fmt_part/fmt_part.lef \
   $(BUILD)/fmt_part/fmt_part_slow.lib $(BUILD)/fmt_part/fmt_part_fast.lib
 
 $(ECO2_TOP)/13_eco.sum: FORCE | $(ECO2_STAGE_INPUTS)
-	@mkdir -p $(@D)
-	@{ echo '$(PNR_VERSION)'; cat $(ECO2_STAGE_FILES); md5sum $(ECO2_STAGE_INPUTS) | cut -d' ' -f1; } \
+	+@mkdir -p $(@D)
+	+@{ echo '$(PNR_VERSION)'; cat $(ECO2_STAGE_FILES); md5sum $(ECO2_STAGE_INPUTS) | cut -d' ' -f1; } \
 	  | md5sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO2_TOP)/13_eco.odb: $(ECO2_TOP)/13_eco.sum | $(ECO2_STAGE_INPUTS)
 	$(if $(PNR),,$(error PNR is not set; tools/tools.mk sets it))
@@ -78,9 +78,13 @@ eco2-%: eco2-layout
 
 # The core reset's shortest paths to the STICKY view at the edge that asserts it, at both
 # corners with the ECO's extraction (a report for the run record, not a pass or fail)
-$(ECO2_TOP)/sticky_reset_paths.rpt: $(ECO2_TOP)/13_eco.odb sta/sticky_reset_paths.tcl
+$(ECO2_TOP)/sticky_reset_paths.rpt.inputs: FORCE | $(ECO2_TOP)/13_eco.odb
+	$(call input_sums,$(ECO2_TOP)/13_eco.odb $(ECO2_TOP)/final.spef sta/sticky_reset_paths.tcl flow/setup.tcl \
+	  flow/kit.tcl flow/timing.tcl $(fmt_top_SDC),fmt_top design)
+
+$(ECO2_TOP)/sticky_reset_paths.rpt: $(ECO2_TOP)/sticky_reset_paths.rpt.inputs
 	@LEVEL=fmt_top RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$(fmt_top_SDC) CORNERS="slow fast" INPUT_DB=$< SPEF=$(ECO2_TOP)/final.spef \
+	  SDC_FILE=$(fmt_top_SDC) CORNERS="slow fast" INPUT_DB=$(ECO2_TOP)/13_eco.odb SPEF=$(ECO2_TOP)/final.spef \
 	  $(PNR) sta/sticky_reset_paths.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	@grep -v '^\[INFO' $@.log > $@
 	@grep -E 'slack|Corner' $@
@@ -92,12 +96,10 @@ eco2-reset-paths: $(ECO2_TOP)/sticky_reset_paths.rpt
 ECO2_WINDOW := 700 860 920 1030
 ECO2_NETS := eco_sticky_load_out|_01372_|_03156_|u_axi_regs[.]start_pulse|net3328
 
-$(ECO2_TOP)/change.png: $(ECO2_TOP)/13_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
-	@LEVEL=fmt_top PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $<).def $@ 1400 routed "$(ECO2_WINDOW)" '$(ECO2_NETS)'
+$(eval $(call layout_picture,$(ECO2_TOP)/change.png,fmt_top,$(ECO2_TOP)/13_eco.odb,1400,routed,$(ECO2_WINDOW),$(ECO2_NETS)))
 
-runs/fmt_top_eco2-change.png: $(ECO2_TOP)/change.png
-	cp $< $@
+runs/fmt_top_eco2-change.png: FORCE | $(ECO2_TOP)/change.png
+	$(call copy_changed,$(ECO2_TOP)/change.png)
 
 # The hand-off of release 1.2: its top with the partition of release 1.0.1, and the
 # verdicts of all four configurations
