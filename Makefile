@@ -84,14 +84,23 @@ FORCE:
 # levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2
+# The function checks of the four configurations run beside the layout, three jobs at a time
+CI_PARALLEL ?= 3
+CI_SIGNOFF_JOBS ?= 4
 
-ci: ci-function ci-layout ci-early
+ci:
+	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	  $(foreach config,$(CI_CONFIGS),ci-function-$(config)) ci-layout
+	$(MAKE) --no-print-directory ci-early
 
-ci-function: eco-src eco2-src
-	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_part
-	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top
-	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top_eco
-	signoff run signoff/fmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_fmt_top_eco2
+ci-function: $(foreach config,$(CI_CONFIGS),ci-function-$(config))
+
+ci-function-%: eco-src eco2-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$* \
+	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff/ci_$*.log; \
+	  [ $$status -eq 0 ] || cat $(BUILD)/signoff/ci_$*.log; exit $$status
 
 ci-layout:
 	$(MAKE) gplace-part
@@ -102,7 +111,7 @@ ci-early: ci-layout
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_top/6_gplace.def --out $(BUILD)/signoff/early_fmt_top
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-layout ci-early $(foreach config,$(CI_CONFIGS),ci-function-$(config))
 
 # Views of both levels and the hand-off folder
 include flow/handoff.mk
