@@ -1,6 +1,8 @@
 Release 1.2 testbench: the model keeps STICKY through a core reset, and the runs sticky_reset
 and sticky_axi_reset read it after core resets on both axi_phase alignments, refused STARTs,
-an accepted START and an AXI reset. test_mode_reset reads it after its refused START.
+an accepted START and an AXI reset. test_mode_reset reads it after its refused START, and
+reset_core writes a timing set whose handshake is the first clk_axi edge after the core
+reset pin rises.
 
 --- a/tb/fmt_bench_pkg.sv
 +++ b/tb/fmt_bench_pkg.sv
@@ -56,7 +58,47 @@ an accepted START and an AXI reset. test_mode_reset reads it after its refused S
    // First-slice latency from the START, resolved once the outputs have chosen a guess
    task automatic check_start_latency();
      int delay;
-@@ -2795,6 +2807,7 @@
+@@ -1951,6 +1963,7 @@
+   // Core reset alone, in mid-traffic
+   task automatic test_reset_core();
+     logic [31:0] value;
++    logic [63:0] set;
+     logic [95:0] vectors[$];
+     logic [1:0] response;
+     bit aborted;
+@@ -2045,6 +2058,31 @@
+     check_set(1, 7);
+     check_set(3, 5);
+     expect_error_bits();
++
++    // A timing-set write whose handshake is the first clk_axi edge after the reset pin
++    // rises. The reset is still in its synchronizer when the bridge sees the command, and
++    // the write must be carried out all the same.
++    set = timing_set(1, 9, 3, 7, 4, 12, 1, 2, 3, 4, 5, 6, FORMAT_RZ);
++    write_register(REG_TSM_WDATA_LO, set[31:0]);
++    write_register(REG_TSM_WDATA_HI, set[63:32]);
++    write_register(REG_TSM_ADDR, 32'h0000_0209);
++    @(negedge clk_core);
++    rst_core_n = 1'b0;
++    wait_cycles(6);
++    axi_steady = 1'b1;
++    fork
++      write_register(REG_TSM_COMMAND, 32'h1);
++      begin
++        do @(negedge clk_core);
++        while (!(axi_phase && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready));
++        rst_core_n = 1'b1;
++      end
++    join
++    axi_steady = 1'b0;
++    set_image[2][9] = set;
++    set_known[2][9] = 1'b1;
++    check_set(2, 9);
++    expect_error_bits();
+     run_pattern(16, 0, 99, 1, 8'hFF);
+     check_register_image();
+   endtask
+@@ -2795,6 +2833,7 @@
      wait_cycles(40);
      expect_error_bits();
      expect_register(REG_STATUS, 32'h0);
@@ -64,7 +106,7 @@ an accepted START and an AXI reset. test_mode_reset reads it after its refused S
      clear_errors();
  
      // end of scan: both resets pulsed while test mode is set, run settings written, test
-@@ -2818,6 +2831,129 @@
+@@ -2818,6 +2857,129 @@
      check_register_image();
    endtask
  
@@ -194,7 +236,7 @@ an accepted START and an AXI reset. test_mode_reset reads it after its refused S
    // Main
    initial begin
      errors = 0;
-@@ -2988,9 +3124,25 @@
+@@ -2988,9 +3150,25 @@
  
    initial begin
      wait (bench_started);
