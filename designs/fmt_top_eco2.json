@@ -81,9 +81,7 @@
       "+test=reset_tap",
       "+test=bist",
       "+test=test_mode",
-      "+test=test_mode_reset",
-      "+test=sticky_reset",
-      "+test=sticky_axi_reset"
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,10 @@
-Release 1.2 testbench: the model keeps STICKY through a core reset, and the runs sticky_reset
-and sticky_axi_reset read it after core resets on both axi_phase alignments, refused STARTs,
-an accepted START and an AXI reset. test_mode_reset reads it after its refused START, and
-reset_core writes a timing set whose handshake is the first clk_axi edge after the core
-reset pin rises.
+Release 1.2 testbench: the model keeps STICKY through a core reset. The run reset_core goes
+on with the STICKY cases (core resets at four cycle offsets in functional mode and on both
+axi_phase alignments in test mode, STARTs refused in test mode and during BIST, then an
+accepted START), reset_axi with an AXI reset during the freeze, and test_mode_reset reads
+STICKY after its refused START. reset_core also writes a timing set whose handshake is the
+first clk_axi edge after the core reset pin rises. The sign-off command allows twelve
+runs, so the cases join the reset runs rather than runs of their own.
 
 --- a/tb/fmt_bench_pkg.sv
 +++ b/tb/fmt_bench_pkg.sv
@@ -236,30 +238,19 @@ reset pin rises.
    // Main
    initial begin
      errors = 0;
-@@ -2988,9 +3150,25 @@
- 
-   initial begin
+@@ -2942,6 +3104,7 @@
      wait (bench_started);
-+    if (test_name == "sticky_reset") begin
+     if (test_name == "reset_core") begin
+       test_reset_core();
 +      test_sticky_reset();
-+      end_of_test();
-+    end
-+  end
-+
-+  initial begin
-+    wait (bench_started);
-+    if (test_name == "sticky_axi_reset") begin
+       end_of_test();
+     end
+   end
+@@ -2950,6 +3113,7 @@
+     wait (bench_started);
+     if (test_name == "reset_axi") begin
+       test_reset_axi();
 +      test_sticky_axi_reset();
-+      end_of_test();
-+    end
-+  end
-+
-+  initial begin
-+    wait (bench_started);
-     case (test_name)
-       "workload", "two_partitions", "idle", "control", "edges", "random", "reset_core", "reset_axi",
--      "reset_tap", "bist", "test_mode", "test_mode_reset": ;
-+      "reset_tap", "bist", "test_mode", "test_mode_reset", "sticky_reset", "sticky_axi_reset": ;
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         finish_bench();
+       end_of_test();
+     end
+   end
