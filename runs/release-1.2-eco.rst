@@ -1,6 +1,79 @@
 Release 1.2: STICKY kept through a core reset and a refused START, as an ECO of release 1.1's routed top
 ========================================================================================================
 
+Cause
+-----
+
+Release 1.1's bench found the second fault and reading the RTL found the first. Both are
+in the freeze of the STICKY view in ``axi_regs``, which keeps the last run's bits after a
+core reset has cleared the channels and the sequencer's sticky mask.
+
+* The freeze flag sets at the first clk_core edge at which the core reset is low, one
+  edge after the mask has cleared. The reset synchronizer's output falls just after an
+  edge E0, so the view sees the cleared bus in the cycle from E0 to E1, and if that cycle
+  has ``axi_phase`` low the view loads 0 at E1, the same edge at which the flag sets. On
+  one of the two alignments a plain core reset therefore loses the bits. Release 1.1's
+  bench asserts the core reset at one alignment only, and passes.
+* The freeze ends on any START pulse. A START refused after a core reset, during BIST (as
+  in release 1.0.1) or in test mode (release 1.1), lets the view load the cleared
+  channels, and STICKY reads 0.
+
+With the bench of release 1.2 on release 1.1's RTL (a scratch copy with 1.1's patches
+and 1.2's model and bench patches, not 1.2's RTL patch; sign-off command ``--only bench``,
+run ``r11_bench``), these reads fail, each with STICKY at 0 against the model's bits:
+
+=============== ======================================================================== ==========
+run             read                                                                     cycle
+=============== ======================================================================== ==========
+reset_core      after a functional core reset asserted with ``axi_phase`` 1              7218
+reset_core      the same at the next offset with ``axi_phase`` 1                         7600
+reset_core      after a core reset in test mode asserted with ``axi_phase`` 0            8020
+reset_core      after a START refused in test mode, and after leaving test mode          8360, 8408
+reset_core      after a START refused during BIST, and after the BIST abort              8788, 9018
+reset_axi       after a functional core reset with ``axi_phase`` 1, before the AXI reset 6600
+test_mode_reset after the START refused in test mode after a core reset                  977
+=============== ======================================================================== ==========
+
+The reads after resets asserted with ``axi_phase`` 0 in functional mode and 1 in test
+mode, around the accepted START, and after the AXI reset pass on release 1.1 too. The
+runs are ordered so that each refused-START read follows a read that still held the
+bits, so each failure has one cause.
+
+The patch
+---------
+
+``eco/rtl-1.2.patch``, ``eco/model-1.2.patch`` and ``eco/bench-1.2.patch`` go onto a copy
+of their own (``make eco2-src``, ``build/eco2/src``) after release 1.1's three patches.
+Release 1.1's copy, design file, reference netlist, build root and configuration are
+untouched, and the tree's ``rtl/``, ``model/`` and ``tb/`` stay as released.
+
+* ``sequencer`` exports its accept term as ``start_accepted`` (START while stopped, no
+  AXI reset, no BIST, no test mode), wired in ``fmt_top``.
+* ``axi_regs`` clears the freeze only on ``start_accepted``, and does not load the view
+  while the core reset is low. We chose to hold the load by the reset rather than move
+  the flag into the core reset's domain, since that keeps every register and scan chain
+  as it is and the hold is one gate.
+* The model keeps STICKY from a core reset until an accepted START or an AXI reset. The
+  bench adds the cases of the next sections to the runs ``reset_core``, ``reset_axi``
+  and ``test_mode_reset``. The sign-off command allows twelve runs, and release 1.1
+  has twelve, so the cases join those runs rather than runs of their own.
+
+Why the load and the clear cannot race in functional mode: the synchronizer has no
+asynchronous clear, so the mask's registers and the load's hold both change after E0,
+from one net, on paths that timing covers. At E1 and later the reset holds the load, and
+after it the flag. At E0 itself the view must still take the pre-reset bus, so every
+path from the synchronizer's last stage to the view's D pins must arrive after the hold
+window. ``make eco2-reset-paths`` (``sta/sticky_reset_paths.tcl``) times those paths on
+the ECO's extraction with the clear arcs enabled, which timing otherwise stops at. The
+shortest, both at the fast corner::
+
+  through eco_sticky_load (the load's hold)               slack 0.982 ns (MET)
+  through u_sequencer.channel_en[7] RESET_B (the clear)   slack 0.864 ns (MET)
+
+In test mode the reset comes from its pin, and both follow the pin without a clock. The
+bench changes the pin away from the clock's rising edge, as a tester does, and checks
+both alignments.
+
 The gate-level patch
 --------------------
 
@@ -38,3 +111,49 @@ one load of ``eco_start_hold``, START's one logic pin whose cone holds only the 
 the freeze's one inverted pin whose cone holds only the view, and the core reset as the
 freeze cell's input whose source is the core reset synchronizer. It stops if any pin's
 logic also reaches other registers, or if a polarity differs from the plan.
+
+The ECO
+-------
+
+``make eco2-route`` ran the stage on release 1.1's routed top in about 9 seconds::
+
+  func_eco2: 13258 start cells locked
+  func_eco2: accept term _01372_ (inverse _01368_ from _05358_)
+  func_eco2: core reset copy net3328 from u_clock_reset.u_core_reset.u_reset_mux.u_cell
+  func_eco2: _08391_/A1 now on _01372_, was u_axi_regs.start_pulse
+  func_eco2: eco_sticky_load sg13g2_and2_1 at (803.04, 945.00) drives _07147_/B, was _03156_
+  func_eco2: 2 fillers removed for the new gate
+  func_eco2: 5 nets to route: _01372_, _03156_, u_axi_regs.start_pulse, net3328, eco_sticky_load_out
+  func_eco2: 0 antenna violations
+  func_eco2: 0 wiring faults
+  timing: 13_eco WNS 0.865 ns, TNS 0.000 ns, hold 0.156 ns
+
+The queries found exactly the pins of the stated patch. The router closed the five nets
+in three passes (1, 0, 0 violations). The sign-off command's ``frozen`` check reads the
+change as 1 cell added, none removed, resized or moved, and 6 nets rerouted: the five
+touched ones and ``net3148``, a copy of the scan enable beside them that the router
+moved. Goals 6, 0, 0, 0 and 12 (committed before the stage ran) are met. ``[frozen]``
+kept ports, pins, pin order, outline, placement and the clock tree with 0 changes each and
+no exception::
+
+  PASS  frozen       6 of 6 items passed
+        pass ports: 0 changes
+        pass pins: 0 changes
+        pass pin_order: 0 changes
+        pass outline: 0 changes
+        pass placement: 0 changes
+        pass clock_tree: 0 changes
+  figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
+
+The change is not metal-only. The release half is a reconnection, but no net carries the
+freeze and the core reset together, so the hold of the view's load needs the AND gate.
+
+Equivalence: ``make equiv-eco2`` proves the ECO's netlist equal to the twice-patched RTL
+as resynthesized (``Verdict: EQUIVALENT (exit 0)``, scan held off). The same job on
+release 1.1's netlist (``make equiv-eco2 EQ_NETLIST=build/eco/fmt_top/equivalence_netlist.v``)
+ends ``Verdict: NOT-EQUIVALENT (exit 1)``. The sign-off command's ``equiv`` with
+``files.synth`` at the resynthesized netlist passes 6 of 6, and ``rtl`` 6 of 6.
+
+.. image:: fmt_top_eco2-change.png
+   :width: 600
+   :alt: The new AND gate beside the view's load logic, with the five touched nets in red

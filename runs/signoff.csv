@@ -56,3 +56,24 @@ fmt_top_eco,setup_slack_ns,0.408612
 fmt_top_eco,synth_cells,5485
 fmt_top_eco,timed_endpoints,18253
 fmt_top_eco,wire_length_um,1.61482e+06
+fmt_top_eco2,bench_idle_end_ns,33054.9
+fmt_top_eco2,bench_idle_start_ns,928.1
+fmt_top_eco2,bench_mvectors_per_s,137.51
+fmt_top_eco2,bench_two_partitions_end_ns,36120
+fmt_top_eco2,bench_two_partitions_mvectors_per_s,137.51
+fmt_top_eco2,bench_two_partitions_start_ns,32396.8
+fmt_top_eco2,bench_workload_end_ns,64175.4
+fmt_top_eco2,bench_workload_start_ns,60452.1
+fmt_top_eco2,cell_area_um2,193823
+fmt_top_eco2,core_area_um2,7.23692e+06
+fmt_top_eco2,die_area_um2,7.31555e+06
+fmt_top_eco2,excepted_endpoints,3178
+fmt_top_eco2,exceptions,11
+fmt_top_eco2,hold_slack_ns,0.116255
+fmt_top_eco2,max_delays_ns,47.272
+fmt_top_eco2,period_ns,7.272
+fmt_top_eco2,power_mw,217.541
+fmt_top_eco2,setup_slack_ns,0.408612
+fmt_top_eco2,synth_cells,5487
+fmt_top_eco2,timed_endpoints,18253
+fmt_top_eco2,wire_length_um,1.61494e+06
