@@ -4,12 +4,13 @@ The three known risks on the final layout
 The plan named three risks: root-level gate enables that cross the spine to gates whose
 clock arrives early, the mask shift that fans out beside the SRAM strips, and the 144
 outputs that leave each partition off one edge. They are measured here on the layout of
-release 1.1. Its top is the functional ECO that main builds at commit 2269165 from
-release 1.0.1's routed top (a714742), which adds three gates and routes the touched nets
-again with no cell moved. Its partition is that of release 1.0.1, unchanged since 1.0.
-We ran ``make risks`` (``scripts/handoff/risks.tcl``) in the ECO's build root, which is
-the last step of ``make eco-risks``. The script times both levels with the sign-off
-corners' parasitics of the routed databases (``12_eco`` at the top), setup at the slow
+release 1.2. Its top is the functional ECO (``13_eco``) that main builds at commit 770d6ef
+from release 1.1's routed top, which is itself the ECO of release 1.0.1's routed top
+(a714742). Release 1.1 added three gates and release 1.2 one more, with no cell moved.
+Its partition is that of release 1.0.1, unchanged since 1.0. We ran ``make risks``
+(``scripts/handoff/risks.tcl``) in release 1.2's build root, as ``make eco2-risks``. The
+script times both levels with the sign-off corners' parasitics of the routed databases,
+setup at the slow
 corner and hold at the fast one. None of the three limits the design.
 
 Root-level gate enables
@@ -84,7 +85,7 @@ launching registers against the mean     -0.034 to +0.043 ns (slow), limit 0.5 n
 
 At the top the 576 ``ser_`` ports leave the die's south edge on Metal4 below their
 partitions, from x = 810.24 to 4,604.64 um, with at least 2.115 ns of setup
-(``ser_enable_rise[14]``, from ``u_part1``) and 0.288 ns of hold (``ser_drive_rise[21]``,
+(``ser_enable_rise[14]``, from ``u_part1``) and 0.287 ns of hold (``ser_drive_rise[21]``,
 from ``u_part2``). The window is narrower than the 415 um of the plan, because the
 pins are packed at two tracks beside the output registers, and it leaves gaps of up to
 28.8 um where the output stage's register groups end.
@@ -96,21 +97,23 @@ The previous record measured release 1.0's layout (commit 287e19e). The partitio
 figures are unchanged to the last digit. At the top the root gates and their flops
 stand elsewhere, because release 1.0.1 placed and routed the top again with the core
 raised one row and a second TopMetal1 pair in each channel. The same script on release
-1.0.1's routed top gives the figures above within 0.008 ns (the BIST gate's setup, 5.718
-against 5.710 ns), with the same positions and the same mask-output paths, so the ECO
-itself changed none of the three risks.
+1.0.1's routed top gives release 1.1's figures within 0.008 ns (the BIST gate's setup,
+5.718 against 5.710 ns), with the same positions and the same mask-output paths. On
+release 1.2's layout every figure of the script equals release 1.1's but one: the worst
+``ser_`` hold at the top is 0.287 ns against 0.288 ns, on the same path. Neither ECO
+changed any of the three risks.
 
-=================================== ================== ==================
-worst figure                        1.0 (287e19e)      1.1 (2269165)
-=================================== ================== ==================
-enable setup at a root gate         3.233 ns           3.398 ns
-enable hold at a root gate          0.266 ns           0.281 ns
-request setup across the spine      3.595 ns           3.338 ns
-request hold across the spine       0.187 ns           0.180 ns
-enable flop farthest from its gate  442.8 um           616.1 um
-top ``ser_`` setup, slow            2.165 ns           2.115 ns
-top ``ser_`` hold, fast             0.295 ns           0.288 ns
-=================================== ================== ==================
+=================================== ================== ================== ==================
+worst figure                        1.0 (287e19e)      1.1 (2269165)      1.2 (770d6ef)
+=================================== ================== ================== ==================
+enable setup at a root gate         3.233 ns           3.398 ns           3.398 ns
+enable hold at a root gate          0.266 ns           0.281 ns           0.281 ns
+request setup across the spine      3.595 ns           3.338 ns           3.338 ns
+request hold across the spine       0.187 ns           0.180 ns           0.180 ns
+enable flop farthest from its gate  442.8 um           616.1 um           616.1 um
+top ``ser_`` setup, slow            2.165 ns           2.115 ns           2.115 ns
+top ``ser_`` hold, fast             0.295 ns           0.288 ns           0.287 ns
+=================================== ================== ================== ==================
 
 Partition 0's and 1's partition gates, whose flops stood about 100 um away in 1.0, now
 have them within 18 um. The loop buffer's flop moved farther from its gate, and every
@@ -121,5 +124,6 @@ Not covered
 
 Usage counts global routing only, and the detailed router's own crowding is not
 measured beyond its violation count (zero). The risks read the routed database and
-parasitics that the ECO's GDS, views and own checks were made from. They were not
-repeated in a release run.
+parasitics that release 1.2's GDS, views and own checks were made from (``build/eco2``
+of the working build at 770d6ef, whose ECO stage gave the same layout as the release
+run). They were not repeated in a release run.
