@@ -90,13 +90,15 @@ CI_PARALLEL ?= 3
 CI_SIGNOFF_JOBS ?= 4
 
 ci:
-	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
-	  $(foreach config,$(CI_CONFIGS),ci-function-$(config)) ci-layout
+	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $(CI_FUNCTION_TARGETS) ci-layout
 	$(MAKE) --no-print-directory ci-early
 
-ci-function: $(foreach config,$(CI_CONFIGS),ci-function-$(config))
+CI_FUNCTION_TARGETS := $(foreach config,$(CI_CONFIGS),ci-function-$(config))
 
-ci-function-%: eco-src eco2-src
+ci-function: $(CI_FUNCTION_TARGETS)
+
+# A static pattern rule, since make looks for no implicit rule for a phony target
+$(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$* \
 	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff/ci_$*.log; \
@@ -111,7 +113,7 @@ ci-early: ci-layout
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_top/6_gplace.def --out $(BUILD)/signoff/early_fmt_top
 
-.PHONY: ci ci-function ci-layout ci-early $(foreach config,$(CI_CONFIGS),ci-function-$(config))
+.PHONY: ci ci-function ci-layout ci-early $(CI_FUNCTION_TARGETS)
 
 # Views of both levels and the hand-off folder
 include flow/handoff.mk
