@@ -255,12 +255,13 @@ A core reset clears the channels' bits, but STICKY keeps the bits of the last ru
 the reset until the next accepted START. In functional mode this holds on either
 ``axi_phase`` alignment and whatever core cycle the reset pin falls in. It holds after the
 reset has been released and through any number of STARTs refused in the meantime (during
-BIST or in test mode). A START that
-reaches the core while the core reset is asserted leaves STICKY as it is, because the
-reset has priority. An AXI reset in that time clears STICKY to 0, and STICKY then follows
-the channels, which the core reset has cleared, so it reads 0 until a run sets bits. In
-test mode the core reset acts from its pin, and STICKY is kept under the condition given
-in "Test mode".
+BIST or in test mode). A START that reaches the core while the core reset is asserted
+leaves STICKY as it is, because the reset has priority. An AXI reset in that time clears
+STICKY to 0, and STICKY then follows the channels, which the core reset has cleared, so
+it reads 0 until a run sets bits. An AXI reset without a core reset clears STICKY only
+while it lasts: the channels keep their bits, and STICKY shows them again once it ends.
+In test mode the core reset acts from its pin, and STICKY is kept under the condition
+given in "Test mode".
 
 This is the behaviour of release 1.2. In releases 1.0.1 and 1.1 a START refused after a
 core reset makes STICKY read 0, and on one of the two ``axi_phase`` alignments a core
