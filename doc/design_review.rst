@@ -281,10 +281,11 @@ Both findings were checked against the RTL, and release 1.2 carries the fix.
        the sequencer's accept term (``start_accepted``) ends the freeze, so a refused
        START leaves it on. The hold needs one gate, so the ECO keeps placement but is
        not metal-only.
-     - sticky_reset (core reset at four consecutive cycle offsets in functional mode
-       and on both alignments in test mode, STICKY read after each) and fault
-       eco2_view_load_not_held_in_core_reset of ``signoff/fmt_top_eco2.toml``. For the
-       freeze's end: sticky_reset, test_mode_reset and fault
+     - run reset_core of the twice-patched bench (core reset at four consecutive cycle
+       offsets in functional mode and on both alignments in test mode, STICKY read
+       after each) and fault eco2_view_load_not_held_in_core_reset of
+       ``signoff/fmt_top_eco2.toml``. For the freeze's end: runs reset_core (STARTs
+       refused in test mode and during BIST) and test_mode_reset, and fault
        eco2_freeze_released_by_any_start
    * - S2
      - high
