@@ -1,15 +1,17 @@
 Power and IR drop of the full, idle and two-partition runs
 ==========================================================
 
-These are the hand-off figures for power and static IR drop of release 1.1. Its top is
-the functional ECO that main builds at commit 2269165 from release 1.0.1's routed top
-(a714742), with three gates added and no cell moved, and its partition is that of
-release 1.0.1. The testbench's ``workload``, ``idle`` and ``two_partitions`` runs were
-simulated with the patched bench on the ECO's final netlists (``make eco-activity``),
-and ``make eco-check-power`` and ``make eco-check-ir`` ran the project's own power and
-IR checks in the ECO's build root. They read each run's activity in its window with the
+These are the hand-off figures for power and static IR drop of release 1.2. Its top is
+the functional ECO (``13_eco``) that the release run built at commit 770d6ef from release
+1.1's routed top, itself the ECO of release 1.0.1's routed top (a714742); the two ECOs
+add four gates and move no cell, and the partition is that of release 1.0.1. The
+testbench's ``workload``, ``idle`` and ``two_partitions`` runs were simulated with the
+twice-patched bench on release 1.2's final netlists (``make eco2-activity``), and the
+release run's own checks (``make eco2-check-power`` and ``make eco2-check-ir`` among
+them) ran the project's power and IR checks in release 1.2's build root. They read each
+run's activity in its window with the
 parasitics of the typical corner (``typ_1p20V_25C``, 1.2 V, 25 C), and the IR check reads
-the top's ``12_eco`` layout and the partition's ``11_eco`` layout. The power analysis is
+the top's ``13_eco`` layout and the partition's ``11_eco`` layout. The power analysis is
 flat, so the top's rows are its own cells and SRAMs, and each partition's rows are that
 instance's. The SRAM figures rest on the kit's Liberty power tables and are estimates.
 
@@ -30,7 +32,7 @@ idle             whole block   1.699    2.536    0.002    4.236    4.235
 idle             top alone     1.685    2.535    0.000    4.220    4.220
 idle             one partition 0.003    0.000    0.000    0.004    0.004
 two partitions   whole block   49.158   15.102   31.727   95.988   64.261
-two partitions   top alone     4.180    4.065    5.012    13.256   8.245
+two partitions   top alone     4.179    4.065    5.012    13.256   8.245
 two partitions   enabled part. 22.609   5.518    13.357   41.484   28.127
 ================ ============= ======== ======== ======== ======== ============
 
@@ -50,8 +52,9 @@ The top's AXI and TAP registers stay clocked, which is most of the idle power. W
 channels 0 to 3 enabled, partitions 0 and 1 run at full load and the top reads one of its
 two loop-buffer SRAMs (5 of 20 enables high).
 
-The ECO adds 0.001 mW to the full-load figure of release 1.0.1's top
-(188.136 mW), and every other row equals 1.0.1's within 0.001 mW. Against release 1.0's
+Every row equals release 1.1's within 0.001 mW (the release 1.2 gate draws less than
+that), and release 1.1's ECO added 0.001 mW to the full-load figure of release 1.0.1's
+top (188.136 mW). Against release 1.0's
 layout (commit 287e19e), full load rose by 0.148 mW, in the top's logic, where release
 1.0.1 added repair buffers. Idle fell by 0.119 mW, in the top's clock network, whose tree
 1.0.1 built again.
@@ -104,14 +107,14 @@ both levels at 1.25x, two     0.761%    0.737%    2% limit     pass
 both levels at 1.25x, idle    0.054%    0.051%    2% limit     pass
 ============================= ========= ========= ============ ============
 
-Every IR figure equals release 1.0.1's to the microvolt, because the ECO leaves the grid
-and every cell in place and changes the power by 0.001 mW. The previous record measured
+Every IR figure equals releases 1.0.1's and 1.1's to the microvolt, because neither ECO
+moves the grid or any cell and together they change the power by 0.001 mW. The previous record measured
 release 1.0's layout (commit 287e19e), and its top figures took cell pins only. The
 record "Release 1.0.1: the top's south edge and its IR feed" (section "IR drop at the
 top") gives that layout with today's check, so the three can be compared:
 
 =========================== ================= ================= =================
-figure, VDD / VSS           1.0 as recorded   1.0, today's      1.1
+figure, VDD / VSS           1.0 as recorded   1.0, today's      1.1 and 1.2
                                               check
 =========================== ================= ================= =================
 top, full load, 1x          0.479 / 0.499%    0.755 / 0.731%    0.662 / 0.652%
@@ -127,14 +130,15 @@ The sign-off command's own ir check takes the worst node of the grid with each
 partition drawing its sign-off power at its pins. On release 1.0.1 it read 0.787% at
 ``u_part0``'s pins against the top's 0.9% and 0.105% in the partition against 0.5%, so
 0.893% over both levels and 1.116% at 1.25 times. The ir step of a sign-off run of the
-ECO's top (``fmt_top_eco``) read the same node and the same 9.448 mV on VDD and
-9.440 mV on VSS. The top's figure is the tighter reading and keeps 0.113 points of its
-share. It is the figure to watch if full-load power grows.
+ECO tops (``fmt_top_eco`` and ``fmt_top_eco2``, release run at 770d6ef) read the same
+node and the same 9.448 mV on VDD and 9.440 mV on VSS. The top's figure is the tighter
+reading and keeps 0.113 points of its share. It is the figure to watch if full-load
+power grows. The same run's power check reads 217.541 mW for release 1.2's top and
+48.431 mW for the partition.
 
 What was not run
 ----------------
 
 The activity runs are zero-delay, so glitch power is not counted, and they use the
 project's own untimed SRAM models. No dynamic (vectored) IR drop or electromigration
-analysis was run. The sign-off command's power reading of the ECO's top is not given
-here, because no finished sign-off run of it was at hand.
+analysis was run.

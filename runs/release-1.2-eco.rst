@@ -157,3 +157,134 @@ ends ``Verdict: NOT-EQUIVALENT (exit 1)``. The sign-off command's ``equiv`` with
 .. image:: fmt_top_eco2-change.png
    :width: 600
    :alt: The new AND gate beside the view's load logic, with the five touched nets in red
+
+The testbench
+-------------
+
+All twelve runs pass on the twice-patched copy (sign-off ``bench`` 16 of 16), and the
+STICKY cases pass with seeds 2 to 7 as well. Coverage of the twice-patched RTL is 99.55%
+of lines and 99.35% of branches. The new cases, and how release 1.1's RTL does on them
+(the table under "Cause" gives the failing cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - release 1.2
+     - release 1.1's RTL
+   * - a run with sticky bits before each core reset, the reset asserted at four
+       consecutive cycle offsets in functional mode, STICKY read after each (reset_core)
+     - pass
+     - fails at the two offsets with ``axi_phase`` 1 at assertion
+   * - the same on both ``axi_phase`` alignments in test mode (reset_core)
+     - pass
+     - fails on the alignment with ``axi_phase`` 0
+   * - after a core reset, a START refused in test mode, STICKY read after it and after
+       leaving test mode (reset_core)
+     - pass
+     - fails: STICKY 0
+   * - after a new run and core reset, a START refused during BIST, STICKY read after it
+       and after the BIST abort (reset_core)
+     - pass
+     - fails: STICKY 0
+   * - an accepted START: STICKY 0 before the new run sets bits, the new bits after it
+       (reset_core)
+     - pass
+     - passes
+   * - a timing-set write whose handshake is the first clk_axi edge after the core
+       reset pin rises, carried out (reset_core)
+     - pass
+     - passes (added for a mutant)
+   * - core reset, then an AXI reset during the freeze: STICKY 0, then the next run's
+       bits (reset_axi)
+     - pass
+     - fails at the core reset's read (offset 0), passes after the AXI reset
+   * - STICKY after the START refused in test mode after a core reset (test_mode_reset)
+     - pass
+     - fails: STICKY 0
+
+The sign-off command allows twelve runs and release 1.1 has twelve, so the cases go on
+in ``reset_core``, ``reset_axi`` and ``test_mode_reset``. Both faults of the configuration
+are caught (release run)::
+
+  eco2_freeze_released_by_any_start | caught by bench:run/test=reset_core: ... ERROR at cycle 8360 (68530456): STICKY reads 00000000, model 0000f000
+  eco2_view_load_not_held_in_core_reset | caught by bench:run/test=reset_core: ... ERROR at cycle 7218 (52485660): STICKY reads 00000000, model 0000ff00
+
+The mutation check ran on the twice-patched copy with the first bench patch: 26 of 30
+(all) and 18 of 20 (control). It ran after the ECO stage had been scripted and run, not
+before as planned, because the stage was written from the RTL patch while the bench patch
+was in work; its result changed neither the RTL patch nor the stage. Its one new
+survivor was in
+``axi_regs``: the test of the timing-set bridge's reset wait inverted, so that a command
+which meets the tail of a core reset is aborted at once. The ``reset_core`` case above
+catches it. The release run reads 26 of 30 (86.7%, bar 85%) and 19 of 20 (95%, bar 70%).
+The survivors date from release 1.0.1 and none is in ``axi_regs``: ``channel``'s read
+start stuck at 1, ``bist_collar``'s fail term stuck at 0, ``root_gate``'s local enable
+never reset and a clock gate's test enable stuck at 1 (all), and ``mbist_ctrl``'s quiet
+count (control).
+
+Before and after
+----------------
+
+Sign-off figures of release 1.1's top (``fmt_top_eco``) and release 1.2's
+(``fmt_top_eco2``), both from the release run at 770d6ef, worst slack in ns:
+
+===================== ================= =================
+mode, corner, check   1.1               1.2
+===================== ================= =================
+func slow setup       +0.409            +0.409
+func slow hold        +0.419            +0.419
+func typ setup        +1.930            +1.930
+func typ hold         +0.260            +0.260
+func fast setup       +2.471            +2.471
+func fast hold        +0.143            +0.143
+shift slow setup      +3.289            +3.289
+shift slow hold       +0.419            +0.419
+shift fast setup      +4.574            +4.574
+shift fast hold       +0.116            +0.116
+mbist slow setup      +0.409            +0.409
+mbist fast hold       +0.143            +0.143
+===================== ================= =================
+
+============================================= ======================= =======================
+figure                                        1.1                     1.2
+============================================= ======================= =======================
+flat timing, setup / hold (own check)         +0.407 / +0.107 ns      +0.407 / +0.107 ns
+clock insertion, flat, slow (own check)       4.452 ns                4.452 ns (clk_axi 3.006)
+port skew, clk_core, slow                     0.334 ns                0.334 ns
+static IR, top, sign-off (worst node)         0.787% (9.448 mV)       0.787% (9.448 mV)
+static IR at 1.25x, both levels (own check)   0.934% / 0.903%         0.934% / 0.903%
+power, full / idle / two (own check)          188.1 / 4.2 / 96.0 mW   188.1 / 4.2 / 96.0 mW
+power, sign-off                               217.541 mW              217.541 mW
+flops behind clock gates                      93.8%                   93.8%
+mutants, all / control                        86.7% / 90%             86.7% / 95%
+top cell area                                 193,814 um2             193,823 um2
+die area                                      7,315,551 um2           7,315,551 um2
+cells added / removed / resized / moved       3 / 0 / 0 / 0           1 / 0 / 0 / 0
+nets rerouted                                 11                      6
+============================================= ======================= =======================
+
+1.1's own-check figures are those of its release run at 0c838df; 1.2's come from this
+release run. The new gate adds 9.07 um2 of cell area and 118 um of wire, and moves no
+timing, IR or power figure at the precision shown (the sign-off power moves by
+0.0001 mW and the worst hold by 0.00001 ns).
+
+Open
+----
+
+* An AXI reset without a core reset clears STICKY only while it lasts: the channels and
+  the mask keep their bits, and STICKY shows them again once it ends. The specification
+  said before that the AXI reset clears STICKY. No release's RTL does; this was found by
+  reading, and no bench run reads STICKY after an AXI reset alone.
+* The interface gives SLVERR for a timing-set access that meets a core reset but not how
+  long after ``rst_core_n`` rises a command is still aborted (the RTL waits four clk_axi
+  cycles).
+* After a core reset in the middle of a run, the bench's model keeps the STICKY bits of
+  its first timing guess, which can lag the design's. No run reads STICKY there before
+  the next accepted START.
+* In test mode the bench changes ``rst_core_n`` away from the clock edge. A pin that
+  changes inside the setup window of a ``clk_core`` edge is not covered, as for any
+  reset that acts from its pin.
+* The reset-path report is a figure for this record, not a check; sign-off and the own
+  checks do not time the clear arcs.
+* The mutation check ran after the ECO stage was first scripted and run, not before it.

@@ -44,3 +44,7 @@ release-1.1,fmt_top,signoff --release,0.409,0.000,0.116,0,0,193788.8,,release 1.
 release-1.1,fmt_top_eco,signoff --release,0.409,0.000,0.116,0,0,193814.2,,release 1.1 at 0c838df (the ECO): SIGNOFF PASS; 3 cells added; 11 nets rerouted
 eco2-1,fmt_top_eco2,13_eco,0.865,0.000,0.156,0,0,,,ECO stage on release 1.1's routed top at 9b6459f: 1 gate and 5 nets; nominal extraction; router 1/0/0 violations
 record-eco2,fmt_top_eco2,signoff,0.409,0.000,0.116,0,0,193823.3,,whole run with --record at 100057c: SIGNOFF PASS (runs/signoff.csv)
+release-1.2,fmt_part,signoff --release,0.801,0.000,0.154,0,0,305989.5,60.6,release 1.2 at 770d6ef: SIGNOFF PASS
+release-1.2,fmt_top,signoff --release,0.409,0.000,0.116,0,0,193788.8,,release 1.2 at 770d6ef (release 1.0.1's top): SIGNOFF PASS
+release-1.2,fmt_top_eco,signoff --release,0.409,0.000,0.116,0,0,193814.2,,release 1.2 at 770d6ef (release 1.1's top): SIGNOFF PASS
+release-1.2,fmt_top_eco2,signoff --release,0.409,0.000,0.116,0,0,193823.3,,release 1.2 at 770d6ef (release 1.2's top): SIGNOFF PASS; 1 cell added; 6 nets rerouted
