@@ -51,6 +51,11 @@ metal-only, so ``base_layers`` is not kept. Its goals on the ECO's size were com
 from the stated gate-level patch before the ECO ran. ``signoff/pending`` is empty, and
 ``signoff lock`` passes with ``tb/`` as released.
 
+After commit 770d6ef only documents and one CI rule changed. At 770d6ef ``make ci`` ran
+none of the four configurations' function checks, because its pattern rule for them
+matched no phony target, and passed without them; since afbd806 the rule is a static
+pattern rule and the checks run. The release run uses no CI rule.
+
 What changed against 1.1
 ------------------------
 
