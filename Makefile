@@ -3,6 +3,10 @@
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+# Layout settings and constraints of the grade being built; the 2.5 Gb/s grade names its own
+SETTINGS_DIR ?= flow
+CONSTRAINTS_DIR ?= constraints
+export SETTINGS_DIR CONSTRAINTS_DIR
 
 all: synth-part synth-top
 
@@ -22,8 +26,8 @@ CELL_LEFS := \
 # Levels
 RTL_LIST_fmt_part := rtl/part.f
 RTL_LIST_fmt_top := rtl/part.f rtl/top.f
-SYNTH_SDC_fmt_part := constraints/fmt_part_func.sdc
-SYNTH_SDC_fmt_top := constraints/fmt_top_func.sdc
+SYNTH_SDC_fmt_part := $(CONSTRAINTS_DIR)/fmt_part_func.sdc
+SYNTH_SDC_fmt_top := $(CONSTRAINTS_DIR)/fmt_top_func.sdc
 SYNTH_BOXES_fmt_top := fmt_part
 
 # Stage checkpoints
@@ -44,6 +48,7 @@ include sim/owncheck.mk
 include sta/owncheck.mk
 include eco/eco.mk
 include eco/eco2.mk
+include grade/2g5.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs. Sums are
@@ -52,7 +57,7 @@ $(BUILD)/%/synth.sha256: FORCE
 	+@mkdir -p $(@D)
 	+@{ echo '$(SYNTH_VERSION)' $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS); \
 	  for file in tools/synth.tcl $(RTL_LIST_$*) $$(sed -e 's@//.*@@' $(RTL_LIST_$*)) \
-	    $(sort $(wildcard constraints/$*_*.sdc)); do \
+	    $(sort $(wildcard $(CONSTRAINTS_DIR)/$*_*.sdc)); do \
 	    echo "$$file"; cat "$$file"; \
 	  done; } | sha256sum > $@.new
 	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@

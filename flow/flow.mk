@@ -15,13 +15,13 @@ ROUTED_fmt_top ?= 11_eco
 MULTI_CORNER_STAGES := 8_cts 9_groute 11_eco
 
 fmt_part_NETLIST ?= $(BUILD)/fmt_part/synth.v
-fmt_part_SDC ?= constraints/fmt_part_func.sdc
+fmt_part_SDC ?= $(CONSTRAINTS_DIR)/fmt_part_func.sdc
 fmt_top_NETLIST ?= $(BUILD)/fmt_top/synth.v
-fmt_top_SDC ?= constraints/fmt_top_func.sdc
+fmt_top_SDC ?= $(CONSTRAINTS_DIR)/fmt_top_func.sdc
 # Further modes that every stage times and repairs beside the functional one. The memory
 # BIST constraints are those of the functional mode.
-fmt_part_MODE_SDCS ?= constraints/fmt_part_shift.sdc
-fmt_top_MODE_SDCS ?= constraints/fmt_top_shift.sdc
+fmt_part_MODE_SDCS ?= $(CONSTRAINTS_DIR)/fmt_part_shift.sdc
+fmt_top_MODE_SDCS ?= $(CONSTRAINTS_DIR)/fmt_top_shift.sdc
 
 # The partition's views that the top's sessions read, by corner for timing
 block_lef_fmt_top = $(BUILD)/fmt_part/fmt_part.lef
@@ -41,7 +41,8 @@ stage_arrays_eco := dplace groute route
 stage_files = $(if $(filter 1_floorplan,$(notdir $(1))),$($(call level_of,$(1))_NETLIST) \
   $(if $(filter fmt_top,$(call level_of,$(1))),$(BUILD)/fmt_part/fmt_part.lef $(BUILD)/fmt_part/fmt_part_slow.lib)) \
   $(if $(filter 7_dplace,$(notdir $(1))),flow/stitch.tcl) \
-  $(if $(filter 6_gplace 7_dplace $(ROUTE_STAGES),$(notdir $(1))),$(wildcard constraints/$(call level_of,$(1))_*.sdc) flow/timing.tcl) \
+  $(if $(filter 3_pins,$(notdir $(1))),$(wildcard $(SETTINGS_DIR)/$(call level_of,$(1))_pins.tcl)) \
+  $(if $(filter 6_gplace 7_dplace $(ROUTE_STAGES),$(notdir $(1))),$(wildcard $(CONSTRAINTS_DIR)/$(call level_of,$(1))_*.sdc) flow/timing.tcl) \
   $(if $(filter fmt_top,$(call level_of,$(1))),$(if $(filter $(MULTI_CORNER_STAGES),$(notdir $(1))),$(BUILD)/fmt_part/fmt_part_fast.lib))
 
 # One session per stage, with the previous stage's database as input
@@ -67,7 +68,7 @@ endef
 $(BUILD)/%.sum: FORCE
 	+@mkdir -p $(@D)
 	+@{ echo '$(PNR_VERSION)'; cat flow/setup.tcl flow/kit.tcl $(call stage_script,$*) $(call stage_files,$*); \
-	  tclsh scripts/stage_settings.tcl flow/$(call level_of,$*).tcl design $(call stage_name,$*) \
+	  tclsh scripts/stage_settings.tcl $(SETTINGS_DIR)/$(call level_of,$*).tcl design $(call stage_name,$*) \
 	    $(stage_arrays_$(call stage_name,$*)); } \
 	  | md5sum > $@.new
 	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -146,7 +147,7 @@ $(foreach level,fmt_part fmt_top,$(eval $(call level_stream,$(level))))
 # The fill reruns when its scripts or the level's fill settings change
 $(BUILD)/%/fill.sum: FORCE
 	+@mkdir -p $(@D)
-	+@{ cat scripts/fill_gds.sh scripts/fill_gds.py; tclsh scripts/stage_settings.tcl flow/$*.tcl fill; } \
+	+@{ cat scripts/fill_gds.sh scripts/fill_gds.py; tclsh scripts/stage_settings.tcl $(SETTINGS_DIR)/$*.tcl fill; } \
 	  | md5sum > $@.new
 	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -196,7 +197,7 @@ check-antenna: $(BUILD)/antenna/fmt_part.lyrdb $(BUILD)/antenna/fmt_top.lyrdb
 define outline_def
 $(BUILD)/$(1)/outline_def.txt.inputs: FORCE | $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(block_lef_$(1))
 	$$(call input_sums,$(BUILD)/$(1)/$(ROUTED_$(1)).def $(block_lef_$(1)) scripts/check_outline.tcl scripts/outline.tcl \
-	  flow/kit.tcl flow/$(1).tcl)
+	  flow/kit.tcl $(SETTINGS_DIR)/$(1).tcl)
 
 $(BUILD)/$(1)/outline_def.txt: $(BUILD)/$(1)/outline_def.txt.inputs
 	@LEVEL=$(1) DEF=$(BUILD)/$(1)/$(ROUTED_$(1)).def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
@@ -224,7 +225,7 @@ check-outline: $(foreach level,fmt_part fmt_top,$(BUILD)/$(level)/outline_def.tx
 define floorplan_check
 $(BUILD)/$(1)/floorplan_check.txt.inputs: FORCE | $(BUILD)/$(1)/7_dplace.odb $(block_lef_$(1))
 	$$(call input_sums,$(BUILD)/$(1)/7_dplace.def $(BUILD)/$(1)/1_floorplan.def $(block_lef_$(1)) \
-	  scripts/check_floorplan.tcl scripts/outline.tcl flow/kit.tcl flow/$(1).tcl signoff/$(1).limits.toml)
+	  scripts/check_floorplan.tcl scripts/outline.tcl flow/kit.tcl $(SETTINGS_DIR)/$(1).tcl signoff/$(1).limits.toml)
 
 $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/floorplan_check.txt.inputs
 	@LEVEL=$(1) DEF=$(BUILD)/$(1)/7_dplace.def PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \

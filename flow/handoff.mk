@@ -49,7 +49,7 @@ session_files = flow/setup.tcl flow/kit.tcl $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(c
 define level_view
 $(BUILD)/$(1)/$(1)_$(2).lib.inputs: FORCE | $(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
 	$$(call input_sums,$(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
-	  flow/view.tcl $(wildcard constraints/$(1)_*.sdc),$(1) design,$(2))
+	  flow/view.tcl $(wildcard $(CONSTRAINTS_DIR)/$(1)_*.sdc),$(1) design,$(2))
 
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).lib.inputs
 	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -94,7 +94,7 @@ $(BUILD)/$(1)/view_check/$(2).txt.inputs: FORCE | $(call session_files,$(1),$(2)
     $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
 	$$(call input_sums,$(call session_files,$(1),$(2)) $(BUILD)/$(1)/$(1)_$(2).lib \
 	  $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef scripts/handoff/view_check.tcl \
-	  $(wildcard constraints/$(1)_*.sdc),$(1) design,$$(call view_check_settings,$(1),$(2)))
+	  $(wildcard $(CONSTRAINTS_DIR)/$(1)_*.sdc),$(1) design,$$(call view_check_settings,$(1),$(2)))
 
 $(BUILD)/$(1)/view_check/$(2).txt: $(BUILD)/$(1)/view_check/$(2).txt.inputs
 	@mkdir -p $$(@D)/$(2)
@@ -161,13 +161,13 @@ handoff_sdc_files = $(call session_files,$(1),slow fast) \
 
 define handoff_constraints
 $(HANDOFF_INPUTS)/$(1)/$(1)_$(2).sdc.inputs: FORCE | $(call handoff_sdc_files,$(1))
-	$$(call input_sums,$(call handoff_sdc_files,$(1)) constraints/$(1)_$(2).sdc $(wildcard constraints/$(1)_common.sdc) \
+	$$(call input_sums,$(call handoff_sdc_files,$(1)) $(CONSTRAINTS_DIR)/$(1)_$(2).sdc $(wildcard $(CONSTRAINTS_DIR)/$(1)_common.sdc) \
 	  scripts/handoff/constraints.tcl,$(1) design,,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
 
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_INPUTS)/$(1)/$(1)_$(2).sdc.inputs
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb CORNERS="slow fast" SDC_FILE=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	  INPUT_DB=$(BUILD)/$(1)/$(ROUTED_$(1)).odb CORNERS="slow fast" SDC_FILE=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc SDC_OUT=$$@ \
 	  SPEF_slow=$(BUILD)/$(1)/parasitics/$(corner_name_slow).spef SPEF_fast=$(BUILD)/$(1)/parasitics/$(corner_name_fast).spef \
 	  $(PNR) scripts/handoff/constraints.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$(2).log; exit 1; }
@@ -219,7 +219,7 @@ risk_settings = $(2) $(RISK_MASK_PORTS) $(RISK_PORT_SKEW_LIMIT_NS) $(risk_env_$(
 define level_risks
 $(BUILD)/risks/$(1)_$(2).txt.inputs: FORCE | $(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef
 	$$(call input_sums,$(call session_files,$(1),$(2)) $(BUILD)/$(1)/parasitics/$(corner_name_$(2)).spef \
-	  scripts/handoff/risks.tcl $(wildcard constraints/$(1)_*.sdc),$(1) design scan,$$(call risk_settings,$(1),$(2)))
+	  scripts/handoff/risks.tcl $(wildcard $(CONSTRAINTS_DIR)/$(1)_*.sdc),$(1) design scan,$$(call risk_settings,$(1),$(2)))
 
 $(BUILD)/risks/$(1)_$(2).txt: $(BUILD)/risks/$(1)_$(2).txt.inputs
 	@mkdir -p $$(@D)

@@ -3,7 +3,7 @@
 set level $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 source flow/kit.tcl
-source flow/$level.tcl
+source $::env(SETTINGS_DIR)/$level.tcl
 set_thread_count $::env(THREADS)
 
 # One corner, or several for the stages that repair hold

@@ -3,7 +3,7 @@
 
 set level $::env(LEVEL)
 source flow/kit.tcl
-source flow/$level.tcl
+source $::env(SETTINGS_DIR)/$level.tcl
 
 set failures 0
 proc verdict {passed message} {

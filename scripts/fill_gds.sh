@@ -1,8 +1,9 @@
 #!/bin/sh
 # Density fill of a streamed level: LEVEL=fmt_part scripts/fill_gds.sh IN_GDS OUT_GDS REPORT
 set -e
+: "${SETTINGS_DIR:?}"
 settings=$(tclsh <<END
-source flow/$LEVEL.tcl
+source $SETTINGS_DIR/$LEVEL.tcl
 foreach entry \$fill(layers) {
   lassign \$entry layer spacing box_spacing inset boxes
   lappend layers [concat \$layer \$spacing \$box_spacing \$inset {*}\$boxes]

@@ -5,6 +5,7 @@
 # usage: BUILD=build LEVEL_ARRAYS="LEVEL ARRAY...[;LEVEL ARRAY...]" SETTINGS=TEXT \
 #   input_sums.sh STAMP TARGET FILE...
 set -e
+: "${SETTINGS_DIR:?}"
 : "${BUILD:?}"
 stamp=$1
 target=$2
@@ -14,7 +15,7 @@ mkdir -p "$(dirname "$stamp")"
 echo "settings $SETTINGS" > "$stamp.new"
 echo "$LEVEL_ARRAYS" | tr ';' '\n' | while read -r level arrays; do
   if [ -n "$level" ]; then
-    settings=$(tclsh scripts/stage_settings.tcl "flow/$level.tcl" $arrays)
+    settings=$(tclsh scripts/stage_settings.tcl "$SETTINGS_DIR/$level.tcl" $arrays)
     echo "$settings" | sed "s/^/settings $level /"
   fi
 done >> "$stamp.new"

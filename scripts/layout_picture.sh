@@ -2,11 +2,12 @@
 # PNG of a level: LEVEL=fmt_part PLATFORM_DIR=... BLOCKS_DIR=build
 #   scripts/layout_picture.sh DEF PNG [WIDTH [cells|routed [WINDOW [HIGHLIGHT]]]]
 set -e
+: "${SETTINGS_DIR:?}"
 # KLayout takes relative LEF paths from the DEF's folder
 blocks=$(cd "$BLOCKS_DIR" && pwd)
 lefs=$(tclsh <<END
 source flow/kit.tcl
-source flow/$LEVEL.tcl
+source $SETTINGS_DIR/$LEVEL.tcl
 set views [list \$tech_lef \$cell_lef]
 foreach master \$design(srams) { lappend views \$platform_dir/lef/\$master.lef }
 foreach block \$design(blocks) { lappend views $blocks/\$block/\$block.lef }

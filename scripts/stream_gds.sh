@@ -1,10 +1,11 @@
 #!/bin/sh
 # GDS of a routed level: LEVEL=fmt_part PLATFORM_DIR=... BLOCKS_DIR=build scripts/stream_gds.sh DEF GDS "CELL_GDS ..." EMPTY_REGEX
 set -e
+: "${SETTINGS_DIR:?}"
 blocks=$(cd "$BLOCKS_DIR" && pwd)
 lefs=$(tclsh <<END
 source flow/kit.tcl
-source flow/$LEVEL.tcl
+source $SETTINGS_DIR/$LEVEL.tcl
 set views [list \$tech_lef \$cell_lef]
 foreach master \$design(srams) { lappend views \$platform_dir/lef/\$master.lef }
 foreach block \$design(blocks) { lappend views $blocks/\$block/\$block.lef }

@@ -114,12 +114,12 @@ endif
 # Clock insertion at the slow corner, flat, clk_axi sinks apart
 check-insertion:
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,slow) CORNER=slow \
-	  SDC=constraints/fmt_top_func.sdc LIMIT_NS=$(INSERTION_LIMIT_NS) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
+	  SDC=$(CONSTRAINTS_DIR)/fmt_top_func.sdc LIMIT_NS=$(INSERTION_LIMIT_NS) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
 	  REPORT=$(OWNCHECK_DIR)/insertion.tsv $(OWNCHECK_TOOL) scripts/sta/insertion.tcl,$(OWNCHECK_DIR)/insertion.log)
 
 # Flops behind clock gates, counted flat
 check-gating:
-	$(call owncheck_session,$(owncheck_env) CORNER=slow SDC=constraints/fmt_top_func.sdc \
+	$(call owncheck_session,$(owncheck_env) CORNER=slow SDC=$(CONSTRAINTS_DIR)/fmt_top_func.sdc \
 	  LIMIT_PCT=$(GATING_LIMIT_PCT) GATE_CELLS="$(OWNCHECK_GATE_CELLS)" \
 	  $(OWNCHECK_TOOL) scripts/sta/gating.tcl,$(OWNCHECK_DIR)/gating.log)
 
@@ -134,12 +134,12 @@ OWNCHECK_FLAT_INPUTS = $(OWNCHECK_NETLISTS) $(foreach corner,slow fast,$(OWNCHEC
 
 $(OWNCHECK_DIR)/flat/%.result.inputs: FORCE | $(OWNCHECK_FLAT_INPUTS)
 	$(call input_sums,$(OWNCHECK_FLAT_INPUTS) $(OWNCHECK_FLAT_FILES) scripts/sta/flat_timing.tcl \
-	  $(wildcard constraints/fmt_top_*.sdc),$(OWNCHECK_FLAT_ARRAYS),$* $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
+	  $(wildcard $(CONSTRAINTS_DIR)/fmt_top_*.sdc),$(OWNCHECK_FLAT_ARRAYS),$* $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
 
 $(OWNCHECK_DIR)/flat/%.result: $(OWNCHECK_DIR)/flat/%.result.inputs
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(lastword $(subst _, ,$*))) \
 	  CORNER=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) \
-	  SDC=constraints/fmt_top_$(firstword $(subst _, ,$*)).sdc CLOCKS=$(OWNCHECK_CLOCKS) \
+	  SDC=$(CONSTRAINTS_DIR)/fmt_top_$(firstword $(subst _, ,$*)).sdc CLOCKS=$(OWNCHECK_CLOCKS) \
 	  REPORT=$(@D)/$*.rpt RESULT=$@ $(OWNCHECK_STA) scripts/sta/flat_timing.tcl,$(@D)/$*.log)
 
 check-flat-timing: $(OWNCHECK_FLAT_RESULTS)
@@ -173,12 +173,12 @@ OWNCHECK_POWER_INPUTS = $(OWNCHECK_NETLISTS) $(OWNCHECK_TOP_SPEF_$(OWNCHECK_POWE
 
 $(OWNCHECK_DIR)/power/%.groups.json.inputs: FORCE | $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_POWER_INPUTS)
 	$(call input_sums,$(OWNCHECK_DIR)/power/$*.vcd $(OWNCHECK_POWER_INPUTS) $(OWNCHECK_FLAT_FILES) scripts/sta/power.tcl \
-	  constraints/fmt_top_func.sdc,$(OWNCHECK_FLAT_ARRAYS),$(OWNCHECK_POWER_CORNER) $(OWNCHECK_VCD_SCOPE) \
+	  $(CONSTRAINTS_DIR)/fmt_top_func.sdc,$(OWNCHECK_FLAT_ARRAYS),$(OWNCHECK_POWER_CORNER) $(OWNCHECK_VCD_SCOPE) \
 	  $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
 
 $(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.groups.json.inputs
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(OWNCHECK_POWER_CORNER)) \
-	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=constraints/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$(@D)/$*.vcd \
+	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=$(CONSTRAINTS_DIR)/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$(@D)/$*.vcd \
 	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
 	  $(OWNCHECK_TOOL) scripts/sta/power.tcl,$(@D)/$*.power.log)
 

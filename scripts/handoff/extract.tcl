@@ -4,7 +4,7 @@
 
 set level $::env(LEVEL)
 source flow/kit.tcl
-source flow/$level.tcl
+source $::env(SETTINGS_DIR)/$level.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef

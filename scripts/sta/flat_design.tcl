@@ -20,7 +20,7 @@ foreach input $inputs {
 read_liberty $cell_libs($corner)
 set sram_masters {}
 foreach level {fmt_part fmt_top} {
-  source flow/$level.tcl
+  source $::env(SETTINGS_DIR)/$level.tcl
   foreach master $design(srams) {
     read_liberty $platform_dir/lib/${master}_$sram_corners($corner).lib
     lappend sram_masters $master

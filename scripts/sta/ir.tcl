@@ -2,7 +2,7 @@
 
 source flow/kit.tcl
 set level $::env(LEVEL)
-source flow/$level.tcl
+source $::env(SETTINGS_DIR)/$level.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef

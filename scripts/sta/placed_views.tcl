@@ -1,7 +1,7 @@
 # Netlist and estimated parasitics of a placed level, for the own checks before routing
 
 source flow/kit.tcl
-source flow/$::env(LEVEL).tcl
+source $::env(SETTINGS_DIR)/$::env(LEVEL).tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
