@@ -7,6 +7,9 @@ tester cycle on all eight channels. Each channel looks up a timing set, places s
 with a resolution of one slice (a sixteenth of a core cycle, 454.5 ps), and sends drive,
 enable and strobe masks of 16 slices per core cycle, with vernier codes, to the
 serializers that abut the block. That is 137.5 Mvectors/s and 2.2 Gb/s per mask.
+Release 2.0 is a faster grade of the same design, with the core clock at 156.25 MHz and
+2.5 Gb/s per mask. This page gives the 2.2 Gb/s grade's figures, and its last section,
+"2.5 Gb/s grade", says what changes.
 
 The design is a top level (``fmt_top``) with four identical hardened partitions
 (``fmt_part``, instances ``u_part0`` to ``u_part3``) of two channels each, and ten SRAMs.
@@ -1108,3 +1111,146 @@ the die's south edge (15.12 um in release 1.0, whose core started on the edge).
 The rows below them hold the top's 576 serializer port buffers, one under each partition
 pin, because the sign-off rules want a buffer at every switching port and a partition pin
 on the die edge leaves no room for one.
+
+2.5 Gb/s grade
+--------------
+
+Release 2.0 is a faster speed grade of the same formatter. Its core clock runs at
+156.25 MHz (6.4 ns) in place of 137.5 MHz, so a slice is 400 ps, the 16 slices of a
+core cycle give 2.5 Gb/s per mask, and at PERIOD 16 the formatter starts 156.25
+Mvectors/s. Release 1.2 stays the 2.2 Gb/s grade and is built and signed off as before.
+
+The function is release 1.2's, cycle for cycle. The registers and their fields, the
+STICKY behaviour of release 1.2, the merge window of 3, the ten SRAMs, the four
+partitions of two channels, the scan chains, the TAP and the BIST are all unchanged, and
+so are the names of modules, clocks, modes and ports. A vector still reaches its first
+mask slice 9 core cycles after issue, which is now 57.6 ns instead of 65.4 ns. Timing
+sets count in slices, so a set written for the 2.2 Gb/s grade places each edge at 0.88
+times its time there, and the merge window reaches 19.2 ns past the cycle start instead
+of 21.8 ns.
+
+Release 1.2's testbench with its patches and its run list judges the grade, run at
+6.4 ns through its ``period_ns`` plusarg, on the grade's RTL and on its netlists. Where the
+grade's RTL keeps every register, its synthesized levels are also proved equivalent to
+release 1.2's twice-patched RTL. The bench changes in the run ``bist`` only. That run
+sweeps a START across a BIST start at core-cycle offsets 32 to 43 after a TEST_CTRL scan
+on ``tck``, whose timing is fixed in nanoseconds. At 6.4 ns the two meet about five
+cycles later, and a sweep that never makes the collision would still pass, because each
+offset has one winner anyway. The grade's bench therefore derives the window from the
+period (exactly 32 to 43 at 7.272 ns) and fails a ``tck`` phase whose sweep never sees
+both outcomes.
+
+Clocks at 6.4 ns
+~~~~~~~~~~~~~~~~
+
+=============================== ======================= =======================
+clock                           2.2 Gb/s (release 1.2)  2.5 Gb/s (release 2.0)
+=============================== ======================= =======================
+clk_core in ``func``, ``mbist`` 7.272 ns, 137.5 MHz     6.4 ns, 156.25 MHz
+clk_axi in ``func``, ``mbist``  14.544 ns, 68.75 MHz    12.8 ns, 78.125 MHz
+clk_core in ``shift``           40 ns, 25 MHz           40 ns, 25 MHz
+tck                             50 ns, 20 MHz           50 ns, 20 MHz
+=============================== ======================= =======================
+
+The clocks come from the same ports as in "Clocks" above. clk_axi is clk_core divided by
+two and synchronous to it, and tck is asynchronous and drives only the TAP.
+
+Uncertainty (0.22 ns for setup, 0.05 ns for hold), the 5% OCV derates, the corners and
+the 5.1 ns clock insertion limit are the same in both grades. The insertion limit
+balances the block with the serializers and is fixed in nanoseconds, so the AXI branch
+keeps its early tap. The reset pins and the signals between ``tck`` and the core keep
+their bound of one core period, which is now 6.4 ns.
+
+Budgets at 6.4 ns
+~~~~~~~~~~~~~~~~~
+
+The port budgets come from the neighbours' wiring, so they stay the same in nanoseconds
+and the whole 0.872 ns by which the period shrinks comes off our side of each path. As
+in "Budgets" above, a budget of D leaves the period less D and the 0.22 ns setup
+uncertainty. The partition's shares still give the top 60% of the period outside the
+mask outputs, and the mask outputs still get the top's 2.6 ns and 0.3 ns of top wiring.
+
+========================================= ======== ========== ===============================
+path                                      budget   2.2 Gb/s   2.5 Gb/s
+========================================= ======== ========== ===============================
+vector stream inputs                      3.6 ns   3.45 ns    6.4 - 0.22 - 3.6 = 2.58 ns
+``vec_ready``, ``axi_phase``              3.6 ns   3.45 ns    2.58 ns
+mask outputs at the serializers           2.6 ns   4.45 ns    6.4 - 0.22 - 2.6 = 3.58 ns
+AXI4-Lite, on clk_axi                     6.5 ns   7.82 ns    12.8 - 0.22 - 6.5 = 6.08 ns
+TAP, on tck                               20 ns    29.78 ns   29.78 ns
+non-mask partition ports, top's share     60%      4.36 ns    0.6 x 6.4 = 3.84 ns
+non-mask partition ports, inside          rest     2.69 ns    6.4 - 3.84 - 0.22 = 2.34 ns
+partition mask outputs, inside            2.9 ns   4.15 ns    6.4 - 0.22 - 2.9 = 3.28 ns
+scan ports at the top in ``func``         40%      2.91 ns    0.4 x 6.4 = 2.56 ns
+========================================= ======== ========== ===============================
+
+Each grade's column gives the time left on our side of the path, except for the top's
+share of the partition's ports and for the scan ports, where it gives the budget itself.
+Scan is timed at the 40 ns test clock, where its budget is 16 ns in both grades.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+At 6.4 ns a path between two registers has 0.872 ns less time, so the released layouts
+would miss setup, the partition's worst setup path (+0.801 ns at 7.272 ns) by about
+0.07 ns and the top's (+0.409 ns) by about 0.46 ns. The top's worst path is the 3.5 mm
+timing-set write data path from ``u_tsm_bridge`` to ``u_part3``, behind six
+``sg13g2_buf_1`` repair buffers, which is a wire and buffering problem rather than logic
+depth. The SRAM reads lose the same 0.872 ns, and the estimate of about 0.7 ns in "Ports
+and SRAMs" becomes about -0.17 ns.
+
+Both levels are laid out anew from the RTL at 6.4 ns, with no ECO of the 2.2 Gb/s
+layouts. We read the worst paths of both levels at placement, class them (wire, logic
+depth, SRAM access, port) and fix each class at its cause. The bridge and the broadcast
+registers are placed toward the partition row by their data flow, long wires get
+repeaters sized for them, and the partition's interface shares move where the placed
+paths ask for it. The RTL changes only where a placed path shows that nothing else closes
+it, and then keeps the latency of every interface, because the bench is cycle-exact. Each
+part of the grade's RTL patch names the path that calls for it. A multicycle or false path
+inside a clock needs a proof or a bench assertion, and useful skew must stay within the
+5.1 ns insertion limit and the top's port skew limit.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Full load grows with the clock. Release 1.2 draws 188.1 mW at full load in our own check
+at the typical corner, and 188.1 x 7.272 / 6.4 = 188.1 x 1.136 gives about 214 mW for the
+grade (estimate). Idle (at most 15%) and two partitions (at most 65%) are taken against
+the grade's own full load, which puts their limits at about 32 mW and 139 mW. At least
+90% of the flops stay behind clock gates.
+
+Our own activity, power and IR runs take their period from the grade's constraints. A
+power check whose activity window ran at another period than the constraints' clk_core
+fails, because full load would then read about 12% low and the IR drop at 1.25x would
+look better than it is.
+
+The IR drop limit is still 2% per rail at 1.25 times full load, now the grade's full
+load, but its split between the levels moves. Release 1.2's top reads 0.787% at 1x in
+sign-off against its 0.9% share, and the same grid at 1.136 times the current reads
+about 0.894%. Any repeater or upsizing that closure adds would take it over. Release
+1.2's partition reads 0.105% against its 0.5% (about 0.12% at the new clock). The grade
+therefore gives the top 1.1% and a partition 0.3% at 1x. That is 1.4% in all as before,
+1.75% at 1.25x, and 0.25% is again left for the feed from the top's TopMetal2 into the
+partitions' pins. At the 1.2 V nominal supply the shares are 13.2 mV and 3.6 mV.
+
+Drop-in and builds
+~~~~~~~~~~~~~~~~~~
+
+The grade drops into the 2.2 Gb/s grade's place beside the serializers and the pattern
+generator. It keeps release 1.2's outlines (top 4724.16 x 1548.54 um, partition 1153.44
+x 729.54 um), ports and pin order, and the six supply taps a rail at the same
+coordinates. Every signal pin is taken from the released layouts, the partition's from
+release 1.0.1's routed partition and the top's from release 1.2's routed top. The
+drop-in is held by sign-off. ``fmt_top_2g5`` has a [frozen] table that starts at release
+1.2's routed top and keeps ports, pins, pin order and outline, and ``fmt_part_2g5`` one
+that starts at the released partition and keeps ports and outline.
+
+The grade has its own source copy (release 1.2's twice-patched copy, then the grade's
+own patches in ``grade/``), its own build root (``build/2g5``), design files,
+constraints (one SDC a mode a level in ``constraints/2g5``), layout settings
+(``flow/2g5``) and sign-off configurations ``fmt_part_2g5`` and ``fmt_top_2g5`` with
+their limits. ``make grade-X`` builds target X for the grade. The grade's top names the
+grade's partition views in ``build/2g5`` and includes none of the 2.2 Gb/s grade's top
+settings, which name that grade's partition and its 7.272 ns constraints. Nothing of the
+grade is written into the copies, build roots or configurations of releases 1.0.1, 1.1
+and 1.2.
