@@ -300,3 +300,90 @@ Both findings were checked against the RTL, and release 1.2 carries the fix.
        (``signoff/fmt_top_eco2.toml``). Its [frozen] table starts at release 1.1's
        routed top, and it carries 1.1's reset crossing of the test-mode synchronizer.
      - release run, which signs off fmt_part, fmt_top, fmt_top_eco and fmt_top_eco2
+
+The 2.5 Gb/s grade (release 2.0), with the core clock at 156.25 MHz, was reviewed in the
+same way by reading. The reading took the requirements, the grade's plan and both grades'
+limits, and the released README, specification, sign-off settings, constraints, design
+files, risk and power records, the bench with its build rules, the activity script and
+the RTL's constants. Nothing was run for the review. Each finding was checked against
+the files it names, and the grade's plan and limits carry the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - high
+     - Release 1.2's top reads 0.787% IR drop at 1x in sign-off, against its 0.9% share.
+       Full load grows with the clock by 7.272 / 6.4 = 1.136, so the same grid reads
+       about 0.894%, and any repeater or upsizing that closure adds takes the top over
+       its share. The partition uses only 0.105% of its 0.5%.
+     - The grade's shares at 1x are 1.1% for the top and 0.3% for a partition, which is
+       1.4% in all as before and 1.75% at 1.25x. The grade's limits hold them.
+     - ir of the sign-off command at ``fmt_part_2g5`` and ``fmt_top_2g5``; the own IR
+       check on the grade's layout (``make grade-check-ir``), which sums both levels at
+       1.25 times the grade's full load
+   * - G2
+     - high
+     - The 2.2 Gb/s grade's top settings name ``fmt_part``'s views in that grade's build
+       root and its 7.272 ns constraints, and their ``*`` port entry asks for 2.9 ns in,
+       which is 40% of the period only at 7.272 ns. A grade top that included them, or
+       copied them with their paths, would time against release 1.2's partition, which
+       misses 6.4 ns inside by about 0.07 ns, and the top does not time paths inside a
+       block.
+     - The grade has top settings of its own that include none of the 2.2 Gb/s grade's,
+       and one SDC a mode a level written for 6.4 ns. The grade's top names the grade's
+       partition views in the grade's build root.
+     - constraints in ``constraints/2g5``; the top's [[macro]] views from
+       ``build/2g5/fmt_part`` in ``signoff/fmt_top_2g5.toml``; sign-off of
+       ``fmt_part_2g5`` and ``fmt_top_2g5``; flat timing over both grade levels
+       (``make grade-check-flat-timing``)
+   * - G3
+     - high
+     - The own checks' build rules default the activity and bench period to 7.272 ns.
+       Only the sign-off command's bench takes the new period, from the design file, so
+       the own full-load, idle and two-partition runs would run at the old clock. Full
+       load would read about 12% low and the own IR at 1.25x would be too kind, while
+       the idle and two-partition ratios would hide it.
+     - The own checks take the period from the grade's constraints, and a power check
+       whose activity window ran at another period than the constraints' clk_core
+       fails.
+     - the grade's power check on an activity window run at 7.272 ns, which must fail
+       (``runs/release-2.0-power-period.rst``); own power and IR checks on the grade's
+       layout
+   * - G4
+     - high
+     - The run ``bist`` sweeps a START across a BIST start at core-cycle offsets 32 to 43
+       after a TEST_CTRL scan on ``tck``, which is fixed in nanoseconds. At 6.4 ns the
+       two meet about five cycles later, so the sweep can miss the collision and still
+       pass, because each offset then has one winner anyway.
+     - The grade's bench patch, its only bench change, derives the window from the
+       period (exactly 32 to 43 at 7.272 ns) and fails a ``tck`` phase whose sweep never
+       sees both outcomes. It is run once on release 1.2 at 7.272 ns, where it must
+       change nothing, and what it finds there is listed.
+     - run ``bist`` with ``grade/bench-2g5.patch`` at 6.4 ns, the same run with the
+       window left at 32 to 43 to see the new check fail, and the patched run once on
+       release 1.2 at 7.272 ns (``runs/release-2.0-bench.rst``)
+   * - G5
+     - medium
+     - The grade promises to drop into release 1.2's place, with its ports, pin order,
+       outline and supply taps, and the mask budget rests on the abutting serializers.
+       Its limits hold only a maximum die area, so a reshaped outline or moved ``ser_``
+       pins would pass.
+     - ``fmt_top_2g5`` has a [frozen] table that starts at release 1.2's routed top and
+       keeps ports, pins, pin order and outline, and ``fmt_part_2g5`` one that starts at
+       the released partition and keeps ports and outline. Every signal pin is taken
+       from those layouts, and the supply taps are release 1.2's coordinates.
+     - frozen of sign-off at both grade levels (the [frozen] tables of
+       ``signoff/fmt_top_2g5.toml`` and ``signoff/fmt_part_2g5.toml``); the released
+       pins in the grade's layout settings (``pins(released)``)
+
+The same reading found the new periods, the port budgets and the figures derived from
+them, the bounds on the ``tck`` crossings, clock insertion, the port skew, the throughput
+goal, and the bench's watchdogs and test clock sound for the grade. The loop-buffer SRAM
+read, whose estimate falls below zero at 6.4 ns, is left to the grade's placed paths.
