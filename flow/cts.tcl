@@ -109,10 +109,10 @@ foreach entry $cts(taps) {
   }
   lassign $best tap arrival
 
-  # the flop, and the lockup latch that its output feeds
+  # the sink, and the lockup latch that a flop's output feeds
   set sinks [list $iterm]
   set output [[$iterm getInst] findITerm Q]
-  if {[$output getNet] ne "NULL"} {
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
     foreach load [[$output getNet] getITerms] {
       if {[[[$load getInst] getMaster] getName] eq $stitch(lockup)} {
         lappend sinks [[$load getInst] findITerm GATE_N]
