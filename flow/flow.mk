@@ -328,3 +328,23 @@ signoff: gds-part views-part gds-top views-top eco-layout eco2-layout
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff signoff-scripts
+
+# Classes of a placed level's worst setup paths in the functional mode at the slow corner,
+# for a trial at a new clock: crossing, reset, port, partition interface, SRAM access,
+# wire or logic depth
+TRIAL_PATHS ?= 300
+TRIAL_LIMIT_NS ?= 0.32
+
+$(BUILD)/%/trial_paths.txt: $(BUILD)/%/7_dplace.odb scripts/sta/trial_paths.tcl scripts/sta/path_classes.py
+	@LEVEL=$* RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=0 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$< SDC_FILE=$($*_SDC) CORNER=slow PATHS=$(TRIAL_PATHS) REPORT=$(@D)/logs/trial_paths.rpt \
+	  $(PNR) scripts/sta/trial_paths.tcl > $(@D)/logs/trial_paths.log 2>&1 || { tail -n 20 $(@D)/logs/trial_paths.log; exit 1; }
+	@python3 scripts/sta/path_classes.py $(@D)/logs/trial_paths.rpt --limit $(TRIAL_LIMIT_NS) \
+	  --srams "$$(tclsh scripts/stage_settings.tcl $(SETTINGS_DIR)/$*.tcl design | sed -n 's/^design(srams) //p')" \
+	  --blocks "$$(tclsh scripts/stage_settings.tcl $(SETTINGS_DIR)/$*.tcl design | sed -n 's/^design(blocks) //p')" > $@.new
+	@grep -h '^trial paths:' $(@D)/logs/trial_paths.log | tee -a $@.new
+	@mv $@.new $@
+
+trial-paths: $(BUILD)/fmt_part/trial_paths.txt $(BUILD)/fmt_top/trial_paths.txt
+
+.PHONY: trial-paths

@@ -33,10 +33,12 @@ grade-pins: $(BUILD)/fmt_part/11_eco.odb $(BUILD)/eco2/fmt_top/13_eco.odb
 grade-synth: grade-src
 	@$(grade_make) synth-part synth-top
 
-# Trial: both levels placed. The top reads the partition's views, which come from its routed layout.
+# Trial: both levels placed and the classes of their worst paths. The top reads the
+# partition's views, which come from its routed layout.
 grade-trial: grade-src
 	@$(grade_make) place-part
 	@$(grade_make) views-part place-top
+	@$(grade_make) trial-paths
 
 grade-layout: grade-src
 	@$(grade_make) gds-part views-part gds-top views-top
