@@ -178,9 +178,15 @@ set cts(small_clock_nets) {}
 # the core registers. The AXI phase register drives a port, so it is held to the mean
 # arrival of the core registers; its tap is taken 0.4 ns early, because the tap's own
 # buffer and wire take about that much.
+#
+# At 6.4 ns the loop buffer's read (5.3 ns from clock to output at the slow corner) into
+# the vector registers missed by 0.07 ns with the SRAMs clocked with the registers, and
+# their inputs had 0.9 ns or more to spare, so both SRAMs are tapped 0.5 ns early.
 set cts(taps) {
   {u_clock_reset.divider$*/CLK 1.0}
   {u_clock_reset.axi_phase$*/CLK mean-0.4}
+  {u_loop_buffer.u_sram_high.u_macro/A_CLK mean-0.5}
+  {u_loop_buffer.u_sram_low.u_macro/A_CLK mean-0.5}
 }
 set cts(tap_buffer) sg13g2_buf_4
 # Partition clock pins are delayed until the registers inside arrive with the top's own.
