@@ -296,22 +296,31 @@ run-pictures: $(foreach level,fmt_part fmt_top,runs/$(level)-routed.png) runs/fm
 .PHONY: route-part gds-part route-top gds-top routed-pictures run-pictures
 FORCE:
 
-# Sign-off: both levels from the netlists to GDS and the release 1.1 and 1.2 ECOs of the
-# top, then the checks: the partition first, because the top reads its views and the
-# result of its run, then release 1.0.1's top, then each ECO. The project's own checks and
-# both ECO equivalences run on release 1.2's layout, which is the top that goes out. A
-# failed configuration does not stop the others; the target fails at the end if any did.
+# Sign-off of both grades. The 2.2 Gb/s grade: both levels from the netlists to GDS and
+# the release 1.1 and 1.2 ECOs of the top, then the checks: the partition first, because
+# the top reads its views and the result of its run, then release 1.0.1's top, then each
+# ECO. Its own checks and both ECO equivalences run on release 1.2's layout, which is the
+# top that goes out. The 2.5 Gb/s grade (grade/2g5.mk) follows with its own. A failed
+# configuration does not stop the others; the target fails at the end if any did.
+# SIGNOFF_GRADES=2g5 (or 2g2) signs off one grade, for a release run split in two.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+SIGNOFF_GRADES ?= 2g2 2g5
 # The project's own sign-off scripts, in order: the activity runs come before the power
 # and IR checks that read them
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir check-outline
-SIGNOFF_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2
+SIGNOFF_CONFIGS_2g2 := fmt_part fmt_top fmt_top_eco fmt_top_eco2
+SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5
+SIGNOFF_CONFIGS := $(foreach grade,$(SIGNOFF_GRADES),$(SIGNOFF_CONFIGS_$(grade)))
+
+signoff: $(addprefix signoff-,$(SIGNOFF_GRADES))
+	@! grep -qv '^0$$' $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff/$(config).status) \
+	  $(foreach grade,$(SIGNOFF_GRADES),$(BUILD)/signoff/scripts_$(grade).status)
 
 # The activity dumps come first as well, since the faults of the power and IR checks read
 # them in the sign-off command's copies of the project.
-signoff: gds-part views-part gds-top views-top eco-layout eco2-layout
+signoff-2g2: gds-part views-part gds-top views-top eco-layout eco2-layout
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) activity
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
@@ -320,14 +329,12 @@ signoff: gds-part views-part gds-top views-top eco-layout eco2-layout
 	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco.status
 	$(MAKE) eco2-activity
 	signoff run signoff/fmt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco2.status
-	$(MAKE) -k eco2-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts.status
-	@! grep -qv '^0$$' $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff/$(config).status) \
-	  $(BUILD)/signoff/scripts.status
+	$(MAKE) -k eco2-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g2.status
 
 # Release 1.0.1's own checks, on its top
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
-.PHONY: signoff signoff-scripts
+.PHONY: signoff signoff-2g2 signoff-scripts
 
 # Classes of a placed level's worst setup paths in the functional mode at the slow corner,
 # for a trial at a new clock: crossing, reset, port, partition interface, SRAM access,
@@ -348,3 +355,19 @@ $(BUILD)/%/trial_paths.txt: $(BUILD)/%/7_dplace.odb scripts/sta/trial_paths.tcl 
 trial-paths: $(BUILD)/fmt_part/trial_paths.txt $(BUILD)/fmt_top/trial_paths.txt
 
 .PHONY: trial-paths
+
+# The same classes on a routed level, with the tree and sign-off's slow extraction
+$(BUILD)/%/routed_paths.txt: $(BUILD)/%/parasitics/slow_1p08V_125C.spef scripts/sta/trial_paths.tcl scripts/sta/path_classes.py
+	@LEVEL=$* RESULTS_DIR=$(@D) BLOCKS_DIR=$(BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=0 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(BUILD)/$*/$(ROUTED_$*).odb SDC_FILE=$($*_SDC) CORNER=slow PROPAGATED=1 SPEF=$< PATHS=$(TRIAL_PATHS) \
+	  REPORT=$(@D)/logs/routed_paths.rpt $(PNR) scripts/sta/trial_paths.tcl > $(@D)/logs/routed_paths.log 2>&1 \
+	  || { tail -n 20 $(@D)/logs/routed_paths.log; exit 1; }
+	@python3 scripts/sta/path_classes.py $(@D)/logs/routed_paths.rpt --limit $(TRIAL_LIMIT_NS) \
+	  --srams "$$(tclsh scripts/stage_settings.tcl $(SETTINGS_DIR)/$*.tcl design | sed -n 's/^design(srams) //p')" \
+	  --blocks "$$(tclsh scripts/stage_settings.tcl $(SETTINGS_DIR)/$*.tcl design | sed -n 's/^design(blocks) //p')" > $@.new
+	@grep -h '^trial paths:' $(@D)/logs/routed_paths.log | tee -a $@.new
+	@mv $@.new $@
+
+routed-paths: $(BUILD)/fmt_part/routed_paths.txt $(BUILD)/fmt_top/routed_paths.txt
+
+.PHONY: routed-paths

@@ -30,6 +30,24 @@ grade-pins: $(BUILD)/fmt_part/11_eco.odb $(BUILD)/eco2/fmt_top/13_eco.odb
 	python3 scripts/pins_from_def.py $(BUILD)/eco2/fmt_top/13_eco.def "release 1.2's routed top" \
 	  > flow/2g5/fmt_top_pins.tcl
 
+# Release 1.2's routed layouts (release 1.0.1's partition and 1.2's top) timed with the
+# grade's constraints at sign-off's slow extraction: where the time goes at 6.4 ns
+define released_paths
+$(GRADE_BUILD)/released/$(1)_paths.txt: $(2) scripts/sta/trial_paths.tcl scripts/sta/path_classes.py
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) RESULTS_DIR=$$(@D) BLOCKS_DIR=$(3) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=0 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(2) SDC_FILE=constraints/2g5/$(1)_func.sdc CORNER=slow PROPAGATED=1 PATHS=$(TRIAL_PATHS) \
+	  SPEF=$(dir $(2))parasitics/slow_1p08V_125C.spef REPORT=$$(@D)/$(1)_paths.rpt \
+	  $(PNR) scripts/sta/trial_paths.tcl > $$(@D)/$(1)_paths.log 2>&1 || { tail -n 20 $$(@D)/$(1)_paths.log; exit 1; }
+	@python3 scripts/sta/path_classes.py $$(@D)/$(1)_paths.rpt --limit $(TRIAL_LIMIT_NS) --srams "$(4)" --blocks "$(5)" > $$@.new
+	@grep -h '^trial paths:' $$(@D)/$(1)_paths.log | tee -a $$@.new
+	@mv $$@.new $$@
+endef
+$(eval $(call released_paths,fmt_part,$(BUILD)/fmt_part/11_eco.odb,$(BUILD),RM_IHPSG13_1P_256x64_c2_bm_bist,))
+$(eval $(call released_paths,fmt_top,$(ECO2_TOP)/13_eco.odb,$(ECO2_BUILD),RM_IHPSG13_1P_256x48_c2_bm_bist,fmt_part))
+
+grade-released-paths: $(GRADE_BUILD)/released/fmt_part_paths.txt $(GRADE_BUILD)/released/fmt_top_paths.txt
+
 grade-synth: grade-src
 	@$(grade_make) synth-part synth-top
 
@@ -49,7 +67,22 @@ grade-activity: grade-src
 grade-signoff-scripts: grade-layout
 	@$(grade_make) -k signoff-scripts
 
+# The grade's sign-off: the partition first, then the top, whose [frozen] table starts at
+# release 1.2's routed top, then the grade's own checks
+signoff-2g5: grade-layout eco2-route
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/fmt_part_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part_2g5.status
+	signoff run signoff/fmt_top_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_2g5.status
+	$(MAKE) -k grade-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g5.status
+
+# The grade's hand-off: its top with its partition, and the grade's verdicts
+handoff-2g5: grade-layout
+	@$(grade_make) HANDOFF=$(BUILD)/handoff-2g5 HANDOFF_SIGNOFF=$(BUILD)/signoff \
+	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS_2g5)" \
+	  HANDOFF_ORIGINS='fmt_part {the partition of the 2.5 Gb/s grade (build/2g5/fmt_part), laid out anew at 6.4 ns from release 1.2'"'"'s RTL, signed off as fmt_part_2g5} fmt_top {the top of the 2.5 Gb/s grade (build/2g5/fmt_top), laid out anew at 6.4 ns from release 1.2'"'"'s twice-patched RTL with that partition, signed off as fmt_top_2g5}' \
+	  handoff-folder
+
 grade-%: grade-src
 	@$(grade_make) $*
 
-.PHONY: grade-src grade-pins grade-synth grade-trial grade-layout grade-activity grade-signoff-scripts
+.PHONY: grade-released-paths grade-src grade-pins grade-synth grade-trial grade-layout grade-activity grade-signoff-scripts signoff-2g5 handoff-2g5
