@@ -85,4 +85,11 @@ handoff-2g5: grade-layout
 grade-%: grade-src
 	@$(grade_make) $*
 
-.PHONY: grade-released-paths grade-src grade-pins grade-synth grade-trial grade-layout grade-activity grade-signoff-scripts signoff-2g5 handoff-2g5
+# Pictures of the grade's routed levels in runs/
+runs/%_2g5-routed.png: FORCE
+	@$(grade_make) $(GRADE_BUILD)/$*/routed.png
+	$(call copy_changed,$(GRADE_BUILD)/$*/routed.png)
+
+grade-pictures: runs/fmt_part_2g5-routed.png runs/fmt_top_2g5-routed.png
+
+.PHONY: grade-pictures grade-released-paths grade-src grade-pins grade-synth grade-trial grade-layout grade-activity grade-signoff-scripts signoff-2g5 handoff-2g5
