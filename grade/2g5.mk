@@ -40,6 +40,18 @@ grade-trial: grade-src
 	@$(grade_make) views-part place-top
 	@$(grade_make) trial-paths
 
+# The grade's layouts that the main build reads (the equivalence checks in tools/), each made
+# in the grade's build root. They are made one after another, so that two sub-makes never
+# build the partition at once.
+$(GRADE_BUILD)/fmt_part/6_gplace.odb: grade-src FORCE
+	@$(grade_make) $@
+
+$(GRADE_BUILD)/fmt_part/11_eco.odb: grade-src FORCE | $(GRADE_BUILD)/fmt_part/6_gplace.odb
+	@$(grade_make) $@
+
+$(GRADE_BUILD)/fmt_top/11_eco.odb: grade-src FORCE | $(GRADE_BUILD)/fmt_part/11_eco.odb
+	@$(grade_make) $@
+
 grade-layout: grade-src
 	@$(grade_make) gds-part views-part gds-top views-top
 
