@@ -136,3 +136,81 @@ equiv-eco2: $(BUILD)/eco2/fmt_top/eqcheck/ref/ref.v $(EQ_NETLIST) tools/eqcheck_
 	  tail -n 1 eqcheck.log; exit $$status
 
 .PHONY: equiv-eco2
+
+# Equivalence of the 2.5 Gb/s grade's netlists with release 1.2's twice-patched RTL, whose
+# function the grade keeps. The reference is read from GRADE_EQ_SRC, a patched copy.
+# Release 1.1's (build/eco/src), whose STICKY logic differs, must come out unequal at the
+# top.
+GRADE_EQ_SRC ?= $(BUILD)/eco2/src
+GRADE_EQ_DIR = $(abspath $(realpath $(BUILD)))/2g5/equivalence
+
+# The partition's netlists, each NAME:JOB for $(BUILD)/2g5/equivalence/NAME.v and
+# tools/JOB.yaml. The placed netlist is checked on the terms of equiv-part. The routed one
+# needs control_rule off as well, because the scan stitch's lockup latches, clocked from
+# the tree's leaves, have no partner in the RTL. A scratch netlist can be named here
+# instead, such as an altered copy that must come out unequal.
+GRADE_EQ_PART_JOBS ?= fmt_part_6_gplace:eqcheck_part fmt_part_11_eco:eqcheck_part_routed
+grade_eq_part_netlists = $(foreach job,$(GRADE_EQ_PART_JOBS),$(BUILD)/2g5/equivalence/$(firstword $(subst :, ,$(job))).v)
+
+# Netlist of a grade layout without the scan outputs: LEVEL, STAGE
+define grade_equivalence_netlist
+$(BUILD)/2g5/equivalence/$(1)_$(2).v.inputs: FORCE | $(BUILD)/2g5/$(1)/$(2).odb
+	$$(call input_sums,$(BUILD)/2g5/$(1)/$(2).odb tools/eqcheck_netlist.tcl)
+
+$(BUILD)/2g5/equivalence/$(1)_$(2).v: $(BUILD)/2g5/equivalence/$(1)_$(2).v.inputs
+	INPUT_DB=$(BUILD)/2g5/$(1)/$(2).odb OUTPUT_VERILOG=$$@ $$(PNR) tools/eqcheck_netlist.tcl > $$@.log 2>&1 \
+	  || { tail -n 30 $$@.log; exit 1; }
+endef
+
+$(eval $(call grade_equivalence_netlist,fmt_part,6_gplace))
+$(eval $(call grade_equivalence_netlist,fmt_part,11_eco))
+$(eval $(call grade_equivalence_netlist,fmt_top,11_eco))
+
+# References from the RTL of the copy, the top with the partition as a black box
+$(BUILD)/2g5/equivalence/ref_fmt_part.inputs: FORCE | $(GRADE_EQ_SRC)/.applied
+	$(call input_sums,$(GRADE_EQ_SRC)/part.f $$(sed -e 's@//.*@@' $(GRADE_EQ_SRC)/part.f),,$(SYNTH_VERSION) $(SLOW_LIBS),$(@D)/ref_fmt_part/ref.v)
+
+$(BUILD)/2g5/equivalence/ref_fmt_part/ref.v: $(BUILD)/2g5/equivalence/ref_fmt_part.inputs
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) ref --top fmt_part $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ -f $(GRADE_EQ_SRC)/part.f > $(@D)/ref.log 2>&1 \
+	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+$(BUILD)/2g5/equivalence/ref_fmt_top.inputs: FORCE | $(GRADE_EQ_SRC)/.applied
+	$(call input_sums,$(GRADE_EQ_SRC)/part.f $(GRADE_EQ_SRC)/top.f \
+	  $$(sed -e 's@//.*@@' $(GRADE_EQ_SRC)/part.f $(GRADE_EQ_SRC)/top.f),,$(SYNTH_VERSION) $(SLOW_LIBS),$(@D)/ref_fmt_top/ref.v)
+
+$(BUILD)/2g5/equivalence/ref_fmt_top/ref.v: $(BUILD)/2g5/equivalence/ref_fmt_top.inputs
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) ref --top fmt_top $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ -f $(GRADE_EQ_SRC)/part.f -f $(GRADE_EQ_SRC)/top.f \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+# One job a netlist, in a folder named after the netlist with the reference copied in,
+# run in the current folder: JOB
+grade_equivalence_job = sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,]|]|' \
+  -e 's|@THREADS@|$(EQCHECK_THREADS)|' $(CURDIR)/tools/$(1).yaml > job.yaml && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1
+
+# Every netlist is checked, and the target fails if one is not proved. The hints come
+# from the grade's synthesis of the partition.
+grade-equiv-part: $(BUILD)/2g5/equivalence/ref_fmt_part/ref.v $(grade_eq_part_netlists) tools/eqcheck_part.yaml \
+    tools/eqcheck_part_routed.yaml | $(BUILD)/2g5/fmt_part/6_gplace.odb
+	@status=0; for pair in $(GRADE_EQ_PART_JOBS); do \
+	  name=$${pair%%:*}; job=$${pair#*:}; folder=$(GRADE_EQ_DIR)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder/net && \
+	  cp $(BUILD)/2g5/equivalence/$$name.v $$folder/net/netlist.v && \
+	  cp -r $(BUILD)/2g5/equivalence/ref_fmt_part $$folder/ref && cp -r $(BUILD)/2g5/fmt_part/hints $$folder/hints && \
+	  ( cd $$folder && $(call grade_equivalence_job,$$job) ); result=$$?; \
+	  echo "$$name: $$(tail -n 1 $$folder/eqcheck.log)"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+grade-equiv-top: $(BUILD)/2g5/equivalence/ref_fmt_top/ref.v $(BUILD)/2g5/equivalence/fmt_top_11_eco.v tools/eqcheck_eco.yaml
+	@folder=$(GRADE_EQ_DIR)/fmt_top_11_eco; \
+	  rm -rf $$folder && mkdir -p $$folder/net && \
+	  cp $(BUILD)/2g5/equivalence/fmt_top_11_eco.v $$folder/net/netlist.v && \
+	  cp -r $(BUILD)/2g5/equivalence/ref_fmt_top $$folder/ref && \
+	  cd $$folder && $(call grade_equivalence_job,eqcheck_eco); status=$$?; \
+	  echo "fmt_top_11_eco: $$(tail -n 1 eqcheck.log)"; exit $$status
+
+.PHONY: grade-equiv-part grade-equiv-top
