@@ -1131,11 +1131,12 @@ of 21.8 ns.
 
 Release 1.2's testbench with its patches and its run list judges the grade, run at
 6.4 ns through its ``period_ns`` plusarg, on the grade's RTL and on its netlists. Where the
-grade's RTL keeps every register, its synthesized levels are also proved equivalent to
-release 1.2's twice-patched RTL. The bench changes in the run ``bist`` only. That run
-sweeps a START across a BIST start at core-cycle offsets 32 to 43 after a TEST_CTRL scan
-on ``tck``, whose timing is fixed in nanoseconds. At 6.4 ns the two meet about five
-cycles later, and a sweep that never makes the collision would still pass, because each
+grade's RTL keeps every register, its placed and routed netlists are also proved
+equivalent to release 1.2's twice-patched RTL, and sign-off proves each synthesized level
+equal to the grade's own copy of that RTL. The bench changes in the run ``bist`` only.
+That run sweeps a START across a BIST start at core-cycle offsets 32 to 43 after a
+TEST_CTRL scan on ``tck``, whose timing is fixed in nanoseconds. At 6.4 ns the two meet
+about seven cycles later (39 to 50 is the grade's window), and a sweep that never makes the collision would still pass, because each
 offset has one winner anyway. The grade's bench therefore derives the window from the
 period (exactly 32 to 43 at 7.272 ns) and fails a ``tck`` phase whose sweep never sees
 both outcomes.

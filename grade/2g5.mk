@@ -76,8 +76,11 @@ grade-layout: grade-src
 grade-activity: grade-src
 	@$(grade_make) activity
 
+# Both equivalences with release 1.2's RTL, then every own check on the grade's layout
 grade-signoff-scripts: grade-layout
-	@$(grade_make) -k signoff-scripts
+	@status=0; $(MAKE) --no-print-directory grade-equiv-part || status=1; \
+	  $(MAKE) --no-print-directory grade-equiv-top || status=1; \
+	  $(grade_make) -k signoff-scripts || status=1; exit $$status
 
 # The grade's sign-off: the partition first, then the top, whose [frozen] table starts at
 # release 1.2's routed top, then the grade's own checks
