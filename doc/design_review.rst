@@ -360,7 +360,8 @@ the files it names, and the grade's plan and limits carry the fix.
      - high
      - The run ``bist`` sweeps a START across a BIST start at core-cycle offsets 32 to 43
        after a TEST_CTRL scan on ``tck``, which is fixed in nanoseconds. At 6.4 ns the
-       two meet about five cycles later, so the sweep can miss the collision and still
+       two meet about five cycles later (seven as the grade's bench measured), so the
+       sweep can miss the collision and still
        pass, because each offset then has one winner anyway.
      - The grade's bench patch, its only bench change, derives the window from the
        period (exactly 32 to 43 at 7.272 ns) and fails a ``tck`` phase whose sweep never
