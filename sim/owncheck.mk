@@ -12,6 +12,11 @@ CHECK_RTL_LISTS ?= rtl/part.f rtl/top.f
 CHECK_RTL = $(shell awk '!seen[$$0]++' $(CHECK_RTL_LISTS))
 CHECK_MASTERS := tests/sim/owncheck_tap.sv tests/sim/owncheck_axi.sv
 
+# Core clock period of the build's functional constraints. The activity runs and the
+# benches of the BIST and X checks take it, so each grade is simulated at its own clock.
+CORE_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' \
+  $(CONSTRAINTS_DIR)/fmt_top_func.sdc)
+
 # Reset sequences of the X check: all three resets released together, and each for the
 # shortest time allowed in no particular order
 XPROP_RESETS ?= together shortest
@@ -33,7 +38,7 @@ BIST_ABORT_CYCLES ?= 1400
 
 # The testbench's runs that the power analysis reads
 ACTIVITY_RUNS ?= workload idle two_partitions
-ACTIVITY_PERIOD_NS ?= 7.272
+ACTIVITY_PERIOD_NS ?= $(CORE_PERIOD_NS)
 ACTIVITY_SEED ?= 1
 ACTIVITY_BENCH = rtl/common/fmt_pkg.sv $(shell cat tb/bench.f)
 # On the netlists the TAP leaves its unknown state only after trst_n has been low across
@@ -46,7 +51,7 @@ check_sim_env = $(if $(CHECK_SIM),CHECK_SIM='$(CHECK_SIM)' CHECK_SIM_DUMP='$(CHE
 check-xprop:
 	@$(check_sim_env) tclsh scripts/sim/check_xprop.tcl -out $(CHECK_BUILD)/xprop \
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -rtl "$(CHECK_RTL)" -netlists "$(XPROP_NETLISTS)" \
-	  -resets "$(XPROP_RESETS)" -benches "$(CHECK_MASTERS) tests/sim/xprop_tb.sv"
+	  -resets "$(XPROP_RESETS)" -benches "$(CHECK_MASTERS) tests/sim/xprop_tb.sv" -period "$(CORE_PERIOD_NS)"
 
 check-scan:
 	@$(check_sim_env) tclsh scripts/sim/check_scan.tcl -out $(CHECK_BUILD)/scan \
@@ -62,12 +67,12 @@ check-capture:
 check-bist:
 	@$(check_sim_env) tclsh scripts/sim/check_bist.tcl -out $(CHECK_BUILD)/bist \
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -netlists "$(FINAL_NETLISTS)" \
-	  -benches "$(CHECK_MASTERS) tests/sim/bist_tb.sv" -abort_cycles $(BIST_ABORT_CYCLES)
+	  -benches "$(CHECK_MASTERS) tests/sim/bist_tb.sv" -abort_cycles $(BIST_ABORT_CYCLES) -period "$(CORE_PERIOD_NS)"
 
 activity:
 	@$(check_sim_env) tclsh scripts/sim/activity.tcl -out $(CHECK_BUILD)/activity -power $(POWER_BUILD) \
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -netlists "$(FINAL_NETLISTS)" \
-	  -benches "$(ACTIVITY_BENCH)" -runs "$(ACTIVITY_RUNS)" -period $(ACTIVITY_PERIOD_NS) -seed $(ACTIVITY_SEED) \
+	  -benches "$(ACTIVITY_BENCH)" -runs "$(ACTIVITY_RUNS)" -period "$(ACTIVITY_PERIOD_NS)" -seed $(ACTIVITY_SEED) \
 	  -plusargs "$(ACTIVITY_PLUSARGS)"
 
 sim-checks: check-xprop check-scan check-capture check-bist

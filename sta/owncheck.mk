@@ -247,13 +247,13 @@ check-ir: $(OWNCHECK_IR_RESULTS)
 FLOP_POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 $(OWNCHECK_DIR)/flop_power.txt.inputs: FORCE
-	$(call input_sums,scripts/sta/flop_power.tcl,,$(FLOP_POWER_LIBERTY))
+	$(call input_sums,scripts/sta/flop_power.tcl,,$(FLOP_POWER_LIBERTY) $(CORE_PERIOD_NS))
 
 $(OWNCHECK_DIR)/flop_power.txt: $(OWNCHECK_DIR)/flop_power.txt.inputs
 	@mkdir -p $(OWNCHECK_DIR)/flop_power
-	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=router \
+	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=router PERIOD_NS=$(CORE_PERIOD_NS) \
 	  $(OWNCHECK_TOOL) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/router.log 2>&1
-	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA \
+	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA PERIOD_NS=$(CORE_PERIOD_NS) \
 	  $(OWNCHECK_STA) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/opensta.log 2>&1
 	@for log in router opensta; do sed -n '/^flop power:/,$$p' $(OWNCHECK_DIR)/flop_power/$$log.log; done > $@.new
 	@test $$(grep -c ' u_flop$$' $@.new) -eq 2 || { cat $@.new; echo "flop power: a report is missing"; exit 1; }

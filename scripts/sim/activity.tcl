@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] simulate.tcl]
 set options [read_options $argv {out power cells srams netlists benches runs period seed}]
 set out [dict get $options out]
 set power [dict get $options power]
-set period [dict get $options period]
+set period [require_period ACTIVITY [dict get $options period]]
 set plusargs [expr {[dict exists $options plusargs] ? [dict get $options plusargs] : {}}]
 file mkdir $out $power
 

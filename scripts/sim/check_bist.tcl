@@ -2,8 +2,9 @@
 # aborted by trst_n before a clean one
 source [file join [file dirname [info script]] simulate.tcl]
 
-set options [read_options $argv {out cells srams netlists benches abort_cycles}]
+set options [read_options $argv {out cells srams netlists benches abort_cycles period}]
 set out [dict get $options out]
+set period [require_period BIST [dict get $options period]]
 file mkdir $out
 
 set files [concat [dict get $options cells] [dict get $options srams] [dict get $options netlists] [dict get $options benches]]
@@ -78,7 +79,7 @@ set failed 0
 set total 0.0
 foreach {name plusargs} $runs {
   set log $out/$name.log
-  set seconds [simulate bist_tb $out/files.f $log [concat $plusargs +bist_switches] 900]
+  set seconds [simulate bist_tb $out/files.f $log [concat $plusargs +bist_switches +period_ns=$period] 900]
   set line [verdict $log BIST]
   set planted [log_lines $log {stuck at}]
   if {$seconds < 0 || ![string match "BIST PASS*" $line]} {

@@ -1,8 +1,9 @@
 # Four-state reset check of fmt_top on the RTL and the netlist
 source [file join [file dirname [info script]] simulate.tcl]
 
-set options [read_options $argv {out cells srams rtl netlists benches}]
+set options [read_options $argv {out cells srams rtl netlists benches period}]
 set out [dict get $options out]
+set period [require_period XPROP [dict get $options period]]
 set sequences [expr {[dict exists $options resets] ? [dict get $options resets] : {together shortest}}]
 file mkdir $out
 
@@ -16,7 +17,7 @@ foreach {view design} [list rtl [dict get $options rtl] netlist [dict get $optio
   foreach resets $sequences {
     set log $out/$view/$resets.log
     puts "xprop on the $view, resets $resets"
-    set seconds [simulate xprop_tb $out/$view/files.f $log +resets=$resets 600]
+    set seconds [simulate xprop_tb $out/$view/files.f $log [list +resets=$resets +period_ns=$period] 600]
     set line [verdict $log XPROP]
     foreach error [lrange [log_lines $log {^ERROR}] 0 19] {
       puts "  $error"

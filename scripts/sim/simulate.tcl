@@ -27,6 +27,15 @@ proc require_files {check files} {
   }
 }
 
+# The core clock period in ns, which make reads from the constraints
+proc require_period {check period} {
+  if {![string is double -strict $period] || $period <= 0} {
+    puts "$check FAIL: core clock period '$period' is not a period in ns"
+    exit 1
+  }
+  return $period
+}
+
 proc write_file_list {path files} {
   set out [open $path w]
   foreach file $files {

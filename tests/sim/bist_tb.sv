@@ -5,7 +5,6 @@ module bist_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 7.272;
   localparam logic [31:0] IDCODE = 32'h1F0A_8001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_TEST_CTRL = 4'b0010;
@@ -98,9 +97,16 @@ module bist_tb;
   logic [9:0] expected_fail;
   logic [31:0] final_status;
 
+  // Core clock at the period of the build's constraints
+  real core_period;
+
   initial begin
     clk_core = 1'b0;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("BIST FAIL: no +period_ns");
+      $finish;
+    end
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin

@@ -4,7 +4,6 @@ module xprop_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 7.272;
   localparam int SHORTEST_RESET_CYCLES = 2;
   localparam real TOGETHER_RESET_NS = 200.0;
   localparam real WATCH_FROM_NS = 150.0;
@@ -91,9 +90,16 @@ module xprop_tb;
   string resets;
   bit reported[string];
 
+  // Core clock at the period of the build's constraints
+  real core_period;
+
   initial begin
     clk_core = 1'b0;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("XPROP FAIL: no +period_ns");
+      $finish;
+    end
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
