@@ -171,23 +171,25 @@ $(OWNCHECK_DIR)/power/%.vcd: $(OWNCHECK_DIR)/power/%.vcd.inputs
 OWNCHECK_POWER_INPUTS = $(OWNCHECK_NETLISTS) $(OWNCHECK_TOP_SPEF_$(OWNCHECK_POWER_CORNER)) \
   $(OWNCHECK_PART_SPEF_$(OWNCHECK_POWER_CORNER))
 
+# The power session fails a run whose window file gives another period than the constraints' clk_core
 $(OWNCHECK_DIR)/power/%.groups.json.inputs: FORCE | $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_POWER_INPUTS)
-	$(call input_sums,$(OWNCHECK_DIR)/power/$*.vcd $(OWNCHECK_POWER_INPUTS) $(OWNCHECK_FLAT_FILES) scripts/sta/power.tcl \
+	$(call input_sums,$(OWNCHECK_DIR)/power/$*.vcd $(OWNCHECK_VCD_DIR)/$*$(OWNCHECK_WINDOW_SUFFIX) $(OWNCHECK_POWER_INPUTS) \
+	  $(OWNCHECK_FLAT_FILES) scripts/sta/power.tcl \
 	  $(CONSTRAINTS_DIR)/fmt_top_func.sdc,$(OWNCHECK_FLAT_ARRAYS),$(OWNCHECK_POWER_CORNER) $(OWNCHECK_VCD_SCOPE) \
 	  $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
 
 $(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.groups.json.inputs
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(OWNCHECK_POWER_CORNER)) \
 	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=$(CONSTRAINTS_DIR)/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$(@D)/$*.vcd \
-	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
+	  WINDOW=$(OWNCHECK_VCD_DIR)/$*$(OWNCHECK_WINDOW_SUFFIX) VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
 	  $(OWNCHECK_TOOL) scripts/sta/power.tcl,$(@D)/$*.power.log)
 
-# The split also reads the instances and classes that the power session writes. Its files
-# are a named group for each run, because make would run a pattern rule with several
-# targets again for the second target after checking the stamp.
+# The split also reads the instances, classes and period that the power session writes.
+# Its files are a named group for each run, because make would run a pattern rule with
+# several targets again for the second target after checking the stamp.
 define power_split
 $(OWNCHECK_DIR)/power/$(1).levels.json.inputs: FORCE | $(OWNCHECK_DIR)/power/$(1).groups.json
-	$$(call input_sums,$(foreach name,groups.json instances.json classes,$(OWNCHECK_DIR)/power/$(1).$(name)) \
+	$$(call input_sums,$(foreach name,groups.json instances.json classes period,$(OWNCHECK_DIR)/power/$(1).$(name)) \
 	  scripts/sta/summary.py,,$(OWNCHECK_PARTITIONS))
 
 $(foreach name,fmt_top.power fmt_part.power levels.json,$(OWNCHECK_DIR)/power/$(1).$(name)) &: \
@@ -238,7 +240,7 @@ $(addsuffix .inputs,$(OWNCHECK_FLAT_RESULTS) $(OWNCHECK_IR_RESULTS) \
   $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).vcd $(OWNCHECK_DIR)/power/$(run).groups.json)):
 
 check-ir: $(OWNCHECK_IR_RESULTS)
-	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) \
+	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) --power-dir $(OWNCHECK_DIR)/power \
 	  --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) --total-limit $(IR_LIMIT_PCT) \
 	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)
 

@@ -52,6 +52,43 @@ def annotated_pct(path):
     return 100.0 * annotated / max(1, annotated + counts["unannotated"])
 
 
+def read_period(path):
+    """The core clock period in ns that the power session checked the run's window against."""
+    try:
+        with open(path) as stream:
+            words = stream.read().split()
+    except OSError as error:
+        fail(f"can't read {path}: {error}")
+    if len(words) != 1:
+        fail(f"{path}: can't read a period")
+    try:
+        value = float(words[0])
+    except ValueError:
+        fail(f"{path}: can't read a period from '{words[0]}'")
+    if not math.isfinite(value) or value <= 0.0:
+        fail(f"{path}: period {value}")
+    return value
+
+
+def run_periods(paths):
+    """The one period in ns of every run's levels file. Runs at different periods can't be
+    compared with each other."""
+    periods = {}
+    for run, path in paths.items():
+        levels = read_json(path)
+        if not isinstance(levels, dict) or "period_ns" not in levels:
+            fail(f"{path} has no period")
+        periods[run] = finite(levels["period_ns"], f"{run} period")
+    if len(set(periods.values())) != 1:
+        fail("the runs were analysed at different periods: "
+             + ", ".join(f"{run} {value:g} ns" for run, value in periods.items()))
+    return next(iter(periods.values()))
+
+
+def clock_text(period):
+    return f"clk_core {period:g} ns ({1000.0 / period:.2f} MHz)"
+
+
 def verdict(passed):
     return "PASS" if passed else "FAIL"
 
@@ -79,6 +116,7 @@ def split(arguments):
     them, so that the power check reads small files only."""
     prefix = f"{arguments.dir}/{arguments.run}"
     levels = run_power(prefix, arguments.run, arguments.partitions.split())
+    levels["period_ns"] = read_period(f"{prefix}.period")
     with open(f"{prefix}.levels.json", "w") as stream:
         json.dump(levels, stream, indent=1)
     total = finite(read_json(f"{prefix}.groups.json")["Total"]["total"], f"{arguments.run} total power")
@@ -159,9 +197,10 @@ def power(arguments):
                 finite(levels[level][kind], f"{run} {level} {kind} power")
         runs[run] = levels
         annotated[run] = annotated_pct(f"{prefix}.annotation")
+    period = run_periods({run: f"{arguments.dir}/{run}.levels.json" for run in runs})
 
     # Standard cells are all but the SRAMs, clock network included
-    report(f"power: corner {arguments.corner}, flat, activity from each run's window, in mW")
+    report(f"power: corner {arguments.corner}, {clock_text(period)}, flat, activity from each run's window, in mW")
     report(f"power: {'run':15} {'level':10} {'cells':>9} {'clock':>9} {'SRAMs':>9} {'total':>9} "
            f"{'std cells':>9} {'annotated':>9}")
     for run, levels in runs.items():
@@ -219,6 +258,7 @@ def power(arguments):
     report(f"power: two partitions {two_share:.1f}% of full load, limit {arguments.two_limit:.0f}%, "
            f"{verdict(passed)}")
     failed |= not passed
+    report(f"power: full load {full['chip']['total'] * 1e3:.1f} mW at {clock_text(period)}")
     report(f"power: {verdict(not failed)}")
     report.write()
     return 1 if failed else 0
@@ -247,12 +287,14 @@ def ir(arguments):
     # adds to, so the sum over both levels starts from it. A static drop scales with the
     # current.
     limits = {"fmt_part": arguments.part_limit, "fmt_top": arguments.top_limit}
+    runs = sorted({run for _, run, _ in results})
+    period = run_periods({run: f"{arguments.power_dir}/{run}.levels.json" for run in runs})
     report = Report(arguments.report)
     failed = False
     over = {level: 0 for level in limits}
     rows = {level: 0 for level in limits}
-    report(f"ir: static drop at the typical corner, worst supply pin (cells, SRAMs and, at the top, the "
-           f"partitions' pins), x and y in um")
+    report(f"ir: static drop at the typical corner and {clock_text(period)}, worst supply pin (cells, SRAMs "
+           f"and, at the top, the partitions' pins), x and y in um")
     report(f"ir: {'level':16} {'run':15} {'rail':4} {'power mW':>9} {'drop mV':>8} {'1x':>7} {'budget':>6} "
            f"{f'{arguments.scale}x':>7}  worst point")
     for (level, run, net), figures in sorted(results.items()):
@@ -270,7 +312,6 @@ def ir(arguments):
         report(f"ir: {level} {over[level]} of {rows[level]} rail figures over the {limit:.2f}% budget at 1x, "
                f"{verdict(over[level] == 0)}")
 
-    runs = sorted({run for _, run, _ in results})
     report(f"ir: both levels, {arguments.scale}x: the top's drop at the partitions' pins plus the busiest "
            f"partition's own drop, against the top's worst supply pin alone")
     for run in runs:
@@ -322,6 +363,7 @@ def main():
 
     command = commands.add_parser("ir")
     command.add_argument("--full", required=True)
+    command.add_argument("--power-dir", required=True)
     command.add_argument("--part-limit", type=float, required=True)
     command.add_argument("--top-limit", type=float, required=True)
     command.add_argument("--total-limit", type=float, required=True)
