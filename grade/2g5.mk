@@ -20,7 +20,7 @@ grade-src: $(GRADE_SRC)/.applied
 
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SETTINGS_DIR=flow/2g5 CONSTRAINTS_DIR=constraints/2g5 \
   RTL_LIST_fmt_part="$(GRADE_SRC)/part.f" RTL_LIST_fmt_top="$(GRADE_LISTS)" CHECK_RTL_LISTS="$(GRADE_LISTS)" \
-  ACTIVITY_BENCH="$(GRADE_BENCH)"
+  ACTIVITY_BENCH="$(GRADE_BENCH)" LIMITS_SUFFIX=_2g5
 
 # The released pin placement that the grade's layouts keep: release 1.0.1's partition and
 # release 1.2's top, whose pins are those of release 1.0.1's top

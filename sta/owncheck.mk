@@ -26,11 +26,13 @@ INSERTION_LIMIT_NS ?= 5.1
 GATING_LIMIT_PCT ?= 90
 IDLE_LIMIT_PCT ?= 15
 TWO_PARTITIONS_LIMIT_PCT ?= 65
-IR_PART_LIMIT_PCT ?= 0.5
-IR_TOP_LIMIT_PCT ?= 0.9
 IR_LIMIT_PCT ?= 2.0
-IR_BUDGET_PCT ?= 1.75
 IR_SCALE ?= 1.25
+# Each level's share of the IR limit at 1x is the ir_drop_pct of its sign-off limits. A
+# grade with limits of its own names them by a suffix (fmt_top_2g5.limits.toml).
+LIMITS_SUFFIX ?=
+IR_PART_LIMITS ?= signoff/fmt_part$(LIMITS_SUFFIX).limits.toml
+IR_TOP_LIMITS ?= signoff/fmt_top$(LIMITS_SUFFIX).limits.toml
 
 # Corners as the sign-off command names them
 OWNCHECK_CORNER_slow := slow_1p08V_125C
@@ -241,8 +243,8 @@ $(addsuffix .inputs,$(OWNCHECK_FLAT_RESULTS) $(OWNCHECK_IR_RESULTS) \
 
 check-ir: $(OWNCHECK_IR_RESULTS)
 	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) --power-dir $(OWNCHECK_DIR)/power \
-	  --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) --total-limit $(IR_LIMIT_PCT) \
-	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)
+	  --part-limits $(IR_PART_LIMITS) --top-limits $(IR_TOP_LIMITS) --total-limit $(IR_LIMIT_PCT) \
+	  --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)
 
 # One flop's power as each timer reads the kit's Liberty, to show how each counts the
 # CLK pin's internal power (runs/release-1.0.1-edge-ir.rst)

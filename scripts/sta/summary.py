@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 
 
 def fail(message):
@@ -83,6 +84,19 @@ def run_periods(paths):
         fail("the runs were analysed at different periods: "
              + ", ".join(f"{run} {value:g} ns" for run, value in periods.items()))
     return next(iter(periods.values()))
+
+
+def ir_share(path):
+    """A level's share of the IR-drop limit at 1x, in %, from its sign-off limits."""
+    try:
+        with open(path, "rb") as stream:
+            limits = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"can't read {path}: {error}")
+    value = limits.get("limits", {}).get("ir_drop_pct")
+    if not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0.0:
+        fail(f"{path}: no ir_drop_pct under [limits]")
+    return float(value)
 
 
 def clock_text(period):
@@ -286,7 +300,8 @@ def ir(arguments):
     # supply pins count as well: the drop there is the feed that a partition's own drop
     # adds to, so the sum over both levels starts from it. A static drop scales with the
     # current.
-    limits = {"fmt_part": arguments.part_limit, "fmt_top": arguments.top_limit}
+    limits = {"fmt_part": ir_share(arguments.part_limits), "fmt_top": ir_share(arguments.top_limits)}
+    budget = (limits["fmt_part"] + limits["fmt_top"]) * arguments.scale
     runs = sorted({run for _, run, _ in results})
     period = run_periods({run: f"{arguments.power_dir}/{run}.levels.json" for run in runs})
     report = Report(arguments.report)
@@ -295,6 +310,8 @@ def ir(arguments):
     rows = {level: 0 for level in limits}
     report(f"ir: static drop at the typical corner and {clock_text(period)}, worst supply pin (cells, SRAMs "
            f"and, at the top, the partitions' pins), x and y in um")
+    report(f"ir: shares at 1x: fmt_top {limits['fmt_top']:.2f}% ({arguments.top_limits}), "
+           f"fmt_part {limits['fmt_part']:.2f}% ({arguments.part_limits})")
     report(f"ir: {'level':16} {'run':15} {'rail':4} {'power mW':>9} {'drop mV':>8} {'1x':>7} {'budget':>6} "
            f"{f'{arguments.scale}x':>7}  worst point")
     for (level, run, net), figures in sorted(results.items()):
@@ -331,7 +348,7 @@ def ir(arguments):
             failed |= not passed
             report(f"ir: {net} both levels {run}: partition pins {feed:.3f}% at {top['block_point']} + partition "
                    f"{own:.3f}% = {feed + own:.3f}% (top alone {alone:.3f}%), at {arguments.scale}x {summed:.3f}%, "
-                   f"plan {arguments.budget:.2f}%, limit {arguments.total_limit:.2f}%, {verdict(passed)}")
+                   f"plan {budget:.2f}%, limit {arguments.total_limit:.2f}%, {verdict(passed)}")
     if arguments.full not in runs:
         fail(f"no result for the full-load run {arguments.full}")
     report(f"ir: {verdict(not failed)}")
@@ -364,10 +381,9 @@ def main():
     command = commands.add_parser("ir")
     command.add_argument("--full", required=True)
     command.add_argument("--power-dir", required=True)
-    command.add_argument("--part-limit", type=float, required=True)
-    command.add_argument("--top-limit", type=float, required=True)
+    command.add_argument("--part-limits", required=True)
+    command.add_argument("--top-limits", required=True)
     command.add_argument("--total-limit", type=float, required=True)
-    command.add_argument("--budget", type=float, required=True)
     command.add_argument("--scale", type=float, required=True)
     command.add_argument("--report")
     command.add_argument("results", nargs="+")
