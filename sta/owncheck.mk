@@ -26,11 +26,13 @@ INSERTION_LIMIT_NS ?= 5.1
 GATING_LIMIT_PCT ?= 90
 IDLE_LIMIT_PCT ?= 15
 TWO_PARTITIONS_LIMIT_PCT ?= 65
-IR_PART_LIMIT_PCT ?= 0.5
-IR_TOP_LIMIT_PCT ?= 0.9
 IR_LIMIT_PCT ?= 2.0
-IR_BUDGET_PCT ?= 1.75
 IR_SCALE ?= 1.25
+# Each level's share of the IR limit at 1x is the ir_drop_pct of its sign-off limits. A
+# grade with limits of its own names them by a suffix (fmt_top_2g5.limits.toml).
+LIMITS_SUFFIX ?=
+IR_PART_LIMITS ?= signoff/fmt_part$(LIMITS_SUFFIX).limits.toml
+IR_TOP_LIMITS ?= signoff/fmt_top$(LIMITS_SUFFIX).limits.toml
 
 # Corners as the sign-off command names them
 OWNCHECK_CORNER_slow := slow_1p08V_125C
@@ -171,23 +173,25 @@ $(OWNCHECK_DIR)/power/%.vcd: $(OWNCHECK_DIR)/power/%.vcd.inputs
 OWNCHECK_POWER_INPUTS = $(OWNCHECK_NETLISTS) $(OWNCHECK_TOP_SPEF_$(OWNCHECK_POWER_CORNER)) \
   $(OWNCHECK_PART_SPEF_$(OWNCHECK_POWER_CORNER))
 
+# The power session fails a run whose window file gives another period than the constraints' clk_core
 $(OWNCHECK_DIR)/power/%.groups.json.inputs: FORCE | $(OWNCHECK_DIR)/power/%.vcd $(OWNCHECK_POWER_INPUTS)
-	$(call input_sums,$(OWNCHECK_DIR)/power/$*.vcd $(OWNCHECK_POWER_INPUTS) $(OWNCHECK_FLAT_FILES) scripts/sta/power.tcl \
+	$(call input_sums,$(OWNCHECK_DIR)/power/$*.vcd $(OWNCHECK_VCD_DIR)/$*$(OWNCHECK_WINDOW_SUFFIX) $(OWNCHECK_POWER_INPUTS) \
+	  $(OWNCHECK_FLAT_FILES) scripts/sta/power.tcl \
 	  $(CONSTRAINTS_DIR)/fmt_top_func.sdc,$(OWNCHECK_FLAT_ARRAYS),$(OWNCHECK_POWER_CORNER) $(OWNCHECK_VCD_SCOPE) \
 	  $(OWNCHECK_PARTITIONS) $(OWNCHECK_CLOCKS))
 
 $(OWNCHECK_DIR)/power/%.groups.json: $(OWNCHECK_DIR)/power/%.groups.json.inputs
 	$(call owncheck_session,$(owncheck_env) $(call owncheck_parasitics,$(OWNCHECK_POWER_CORNER)) \
 	  CORNER=$(OWNCHECK_POWER_CORNER) SDC=$(CONSTRAINTS_DIR)/fmt_top_func.sdc CLOCKS=$(OWNCHECK_CLOCKS) VCD=$(@D)/$*.vcd \
-	  VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
+	  WINDOW=$(OWNCHECK_VCD_DIR)/$*$(OWNCHECK_WINDOW_SUFFIX) VCD_SCOPE=$(subst .,/,$(OWNCHECK_VCD_SCOPE)) OUT_PREFIX=$(@D)/$* \
 	  $(OWNCHECK_TOOL) scripts/sta/power.tcl,$(@D)/$*.power.log)
 
-# The split also reads the instances and classes that the power session writes. Its files
-# are a named group for each run, because make would run a pattern rule with several
-# targets again for the second target after checking the stamp.
+# The split also reads the instances, classes and period that the power session writes.
+# Its files are a named group for each run, because make would run a pattern rule with
+# several targets again for the second target after checking the stamp.
 define power_split
 $(OWNCHECK_DIR)/power/$(1).levels.json.inputs: FORCE | $(OWNCHECK_DIR)/power/$(1).groups.json
-	$$(call input_sums,$(foreach name,groups.json instances.json classes,$(OWNCHECK_DIR)/power/$(1).$(name)) \
+	$$(call input_sums,$(foreach name,groups.json instances.json classes period,$(OWNCHECK_DIR)/power/$(1).$(name)) \
 	  scripts/sta/summary.py,,$(OWNCHECK_PARTITIONS))
 
 $(foreach name,fmt_top.power fmt_part.power levels.json,$(OWNCHECK_DIR)/power/$(1).$(name)) &: \
@@ -238,22 +242,22 @@ $(addsuffix .inputs,$(OWNCHECK_FLAT_RESULTS) $(OWNCHECK_IR_RESULTS) \
   $(foreach run,$(OWNCHECK_RUNS),$(OWNCHECK_DIR)/power/$(run).vcd $(OWNCHECK_DIR)/power/$(run).groups.json)):
 
 check-ir: $(OWNCHECK_IR_RESULTS)
-	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) \
-	  --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) --total-limit $(IR_LIMIT_PCT) \
-	  --budget $(IR_BUDGET_PCT) --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)
+	@$(OWNCHECK_PYTHON) scripts/sta/summary.py ir --full $(OWNCHECK_FULL_RUN) --power-dir $(OWNCHECK_DIR)/power \
+	  --part-limits $(IR_PART_LIMITS) --top-limits $(IR_TOP_LIMITS) --total-limit $(IR_LIMIT_PCT) \
+	  --scale $(IR_SCALE) --report $(OWNCHECK_DIR)/ir.txt $(OWNCHECK_IR_RESULTS)
 
 # One flop's power as each timer reads the kit's Liberty, to show how each counts the
 # CLK pin's internal power (runs/release-1.0.1-edge-ir.rst)
 FLOP_POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 $(OWNCHECK_DIR)/flop_power.txt.inputs: FORCE
-	$(call input_sums,scripts/sta/flop_power.tcl,,$(FLOP_POWER_LIBERTY))
+	$(call input_sums,scripts/sta/flop_power.tcl,,$(FLOP_POWER_LIBERTY) $(CORE_PERIOD_NS))
 
 $(OWNCHECK_DIR)/flop_power.txt: $(OWNCHECK_DIR)/flop_power.txt.inputs
 	@mkdir -p $(OWNCHECK_DIR)/flop_power
-	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=router \
+	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=router PERIOD_NS=$(CORE_PERIOD_NS) \
 	  $(OWNCHECK_TOOL) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/router.log 2>&1
-	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA \
+	@LIBERTY=$(FLOP_POWER_LIBERTY) WORK=$(OWNCHECK_DIR)/flop_power TIMER=OpenSTA PERIOD_NS=$(CORE_PERIOD_NS) \
 	  $(OWNCHECK_STA) scripts/sta/flop_power.tcl > $(OWNCHECK_DIR)/flop_power/opensta.log 2>&1
 	@for log in router opensta; do sed -n '/^flop power:/,$$p' $(OWNCHECK_DIR)/flop_power/$$log.log; done > $@.new
 	@test $$(grep -c ' u_flop$$' $@.new) -eq 2 || { cat $@.new; echo "flop power: a report is missing"; exit 1; }
