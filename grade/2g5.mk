@@ -9,10 +9,6 @@ GRADE_PATCHES := $(ECO2_PATCHES) $(wildcard grade/rtl-2g5.patch) $(wildcard grad
 GRADE_LISTS = $(GRADE_SRC)/part.f $(GRADE_SRC)/top.f
 GRADE_BENCH = $(GRADE_SRC)/rtl/common/fmt_pkg.sv $(addprefix $(GRADE_SRC)/,$(shell cat tb/bench.f))
 
-# The grade's core period, read from its functional constraints, so that the activity runs
-# and the checks that read them take the clock that sign-off times
-GRADE_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' constraints/2g5/fmt_top_func.sdc)
-
 $(GRADE_SRC)/.applied: FORCE
 	+@scripts/patched_copy.sh $(GRADE_SRC) $(GRADE_PATCHES)
 
