@@ -84,13 +84,13 @@ synth-top: $(TOP_SYNTH)
 FORCE:
 
 # Continuous integration: the sign-off command on sources (with the release 1.1 and 1.2
-# patches applied for the ECOs' configurations), the partition's flow through
-# global placement with its equivalence proof, early constraint checks on both placed
-# levels, and the floorplan rules of both levels.
+# patches applied for the ECOs' configurations, and the grade's copy for the 2.5 Gb/s
+# grade), the partition's flow through global placement with its equivalence proof, early
+# constraint checks on both placed levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2
-# The function checks of the four configurations run beside the layout, three jobs at a time
+CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5
+# The function checks of the six configurations run beside the layout, three jobs at a time
 CI_PARALLEL ?= 3
 CI_SIGNOFF_JOBS ?= 4
 
@@ -108,6 +108,9 @@ $(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$* \
 	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff/ci_$*.log; \
 	  [ $$status -eq 0 ] || cat $(BUILD)/signoff/ci_$*.log; exit $$status
+
+# The grade's design files name the sources of its own patched copy
+ci-function-fmt_part_2g5 ci-function-fmt_top_2g5: grade-src
 
 ci-layout:
 	$(MAKE) gplace-part
