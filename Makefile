@@ -94,11 +94,16 @@ CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5
 CI_PARALLEL ?= 3
 CI_SIGNOFF_JOBS ?= 4
 
+# The logs of an earlier run are removed first, so that only this run's logs can pass the
+# check that follows the function jobs
 ci:
+	rm -f $(CI_FUNCTION_LOGS)
 	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $(CI_FUNCTION_TARGETS) ci-layout
+	$(MAKE) --no-print-directory ci-function-check
 	$(MAKE) --no-print-directory ci-early
 
 CI_FUNCTION_TARGETS := $(foreach config,$(CI_CONFIGS),ci-function-$(config))
+CI_FUNCTION_LOGS := $(foreach config,$(CI_CONFIGS),$(BUILD)/signoff/ci_$(config).log)
 
 ci-function: $(CI_FUNCTION_TARGETS)
 
@@ -112,6 +117,10 @@ $(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 # The grade's design files name the sources of its own patched copy
 ci-function-fmt_part_2g5 ci-function-fmt_top_2g5: grade-src
 
+# Every configuration's log must show each function check judged and the final verdict
+ci-function-check:
+	scripts/check_function_logs.sh $(BUILD)/signoff $(CI_FUNCTION_CHECKS) $(CI_CONFIGS)
+
 ci-layout:
 	$(MAKE) gplace-part
 	$(MAKE) equiv-part
@@ -121,7 +130,7 @@ ci-early: ci-layout
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_top/6_gplace.def --out $(BUILD)/signoff/early_fmt_top
 
-.PHONY: ci ci-function ci-layout ci-early $(CI_FUNCTION_TARGETS)
+.PHONY: ci ci-function ci-function-check ci-layout ci-early $(CI_FUNCTION_TARGETS)
 
 # Views of both levels and the hand-off folder
 include flow/handoff.mk
