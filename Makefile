@@ -90,8 +90,10 @@ FORCE:
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5
-# The function checks of the six configurations run beside the layout, three jobs at a time
-CI_PARALLEL ?= 3
+# The function checks of the six configurations all start at once beside the layout. Each
+# top takes about half an hour of one core, so with fewer slots the last top to start runs
+# on alone for minutes after the rest are done.
+CI_PARALLEL ?= 7
 CI_SIGNOFF_JOBS ?= 4
 
 # The logs of an earlier run are removed first, so that only this run's logs can pass the
