@@ -84,21 +84,28 @@ synth-top: $(TOP_SYNTH)
 FORCE:
 
 # Continuous integration: the sign-off command on sources (with the release 1.1 and 1.2
-# patches applied for the ECOs' configurations), the partition's flow through
-# global placement with its equivalence proof, early constraint checks on both placed
-# levels, and the floorplan rules of both levels.
+# patches applied for the ECOs' configurations, and the grade's copy for the 2.5 Gb/s
+# grade), the partition's flow through global placement with its equivalence proof, early
+# constraint checks on both placed levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2
-# The function checks of the four configurations run beside the layout, three jobs at a time
-CI_PARALLEL ?= 3
+CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5
+# The function checks of the six configurations all start at once beside the layout. Each
+# top takes about half an hour of one core, so with fewer slots the last top to start runs
+# on alone for minutes after the rest are done.
+CI_PARALLEL ?= 7
 CI_SIGNOFF_JOBS ?= 4
 
+# The logs of an earlier run are removed first, so that only this run's logs can pass the
+# check that follows the function jobs
 ci:
+	rm -f $(CI_FUNCTION_LOGS)
 	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $(CI_FUNCTION_TARGETS) ci-layout
+	$(MAKE) --no-print-directory ci-function-check
 	$(MAKE) --no-print-directory ci-early
 
 CI_FUNCTION_TARGETS := $(foreach config,$(CI_CONFIGS),ci-function-$(config))
+CI_FUNCTION_LOGS := $(foreach config,$(CI_CONFIGS),$(BUILD)/signoff/ci_$(config).log)
 
 ci-function: $(CI_FUNCTION_TARGETS)
 
@@ -109,6 +116,13 @@ $(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff/ci_$*.log; \
 	  [ $$status -eq 0 ] || cat $(BUILD)/signoff/ci_$*.log; exit $$status
 
+# The grade's design files name the sources of its own patched copy
+ci-function-fmt_part_2g5 ci-function-fmt_top_2g5: grade-src
+
+# Every configuration's log must show each function check judged and the final verdict
+ci-function-check:
+	scripts/check_function_logs.sh $(BUILD)/signoff $(CI_FUNCTION_CHECKS) $(CI_CONFIGS)
+
 ci-layout:
 	$(MAKE) gplace-part
 	$(MAKE) equiv-part
@@ -118,7 +132,7 @@ ci-early: ci-layout
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_top/6_gplace.def --out $(BUILD)/signoff/early_fmt_top
 
-.PHONY: ci ci-function ci-layout ci-early $(CI_FUNCTION_TARGETS)
+.PHONY: ci ci-function ci-function-check ci-layout ci-early $(CI_FUNCTION_TARGETS)
 
 # Views of both levels and the hand-off folder
 include flow/handoff.mk
