@@ -66,7 +66,22 @@ global_route -start_incremental
 global_route -end_incremental
 
 # antennas
+# Port nets kept from repair (dplace(keep_port_nets)) would keep their antenna
+# violations. Where groute(repair_port_nets) is set, they are open to the antenna repair
+# alone, which only adds diodes.
+set kept_port_nets {}
+if {[info exists groute(repair_port_nets)] && $groute(repair_port_nets)} {
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
+      $net setDoNotTouch 0
+      lappend kept_port_nets $net
+    }
+  }
+}
 repair_antennas $groute(diode) -ratio_margin $groute(antenna_margin)
+foreach net $kept_port_nets {
+  $net setDoNotTouch 1
+}
 check_placement -verbose
 puts "groute: [check_antennas -report_file $results/logs/9_groute_antenna.rpt] antenna violations left"
 

@@ -211,6 +211,9 @@ set groute(hold_margin) 0.1
 set groute(diode) sg13g2_antennanp
 set groute(block_diode) sg13g2_antennanp
 set groute(antenna_margin) 10
+# The antenna repair left scan_in[0] with a ratio of 1,075 on TopMetal1: its buffer stands
+# 500 um from the pin, and the port nets are kept from repair, so the net got no diode.
+set groute(repair_port_nets) 1
 set groute(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed route
