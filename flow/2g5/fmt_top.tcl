@@ -194,10 +194,13 @@ set cts(block_clock) clk_core
 set cts(block_clock_pin) clk_core
 set cts(block_trim_buffer) sg13g2_buf_8
 set cts(block_trim_tolerance) 0.05
-# Routing made the top's registers 0.58 ns later than the placement estimate and the
-# partition pins only 0.35 ns, and the serializer outputs need the partitions no earlier
-# than the top's mean arrival for hold.
-set cts(block_trim_offset) 0.45
+# The serializer outputs need the partitions no earlier than the top's mean arrival for
+# hold. At 0.45 ns, the 2.2 Gb/s grade's offset, the partitions' registers came 0.5 ns
+# after the top's and pulled the mean arrival of all registers, which the flat timing
+# takes for the port budgets, so late that vec_valid into the sequencer missed by 0.118 ns
+# flat while the level alone met with +0.319 ns. At 0.1 ns flat timing meets with
+# +0.103 ns and the serializer outputs keep 0.25 ns of hold at the fast corner.
+set cts(block_trim_offset) 0.1
 set cts(block_trim_limit) 8
 set cts(setup_margin) 0.05
 # Hold into the SRAMs needs this margin at the fast corner.
