@@ -73,6 +73,21 @@ Fixes by class
 * Wire, port, partition interface, reset, logic depth and crossing: positive at placement
   by more than the routing loss seen on release 1.2, and positive after routing (below).
   No repeater or placement setting was changed for them.
+* Port budgets in flat timing: the project's own flat check over both levels failed at
+  -0.118 ns, ``vec_valid`` into ``u_sequencer.state`` (ten gates after a port wire of
+  0.5 mm), which the level alone met with +0.319 ns. The budgets count from the mean
+  clock arrival at the registers, and flat, 10,564 of the 12,015 registers are the
+  partitions', which the tree clocked 0.5 ns after the top's (``cts(block_trim_offset)``
+  0.45 ns, the 2.2 Gb/s grade's). That offset is there for the hold of the serializer
+  outputs, which had 0.36 ns at the fast corner. At 0.1 ns the partitions come in
+  0.35 ns earlier, flat setup is +0.103 ns, flat hold in shift at the fast corner rises
+  from +0.007 ns (``s_axi_rdata``, the same cause) to +0.145 ns, and the serializer
+  outputs keep 0.25 ns of hold.
+* Antenna: sign-off's ``antenna`` check failed on ``scan_in[0]``, whose buffer stands
+  500 um from the pin, with a ratio of 1,075 on TopMetal1. The flow keeps port nets from
+  repair (``dplace(keep_port_nets)``), and that kept the antenna repair from adding a
+  diode too. The grade's top now opens those nets to the antenna repair alone
+  (``groute(repair_port_nets)``), which adds the diode; timing did not move.
 * No RTL change was needed, so the grade has no RTL patch and every register of release
   1.2 is kept.
 
@@ -80,24 +95,24 @@ After routing
 -------------
 
 ``make grade-routed-paths`` on the routed levels with the tree and sign-off's slow
-extraction:
+extraction, after the fixes above:
 
 =================== ============== ==========
 class               fmt_part (ns)  fmt_top (ns)
 =================== ============== ==========
-wire                +1.167         +0.230
-SRAM access         +0.123         +0.246
-port                +0.442         +0.319
-partition interface                +0.434
-logic depth         +0.793         +0.536
-crossing                           +1.077
-reset               +0.129         +2.057
+port                +0.442         +0.177
+SRAM access         +0.123         +0.224
+wire                +1.167         +0.451
+partition interface                +0.494
+logic depth         +0.793         +0.666
+crossing                           +1.012
+reset               +0.129         +1.795
 =================== ============== ==========
 
-The top's worst path is now the AXI reset synchronizer's output into the sequencer's
-step register (4.0 ns of wire and buffers, +0.230 ns). The partition's worst is still its
-SRAM read, with its reset recovery next (+0.129 ns). These figures agree with sign-off's
-within 2 ps (fmt_part +0.121 ns, fmt_top +0.231 ns).
+The top's worst path is ``vec_valid`` into the sequencer's state, now that the
+partitions are clocked earlier and the level's mean arrival moved with them; the loop
+buffer's read follows. The partition's worst is still its SRAM read, with its reset
+recovery next (+0.129 ns). Sign-off's own figures are in the release record.
 
 Not done here: hold is not classed (sign-off's hold slack is +0.156 ns in the partition
 and +0.136 ns at the top at the fast corner), nor are the shift and memory BIST modes,
