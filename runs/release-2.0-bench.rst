@@ -134,6 +134,11 @@ design file for the grade; any gate-level, coverage or mutant run; and the grade
 RTL, which is not written yet. Every run above is on release 1.2's RTL at the new period
 and must be repeated on the grade's RTL patch and netlists.
 
+The grade needed no RTL patch, so its copy's RTL is release 1.2's. Its release run
+(``runs/release-2.0-signoff.rst``) then ran the sign-off command's bench, coverage,
+gate-level and mutants checks on the grade's copy with this patch, at both grade levels:
+all twelve runs of the top and six of the partition passed at 6.4 ns.
+
 Commands
 --------
 

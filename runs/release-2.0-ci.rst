@@ -39,3 +39,13 @@ minutes in, so all six start together.
 
 The lock check compares the project with the locked files only where those sit beside
 the checkout; in a checkout without them it reports N/A, which the new step accepts.
+
+At the release commit
+---------------------
+
+``.ci/run`` on a fresh clone of commit 33a36cc, with ``env -i`` (only ``PATH``, an empty
+``HOME``, ``LANG`` and ``PYTHON_EXE``) and at a lower priority, passed in 19 minutes
+46 seconds. It ran beside both release runs of that commit, whose layout and sign-off
+steps held 8 to 14 cores for most of that time. ``ci-function-check`` found the five
+checks judged and a closing SIGNOFF line in each of the six logs, and both levels'
+floorplan rules and early constraint checks passed.
