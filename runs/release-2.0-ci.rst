@@ -49,3 +49,7 @@ At the release commit
 steps held 8 to 14 cores for most of that time. ``ci-function-check`` found the five
 checks judged and a closing SIGNOFF line in each of the six logs, and both levels'
 floorplan rules and early constraint checks passed.
+
+The same on a fresh clone of 40674e5, which adds only the release records to 33a36cc,
+with the machine otherwise idle, passed in 16 minutes 55 seconds, with the five checks
+judged in each of the six logs.
