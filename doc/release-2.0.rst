@@ -24,7 +24,7 @@ Verdict
 Release 2.0 was signed off at commit 33a36cc in two runs of ``make signoff
 SIGNOFF_ARGS=--release`` on clean checkouts with empty build folders, split by grade
 (``SIGNOFF_GRADES=2g2`` and ``2g5``) and run side by side, as the release plan allows
-when one run does not fit a session (``runs/release-2.0-signoff.rst``).
+when one run would take too long (``runs/release-2.0-signoff.rst``).
 
 ==================== ============== ==================================================================
 configuration        verdict        checks

@@ -2,7 +2,7 @@ Release 2.0: sign-off runs
 ==========================
 
 Release 2.0 was signed off at commit 33a36cc in two runs split by grade, as the release
-plan allows when one run does not fit a session. Each ran in a fresh clone of the
+plan allows when one run would take too long. Each ran in a fresh clone of the
 repository at that commit, with an empty build folder and an environment of only
 ``PATH``, ``HOME`` (an empty folder), ``LANG`` and ``PYTHON_EXE``:
 
