@@ -5,7 +5,10 @@
 
 GRADE_BUILD := $(BUILD)/2g5
 GRADE_SRC := $(GRADE_BUILD)/src
-GRADE_PATCHES := $(ECO2_PATCHES) $(wildcard grade/rtl-2g5.patch) $(wildcard grade/bench-2g5.patch)
+# Release 2.1's tests that hold for both of the grade's functions join the grade's copy
+# after release 2.0's bench patch: the model decides what each read must give
+GRADE_PATCHES := $(ECO2_PATCHES) $(wildcard grade/rtl-2g5.patch) $(wildcard grade/bench-2g5.patch) \
+  $(wildcard grade/bench-2.1.patch)
 GRADE_LISTS = $(GRADE_SRC)/part.f $(GRADE_SRC)/top.f
 GRADE_BENCH = $(GRADE_SRC)/rtl/common/fmt_pkg.sv $(addprefix $(GRADE_SRC)/,$(shell cat tb/bench.f))
 
