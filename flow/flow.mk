@@ -5,7 +5,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_THREADS ?= 8
 STRICT_CONSTRAINTS ?= 1
 
-PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_gplace 7_dplace
+PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_gplace 6_spares 7_dplace
+# The stage that legal placement starts from: global placement, or the spare cells added
+# after it where a grade's flow has them
+DPLACE_INPUT ?= 6_gplace
 ROUTE_STAGES := 8_cts 9_groute 10_route 11_eco
 # The routed database of each level that views, GDS and checks read. The release 1.1
 # ECO names its own stage for the top (eco/eco.mk).
@@ -95,7 +98,10 @@ $(BUILD)/%/5_grid.odb: $(BUILD)/%/4_scan.odb $(BUILD)/%/5_grid.sum
 $(BUILD)/%/6_gplace.odb: $(BUILD)/%/5_grid.odb $(BUILD)/%/6_gplace.sum
 	$(call run_stage,$<)
 
-$(BUILD)/%/7_dplace.odb: $(BUILD)/%/6_gplace.odb $(BUILD)/%/7_dplace.sum
+$(BUILD)/%/6_spares.odb: $(BUILD)/%/6_gplace.odb $(BUILD)/%/6_spares.sum
+	$(call run_stage,$<)
+
+$(BUILD)/%/7_dplace.odb: $(BUILD)/%/$(DPLACE_INPUT).odb $(BUILD)/%/7_dplace.sum
 	$(call run_stage,$<)
 
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/7_dplace.odb $(BUILD)/%/8_cts.sum

@@ -17,7 +17,7 @@ $(GRADE_SRC)/.applied: FORCE
 
 grade-src: $(GRADE_SRC)/.applied
 
-grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SETTINGS_DIR=flow/2g5 CONSTRAINTS_DIR=constraints/2g5 \
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SETTINGS_DIR=flow/2g5 CONSTRAINTS_DIR=constraints/2g5 DPLACE_INPUT=6_spares \
   RTL_LIST_fmt_part="$(GRADE_SRC)/part.f" RTL_LIST_fmt_top="$(GRADE_LISTS)" CHECK_RTL_LISTS="$(GRADE_LISTS)" \
   ACTIVITY_BENCH="$(GRADE_BENCH)" LIMITS_SUFFIX=_2g5
 

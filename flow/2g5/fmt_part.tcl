@@ -108,6 +108,36 @@ set fill(clear) {
 # global placement
 set gplace(density) 0.60
 
+# spare cells
+# One mix an island, from what the ECOs of releases 1.1 and 1.2 used (OR2, NOR2, AND2 and
+# pin moves) and what a fix of control logic most often needs: NAND2 and NOR2 for any
+# gate, inverters for a polarity, AOI21 and OAI21 for a term in a next state, a mux for a
+# select and an XOR2 for a compare. All are single drive but one inverter and the buffer,
+# which can drive a long net or a fanout of eight.
+set spares(mix) {
+  sg13g2_inv_1 2
+  sg13g2_inv_4 1
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 3
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_4 1
+}
+# The kit's fanout limit of 8 holds for tie cells too, so an island's 31 inputs take four
+set spares(tie) sg13g2_tielo
+set spares(tie_fanout) 8
+set spares(columns) 4
+# Each entry: grid name, the pattern of the cells it covers, columns and rows. Each island
+# is centred on the covered cell nearest to the centre of its grid box.
+set spares(islands) {}
+set spares(grid) {
+  {channels u_channel* 6 3}
+}
+
 # detailed placement
 set dplace(max_displacement) {100 20}
 

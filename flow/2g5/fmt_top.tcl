@@ -162,6 +162,42 @@ set gplace(regions) {
   {distribution3 {u_vector_dist.g_partition?3?.*} part3 60 20}
 }
 
+# spare cells
+# One mix an island, from what the ECOs of releases 1.1 and 1.2 used (OR2, NOR2, AND2 and
+# pin moves) and what a fix of control logic most often needs: NAND2 and NOR2 for any
+# gate, inverters for a polarity, AOI21 and OAI21 for a term in a next state, a mux for a
+# select and an XOR2 for a compare. All are single drive but one inverter and the buffer,
+# which can drive a long net or a fanout of eight.
+set spares(mix) {
+  sg13g2_inv_1 2
+  sg13g2_inv_4 1
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 3
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_4 1
+}
+# The kit's fanout limit of 8 holds for tie cells too, so an island's 31 inputs take four
+set spares(tie) sg13g2_tielo
+set spares(tie_fanout) 8
+set spares(columns) 4
+# Each entry: island name and the register pattern of the unit that it stands beside. The
+# island is centred on the unit's register nearest to the unit's mean position.
+set spares(islands) {
+  {axi_regs u_axi_regs.*}
+  {sequencer u_sequencer.*}
+  {tsm_bridge u_tsm_bridge.*}
+  {mbist_ctrl u_mbist_ctrl.*}
+  {jtag_tap u_jtag_tap.*}
+  {clock_reset u_clock_reset.*}
+  {stream_fill u_stream_fill.*}
+}
+set spares(grid) {}
+
 # detailed placement
 set dplace(max_displacement) {100 20}
 # Timing repair removed the buffers of two input ports once; their nets are kept.
