@@ -36,3 +36,39 @@ $(GRADE_ECO_TOP)/synth.v: $(GRADE_ECO_SRC)/.applied $(GRADE_ECO_BUILD)/fmt_part 
 grade-eco-synth: $(GRADE_ECO_TOP)/synth.v
 
 .PHONY: grade-eco-src grade-eco-synth
+
+# The ECO stage on the spare base's routed top
+GRADE_ECO_STAGE_FILES := flow/setup.tcl flow/kit.tcl flow/timing.tcl flow/eco_queries.tcl flow/spare_eco.tcl \
+  flow/2g5/fmt_top.tcl flow/2g5/fmt_top_eco.tcl $(PNR_HOOKS) $(wildcard constraints/2g5/fmt_top_*.sdc)
+GRADE_ECO_STAGE_INPUTS := $(GRADE_BUILD)/fmt_top/11_eco.odb $(GRADE_BUILD)/fmt_part/fmt_part.lef \
+  $(GRADE_BUILD)/fmt_part/fmt_part_slow.lib $(GRADE_BUILD)/fmt_part/fmt_part_fast.lib
+
+$(GRADE_ECO_TOP)/12_eco.sum: FORCE | $(GRADE_ECO_STAGE_INPUTS)
+	+@mkdir -p $(@D)
+	+@{ echo '$(PNR_VERSION)'; cat $(GRADE_ECO_STAGE_FILES); md5sum $(GRADE_ECO_STAGE_INPUTS) | cut -d' ' -f1; } \
+	  | md5sum > $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(GRADE_ECO_TOP)/12_eco.odb: $(GRADE_ECO_TOP)/12_eco.sum | $(GRADE_ECO_STAGE_INPUTS) $(GRADE_ECO_BUILD)/fmt_part
+	$(if $(PNR),,$(error PNR is not set; tools/tools.mk sets it))
+	@mkdir -p $(@D)/logs
+	@echo "fmt_top 12_eco"
+	@LEVEL=fmt_top RESULTS_DIR=$(@D) BLOCKS_DIR=$(GRADE_ECO_BUILD) THREADS=$(PNR_THREADS) STRICT_CONSTRAINTS=$(STRICT_CONSTRAINTS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS_DIR=flow/2g5 SDC_FILE=constraints/2g5/fmt_top_func.sdc \
+	  MODE_SDC_FILES="constraints/2g5/fmt_top_shift.sdc" CORNERS="slow fast" \
+	  INPUT_DB=$(GRADE_BUILD)/fmt_top/11_eco.odb OUTPUT_DB=$@ PNR_HOOKS=$(PNR_HOOKS) \
+	  /usr/bin/time -f "12_eco: %e s, %M kB" \
+	  $(PNR) flow/spare_eco.tcl > $(@D)/logs/12_eco.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/12_eco.log; exit 1; }
+	@grep -h '^spare_eco:' $(@D)/logs/12_eco.log
+	@tail -n 1 $(@D)/logs/12_eco.log
+
+grade-eco-route: $(GRADE_ECO_TOP)/12_eco.odb
+grade-eco-layout: $(GRADE_ECO_TOP)/12_eco.odb $(GRADE_ECO_BUILD)/fmt_part $(GRADE_ECO_TOP)/scan_chains.txt \
+    $(GRADE_ECO_TOP)/power_sources.toml $(GRADE_ECO_TOP)/synth.v
+	@$(grade_eco_make) gds-top views-top
+
+grade-eco-%: grade-eco-layout
+	@$(grade_eco_make) $*
+
+.PHONY: grade-eco-route grade-eco-layout
