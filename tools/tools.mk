@@ -214,3 +214,38 @@ grade-equiv-top: $(BUILD)/2g5/equivalence/ref_fmt_top/ref.v $(BUILD)/2g5/equival
 	  echo "fmt_top_11_eco: $$(tail -n 1 eqcheck.log)"; exit $$status
 
 .PHONY: grade-equiv-part grade-equiv-top
+
+# Equivalence of release 2.1's ECO top (build/2g5eco) with its patched RTL, on the terms of
+# grade-equiv-top. The freeze flag's flop stores its register's complement after the ECO.
+GRADE_ECO_EQ_DIR = $(abspath $(realpath $(BUILD)))/2g5eco/equivalence
+
+$(BUILD)/2g5eco/equivalence/fmt_top_12_eco.v.inputs: FORCE | $(BUILD)/2g5eco/fmt_top/12_eco.odb
+	$(call input_sums,$(BUILD)/2g5eco/fmt_top/12_eco.odb tools/eqcheck_netlist.tcl)
+
+$(BUILD)/2g5eco/equivalence/fmt_top_12_eco.v: $(BUILD)/2g5eco/equivalence/fmt_top_12_eco.v.inputs
+	INPUT_DB=$(BUILD)/2g5eco/fmt_top/12_eco.odb OUTPUT_VERILOG=$@ $(PNR) tools/eqcheck_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 30 $@.log; exit 1; }
+
+$(BUILD)/2g5eco/equivalence/ref_fmt_top.inputs: FORCE | $(BUILD)/2g5eco/src/.applied
+	$(call input_sums,$(BUILD)/2g5eco/src/part.f $(BUILD)/2g5eco/src/top.f \
+	  $$(sed -e 's@//.*@@' $(BUILD)/2g5eco/src/part.f $(BUILD)/2g5eco/src/top.f),,$(SYNTH_VERSION) $(SLOW_LIBS),$(@D)/ref_fmt_top/ref.v)
+
+$(BUILD)/2g5eco/equivalence/ref_fmt_top/ref.v: $(BUILD)/2g5eco/equivalence/ref_fmt_top.inputs
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) ref --top fmt_top $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ -f $(BUILD)/2g5eco/src/part.f -f $(BUILD)/2g5eco/src/top.f \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+# GRADE_ECO_EQ_NETLIST picks the netlist: the ECO's by default, or the spare base's
+# ($(BUILD)/2g5/equivalence/fmt_top_11_eco.v), which must come out unequal
+GRADE_ECO_EQ_NETLIST ?= $(BUILD)/2g5eco/equivalence/fmt_top_12_eco.v
+
+grade-equiv-eco: $(BUILD)/2g5eco/equivalence/ref_fmt_top/ref.v $(GRADE_ECO_EQ_NETLIST) tools/eqcheck_eco.yaml
+	@folder=$(GRADE_ECO_EQ_DIR)/fmt_top_12_eco; \
+	  rm -rf $$folder && mkdir -p $$folder/net && \
+	  cp $(GRADE_ECO_EQ_NETLIST) $$folder/net/netlist.v && \
+	  cp -r $(BUILD)/2g5eco/equivalence/ref_fmt_top $$folder/ref && \
+	  cd $$folder && $(call grade_equivalence_job,eqcheck_eco); status=$$?; \
+	  echo "fmt_top_12_eco: $$(tail -n 1 eqcheck.log)"; exit $$status
+
+.PHONY: grade-equiv-eco
