@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set input_net [[$inst findITerm A] getNet]
-  if {$input_net eq "NULL" || ![string match spare_*_tie* [$input_net getName]]} {
+  if {$input_net eq "NULL" || ![string match spare_*_low* [$input_net getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -102,7 +102,7 @@ foreach centre $centres {
   set placed {}
   for {set index 0} {$index < $ties} {incr index} {
     set tie [odb::dbInst_create $block $tie_master spare_${island}_tie$index]
-    set net [odb::dbNet_create $block spare_${island}_tie$index]
+    set net [odb::dbNet_create $block spare_${island}_low$index]
     [$tie findITerm L_LO] connect $net
     $tie setDoNotTouch 1
     lappend placed $tie
