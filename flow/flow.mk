@@ -317,7 +317,7 @@ SIGNOFF_GRADES ?= 2g2 2g5
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir check-outline
 SIGNOFF_CONFIGS_2g2 := fmt_part fmt_top fmt_top_eco fmt_top_eco2
-SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5
+SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco
 SIGNOFF_CONFIGS := $(foreach grade,$(SIGNOFF_GRADES),$(SIGNOFF_CONFIGS_$(grade)))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_GRADES))

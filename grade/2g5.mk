@@ -75,25 +75,32 @@ grade-layout: grade-src
 grade-activity: grade-src
 	@$(grade_make) activity
 
-# Both equivalences with release 1.2's RTL, then every own check on the grade's layout
-grade-signoff-scripts: grade-layout
+# The spare base's equivalences with release 1.2's RTL, the ECO's with its patched RTL, the
+# spare count of every routed level, then every own check on the grade's shipped layout:
+# the ECO top with the spare base's partition
+grade-signoff-scripts: grade-layout grade-eco-layout
 	@status=0; $(MAKE) --no-print-directory grade-equiv-part || status=1; \
 	  $(MAKE) --no-print-directory grade-equiv-top || status=1; \
-	  $(grade_make) -k signoff-scripts || status=1; exit $$status
+	  $(MAKE) --no-print-directory grade-equiv-eco || status=1; \
+	  $(MAKE) --no-print-directory check-spares || status=1; \
+	  $(grade_eco_make) -k signoff-scripts || status=1; exit $$status
 
-# The grade's sign-off: the partition first, then the top, whose [frozen] table starts at
-# release 1.2's routed top, then the grade's own checks
-signoff-2g5: grade-layout eco2-route
+# The grade's sign-off: the spare base's partition first, then its top, whose [frozen]
+# table starts at release 1.2's routed top, then the ECO, whose table starts at the spare
+# base's routed top, then the grade's own checks
+signoff-2g5: grade-layout grade-eco-layout eco2-route
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/fmt_part_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part_2g5.status
 	signoff run signoff/fmt_top_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_2g5.status
+	signoff run signoff/fmt_top_2g5_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_2g5_eco.status
 	$(MAKE) -k grade-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g5.status
 
-# The grade's hand-off: its top with its partition, and the grade's verdicts
-handoff-2g5: grade-layout
-	@$(grade_make) HANDOFF=$(BUILD)/handoff-2g5 HANDOFF_SIGNOFF=$(BUILD)/signoff \
+# The grade's hand-off: the ECO top with the spare base's partition, and the grade's
+# verdicts
+handoff-2g5: grade-eco-layout
+	@$(grade_eco_make) HANDOFF=$(BUILD)/handoff-2g5 HANDOFF_SIGNOFF=$(BUILD)/signoff \
 	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS_2g5)" \
-	  HANDOFF_ORIGINS='fmt_part {the partition of the 2.5 Gb/s grade (build/2g5/fmt_part), laid out anew at 6.4 ns from release 1.2'"'"'s RTL, signed off as fmt_part_2g5} fmt_top {the top of the 2.5 Gb/s grade (build/2g5/fmt_top), laid out anew at 6.4 ns from release 1.2'"'"'s twice-patched RTL with that partition, signed off as fmt_top_2g5}' \
+	  HANDOFF_ORIGINS='fmt_part {the spare base partition of the 2.5 Gb/s grade (build/2g5/fmt_part), laid out at 6.4 ns from release 1.2'"'"'s RTL with 288 spare cells, signed off as fmt_part_2g5} fmt_top {the release 2.1 metal-only ECO (build/2g5eco/fmt_top) of the spare base top (build/2g5/fmt_top, laid out at 6.4 ns from release 1.2'"'"'s twice-patched RTL with 112 spare cells, signed off as fmt_top_2g5), signed off as fmt_top_2g5_eco}' \
 	  handoff-folder
 
 grade-%: grade-src

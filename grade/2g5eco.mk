@@ -27,7 +27,11 @@ $(GRADE_ECO_TOP)/scan_chains.txt $(GRADE_ECO_TOP)/power_sources.toml: $(GRADE_EC
 grade_eco_make = $(MAKE) --no-print-directory BUILD=$(GRADE_ECO_BUILD) SETTINGS_DIR=flow/2g5 CONSTRAINTS_DIR=constraints/2g5 \
   ROUTED_fmt_top=12_eco RTL_LIST_fmt_part="$(GRADE_ECO_SRC)/part.f" RTL_LIST_fmt_top="$(GRADE_ECO_LISTS)" \
   CHECK_RTL_LISTS="$(GRADE_ECO_LISTS)" ACTIVITY_BENCH="$(GRADE_ECO_BENCH)" LIMITS_SUFFIX=_2g5 \
-  XPROP_NETLISTS="$(GRADE_ECO_BUILD)/fmt_part/synth.v $(GRADE_ECO_TOP)/final.v"
+  XPROP_NETLISTS="$(GRADE_ECO_BUILD)/fmt_part/synth.v $(GRADE_ECO_TOP)/final.v" \
+  CAPTURE_INVERTED=$(CAPTURE_INVERTED_2g5eco)
+# The ECO's list of flops that store their register's complement; the capture check seen to
+# fail without it runs with CAPTURE_INVERTED_2g5eco= (empty)
+CAPTURE_INVERTED_2g5eco ?= $(GRADE_ECO_TOP)/inverted_registers.txt
 
 # The patched RTL resynthesized: the reference of the ECO's equivalence
 $(GRADE_ECO_TOP)/synth.v: $(GRADE_ECO_SRC)/.applied $(GRADE_ECO_BUILD)/fmt_part FORCE

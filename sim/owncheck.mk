@@ -31,6 +31,8 @@ SCAN_CHAIN_FILES ?= $(BUILD)/fmt_part/scan_chains.txt $(BUILD)/fmt_top/scan_chai
 # Random patterns of the capture check, each a load, one capture clock and an unload
 CAPTURE_PATTERNS ?= 32
 CAPTURE_SEED ?= 1
+# Lists of flops that store the complement of their RTL register after an ECO
+CAPTURE_INVERTED ?=
 
 # Core cycles from the BIST start to trst_n in the aborted run: the March is then in its
 # fourth element
@@ -62,7 +64,7 @@ check-capture:
 	@$(check_sim_env) tclsh scripts/sim/check_capture.tcl -out $(CHECK_BUILD)/capture \
 	  -cells "$(CHECK_CELLS)" -srams "$(CHECK_SRAMS)" -rtl "$(CHECK_RTL)" -netlists "$(FINAL_NETLISTS)" \
 	  -chains "$(SCAN_CHAIN_FILES)" -benches "tests/sim/owncheck_tap.sv tests/sim/capture_tb.sv" \
-	  -patterns $(CAPTURE_PATTERNS) -seed $(CAPTURE_SEED)
+	  -patterns $(CAPTURE_PATTERNS) -seed $(CAPTURE_SEED) -inverted "$(CAPTURE_INVERTED)"
 
 check-bist:
 	@$(check_sim_env) tclsh scripts/sim/check_bist.tcl -out $(CHECK_BUILD)/bist \

@@ -30,6 +30,23 @@ foreach file [list $part_chains $top_chains] {
 require_files CAPTURE [concat [dict get $options cells] [dict get $options srams] [dict get $options rtl] \
   [dict get $options netlists] [dict get $options benches]]
 
+# Flops that an ECO left storing the complement of their RTL register bit, one name a
+# line in each list
+set inverted_flops [dict create]
+if {[dict exists $options inverted]} {
+  foreach list_file [dict get $options inverted] {
+    require_files CAPTURE [list $list_file]
+    set channel [open $list_file]
+    foreach line [split [read $channel] "\n"] {
+      set line [string trim $line]
+      if {$line ne ""} {
+        dict set inverted_flops $line 0
+      }
+    }
+    close $channel
+  }
+}
+
 set part [read_chains $part_chains]
 set top [read_chains $top_chains]
 set part_cells [read_instances $part_netlist]
@@ -73,6 +90,10 @@ foreach chain [port_chains $part $top $top_cells $top_netlist] {
       continue
     }
     lassign [rtl_bit $name [dict get $cells $name]] variable index inverted
+    if {[dict exists $inverted_flops $scope$name]} {
+      set inverted [expr {!$inverted}]
+      dict set inverted_flops $scope$name 1
+    }
     set variable $scope$variable
     if {[dict exists $bits $variable $index]} {
       fail "$scope$name and [dict get $bits $variable $index] are both paired with $variable\[$index\]"
@@ -84,6 +105,11 @@ foreach chain [port_chains $part $top $top_cells $top_netlist] {
   }
   lappend lengths $position
   incr port
+}
+dict for {name found} $inverted_flops {
+  if {!$found} {
+    fail "$name is listed as inverted but is no scanned flop"
+  }
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "[llength $scanned] scanned flops paired with RTL register bits, the longest chain $longest flops"
