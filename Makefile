@@ -90,11 +90,11 @@ FORCE:
 # constraint checks on both placed levels, and the floorplan rules of both levels.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5
-# The function checks of the six configurations all start at once beside the layout. Each
-# top takes about half an hour of one core, so with fewer slots the last top to start runs
-# on alone for minutes after the rest are done.
-CI_PARALLEL ?= 7
+CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco
+# The function checks of the seven configurations all start at once beside the layout.
+# Each top takes about half an hour of one core, so with fewer slots the last top to start
+# runs on alone for minutes after the rest are done.
+CI_PARALLEL ?= 8
 CI_SIGNOFF_JOBS ?= 4
 
 # The logs of an earlier run are removed first, so that only this run's logs can pass the
@@ -117,8 +117,9 @@ $(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff/ci_$*.log; \
 	  [ $$status -eq 0 ] || cat $(BUILD)/signoff/ci_$*.log; exit $$status
 
-# The grade's design files name the sources of its own patched copy
+# The grade's design files name the sources of its own patched copies
 ci-function-fmt_part_2g5 ci-function-fmt_top_2g5: grade-src
+ci-function-fmt_top_2g5_eco: grade-eco-src
 
 # Every configuration's log must show each function check judged and the final verdict
 ci-function-check:

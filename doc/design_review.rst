@@ -388,3 +388,89 @@ The same reading found the new periods, the port budgets and the figures derived
 them, the bounds on the ``tck`` crossings, clock insertion, the port skew, the throughput
 goal, and the bench's watchdogs and test clock sound for the grade. The loop-buffer SRAM
 read, whose estimate falls below zero at 6.4 ns, is left to the grade's placed paths.
+
+Release 2.1, which gives the 2.5 Gb/s grade spare cells at both levels and proves them
+with a metal-only ECO of its top that makes an AXI reset clear STICKY, was reviewed in the
+same way by reading. The reading took the requirements, the release's plan, the released
+README, specification and interface, the RTL of ``sequencer`` and ``axi_regs``, the
+grade's flow and sign-off settings, the scripts of the own checks and the sign-off
+command's help. Nothing was run for the review. Each finding was found by reading and
+checked against the lines it names, and the release's plan carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - Two spare flops an island, with their clock pins tied low, would add about 195
+       register clock pins that no clock reaches. The flow's constraint check after
+       global placement stops on unclocked registers, the insertion check fails on
+       sinks without a clock, the capture check has no RTL register to pair them with,
+       and a fixed flop stops the clock tree builder.
+     - The spare mix holds no flop. A fix that needs a new register is not metal-only on
+       this base, and the specification says so (section "Spare cells").
+     - the grade's flow stages, check-insertion and check-capture on the spare base at
+       both levels (``fmt_part_2g5`` and ``fmt_top_2g5``)
+   * - R2
+     - high
+     - The plan had a run go on through an AXI reset alone. The sequencer's stop request
+       includes the AXI reset, and the specification and interface have the core stop
+       with a drain, so a bench case written from the plan would wait for vectors that
+       never come.
+     - A run under way at an AXI reset alone stops and drains as before, and STICKY
+       reads 0 through the drain and after it, until the next accepted START.
+     - release 2.1's bench: an AXI reset alone in mid-run with STICKY read during and
+       after the drain, then a refused and an accepted START
+   * - R3
+     - high
+     - The fix stores the complement of the freeze flag in its existing flop, which keeps
+       its synthesis name because the ECO keeps placement and base layers. The capture
+       check takes each flop's polarity from its name, so it would load and compare the
+       flag uninverted and fail on the shipped top in every pattern with ``axi_phase``
+       low.
+     - The ECO writes the list of flops whose stored value it inverts beside its
+       netlist, and the capture check takes their polarity from that list.
+     - check-capture on the ECO top (``fmt_top_2g5_eco``), and the same check seen to
+       fail once without the list
+   * - R4
+     - medium
+     - About 110 spare cells in islands fixed on a grid before global placement give a
+       pitch near 570 um over the top's 2.8 mm2 of free core. A control unit that the
+       placer puts down later then lands 200 to 400 um from its nearest island, where
+       the plan asked for 100 um.
+     - The spares are added right after global placement, with their inputs tied and
+       dont_touch. At the top each control unit gets an island beside its placed
+       registers, and the partition keeps a grid over its placed channel logic.
+     - record of the largest distance from each control unit's cells to its nearest
+       island, and layout pictures with the islands marked
+   * - R5
+     - medium
+     - Some surviving mutants can neither be killed at the ports nor be proved equal as a
+       module. A channel's gate enable held high loads registers in cycles where the
+       original holds them, with no difference at the outputs, and the top never drives
+       ``edge_start`` low in the way the mutant does. The plan offered only a test or a
+       proof.
+     - Such a survivor is listed by name with its reason.
+     - mutant record at the grade's configurations, each survivor with the test that
+       kills it, its proof of equivalence or its reason
+
+The same reading found these sound: the gate-level form of the fix (one spare inverter,
+no new clock sink, within the placement, base-layer and clock-tree keeps), its behaviour
+at power-up, at a core reset alone, at a refused START, in BIST, in test mode and at the
+end-of-scan resets, the share of gated flops without spare flops, the cell limits (read
+on the synthesized netlist), the leakage, power and IR shares, CI with a seventh
+configuration (estimated near 21 minutes), the ``bist`` change landing only in release
+2.1's copy, and the partition's pins and pin order among its keeps, since they were
+taken from release 1.0.1's routed layout.
+
+The design departs from the plan as it was read in two points. The freeze flag's flop
+(``sg13g2_sdfrbpq_1``) has no inverted output, so the ECO stores the flag's complement
+and moves the flag's loads instead of taking the flop's other output (specification,
+section "Release 2.1"). One tie cell an island would drive all 31 of its inputs, past the
+kit's fanout limit of 8, so each island has four (specification, section "Spare cells").

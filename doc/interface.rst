@@ -7,6 +7,11 @@ specification (section "Edge placement and masks"). Bit 0 of every mask is the f
 slice of its core cycle. Channel c of the top uses bits 16c+15 to 16c of each mask port
 and bits 4c+3 to 4c of each vernier port. ``MERGE_WINDOW`` is written W below.
 
+Both speed grades have these ports and registers. The clocks below are the 2.2 Gb/s
+grade's, and the 2.5 Gb/s grade's are in the specification (section "2.5 Gb/s grade").
+The grades behave alike at every port and register except STICKY after an AXI reset,
+which release 2.1 of the 2.5 Gb/s grade changes (see "STICKY").
+
 Top level ``fmt_top``
 ---------------------
 
@@ -242,7 +247,8 @@ offset name           access reset      fields
 
 The core takes copies of PERIOD, LOOP_START, LOOP_END, LOOP_COUNT and CHANNEL_EN at an
 accepted START. Writes to them while running are stored at once and take effect at the
-next accepted START. BIST_RESULT and the TAP's BIST_STATUS show the same flags.
+next accepted START. BIST_RESULT and the TAP's BIST_STATUS show the same flags. What
+STICKY reads after an AXI reset is given in "STICKY".
 
 STICKY
 ~~~~~~
@@ -256,16 +262,35 @@ the reset until the next accepted START. In functional mode this holds on either
 ``axi_phase`` alignment and whatever core cycle the reset pin falls in. It holds after the
 reset has been released and through any number of STARTs refused in the meantime (during
 BIST or in test mode). A START that reaches the core while the core reset is asserted
-leaves STICKY as it is, because the reset has priority. An AXI reset in that time clears
-STICKY to 0, and STICKY then follows the channels, which the core reset has cleared, so
-it reads 0 until a run sets bits. An AXI reset without a core reset clears STICKY only
-while it lasts: the channels keep their bits, and STICKY shows them again once it ends.
-In test mode the core reset acts from its pin, and STICKY is kept under the condition
-given in "Test mode".
+leaves STICKY as it is, because the reset has priority. In test mode the core reset acts
+from its pin, and STICKY is kept under the condition given in "Test mode". This is the
+behaviour of release 1.2, and both grades keep it. In releases 1.0.1 and 1.1 a START
+refused after a core reset makes STICKY read 0, and on one of the two ``axi_phase``
+alignments a core reset alone already does.
 
-This is the behaviour of release 1.2. In releases 1.0.1 and 1.1 a START refused after a
-core reset makes STICKY read 0, and on one of the two ``axi_phase`` alignments a core
-reset alone already does.
+An AXI reset clears STICKY, which reads 0 while the reset lasts, with or without a core
+reset. What STICKY reads after the AXI reset differs between the grades. The 2.2 Gb/s
+grade (release 1.2) lets STICKY follow the channels again as soon as the reset ends, and
+release 2.0 of the 2.5 Gb/s grade does the same. In release 2.1 of the 2.5 Gb/s grade
+STICKY reads 0 from the AXI reset until the next accepted START, and from that START on
+it follows the channels as before.
+
+========================================= ===================================== =====================================
+case                                      2.2 Gb/s grade (release 1.2)          2.5 Gb/s grade (release 2.1)
+========================================= ===================================== =====================================
+AXI reset alone, pattern stopped          the last run's bits again once the    0 until the next accepted START
+                                          reset ends
+AXI reset alone while a run is under way  the run stops and drains, and         the run stops and drains, and
+                                          STICKY shows the channels' bits       STICKY reads 0 through the drain
+                                          again once the reset ends             and after it, until the next
+                                                                                accepted START
+AXI reset during a core reset, or between 0 until the next run sets bits,       0 until the next accepted START
+a core reset and the next accepted START  because the core reset cleared the
+                                          channels' bits
+START refused after the AXI reset         no change                             no change, STICKY stays 0
+START accepted after the AXI reset        STICKY is cleared and follows the     STICKY is cleared and follows the
+                                          new run's channels                    new run's channels
+========================================= ===================================== =====================================
 
 Timing-set access
 ~~~~~~~~~~~~~~~~~
@@ -346,6 +371,9 @@ axi_rst_n       Every AXI register returns to its reset value and the slave acce
                 core stops as for STOP, with drain, from its own copies. An access that the
                 bridge has not started is dropped. One that has started runs to its end, its
                 acknowledge is discarded, and no new access is taken until it has ended.
+                STICKY reads 0 while the reset lasts. After it, STICKY follows the channels
+                in the 2.2 Gb/s grade and reads 0 until the next accepted START in release
+                2.1 of the 2.5 Gb/s grade (see "STICKY").
 trst_n          The TAP and TEST_CTRL clear, so test mode ends and a BIST run aborts. Nothing
                 else changes.
 =============== ===================================================================================

@@ -8,8 +8,10 @@ with a resolution of one slice (a sixteenth of a core cycle, 454.5 ps), and send
 enable and strobe masks of 16 slices per core cycle, with vernier codes, to the
 serializers that abut the block. That is 137.5 Mvectors/s and 2.2 Gb/s per mask.
 Release 2.0 is a faster grade of the same design, with the core clock at 156.25 MHz and
-2.5 Gb/s per mask. This page gives the 2.2 Gb/s grade's figures, and its last section,
-"2.5 Gb/s grade", says what changes.
+2.5 Gb/s per mask. Release 2.1 gives that grade spare cells at both levels and a first
+metal-only fix of its top, which makes an AXI reset clear STICKY. The 2.2 Gb/s grade
+stays at release 1.2. This page gives the 2.2 Gb/s grade's figures, and its last
+section, "2.5 Gb/s grade", says what changes.
 
 The design is a top level (``fmt_top``) with four identical hardened partitions
 (``fmt_part``, instances ``u_part0`` to ``u_part3``) of two channels each, and ten SRAMs.
@@ -223,7 +225,8 @@ clears STICKY. Because all three hang on the same term, a START that does not st
 loads no setting and leaves STICKY alone. A START in IDLE that fails the term for BIST or
 test mode is refused and sets ERROR.START_REFUSED, and a START in any other state is
 ignored. Since release 1.2 the term (``start_accepted``) also ends the freeze of STICKY
-after a core reset, described in "Sticky bits".
+after a core reset, and in release 2.1 of the 2.5 Gb/s grade after an AXI reset as well,
+described in "Sticky bits".
 
 The stop request is STOP, the AXI reset or test mode, and the last two hold it for as
 long as they last. In WAIT_ACCESS the request returns the sequencer to
@@ -508,14 +511,15 @@ clk_core cycle with ``axi_phase`` low. STICKY is therefore cleared by an accepte
 and keeps its bits through a refused START.
 
 A core reset clears the partitions' bits and the mask, so ``axi_regs`` freezes STICKY
-instead. The freeze flag (``sticky_frozen``, in the AXI reset's domain) sets at every
-clk_core edge at which the core reset is low, and STICKY is not loaded while the flag is
-set or while the core reset is low. Besides the AXI reset, only the sequencer's accept
-term clears the flag, at the edge at which that START clears the mask. From a core reset
-until the next accepted START, STICKY therefore keeps the last run's bits, after the
-reset's release and through any number of refused STARTs. In functional mode this holds
-on either ``axi_phase`` alignment and at any cycle offset of the reset, and in test mode
-under the condition given below. A START that reaches the core while the core reset is
+instead. The freeze flag (``sticky_frozen``, a clk_core register whose asynchronous
+reset is the AXI reset) sets at every clk_core edge at which the core reset is low, and
+STICKY is not loaded while the flag is set or while the core reset is low. The
+sequencer's accept term clears the flag, at the edge at which that START clears the
+mask, and what the AXI reset does to it depends on the grade (see below). From a core
+reset until the next accepted START, STICKY therefore keeps the last run's bits, after
+the reset's release and through any number of refused STARTs. In functional mode this
+holds on either ``axi_phase`` alignment and at any cycle offset of the reset, and in
+test mode under the condition given below. A START that reaches the core while the core reset is
 low cannot end the freeze, because the reset sets the flag with priority over the accept
 term. This is the behaviour of release 1.2.
 
@@ -535,13 +539,29 @@ clear together. The mask stays 0 until the new run's start cycle has cleared the
 partitions' bits, so STICKY loads 0 at its next load and reads 0 until the new run sets
 bits.
 
-An AXI reset clears the flag and STICKY. STICKY then follows the channels again, and
-after a core reset these read 0, so STICKY stays 0 until a run sets bits. An AXI reset
-alone leaves the partitions' bits and the mask as they are, so STICKY reads 0 while it
-lasts and shows the last run's bits again once it ends. Earlier editions of this section
-said that the AXI reset clears STICKY, which the RTL of no release does (found by reading
-it, not simulated). The difference is listed as open, and no bench run reads STICKY
-after an AXI reset alone.
+STICKY's view register is an AXI register, so every AXI reset clears it and STICKY reads
+0 while the reset lasts. What follows differs between the grades.
+
+In release 1.2, which the 2.2 Gb/s grade keeps (and release 2.0 of the 2.5 Gb/s grade
+with it), the AXI reset clears the freeze flag too. STICKY then follows the channels
+again as soon as the reset ends. After a core reset these read 0, so STICKY stays 0
+until a run sets bits. An AXI reset alone leaves the partitions' bits and the mask as
+they are, so STICKY shows the last run's bits again once the reset ends, and a run that
+was under way shows its bits through its drain. In the 2.2 Gb/s grade an AXI reset alone
+therefore does not clear STICKY. Earlier editions of this section said that it does,
+which the RTL of no release before 2.1 does (found by reading it, not simulated), and no
+run of release 1.2's bench reads STICKY after an AXI reset alone.
+
+In release 2.1 of the 2.5 Gb/s grade the AXI reset does clear STICKY. It sets the freeze
+flag instead of clearing it, while the view register is cleared as before, so STICKY
+reads 0 from the AXI reset until the next accepted START, with or without a core reset.
+That START clears the flag at the edge at which it clears the mask, as after a core
+reset, and from then on STICKY follows the channels as before. A refused START changes
+nothing. A core reset alone keeps the last run's bits until the next accepted START, as
+in release 1.2. A run that is under way at an AXI reset alone stops and drains as before
+(see "Resets"), and STICKY reads 0 through the drain and after it, until the next
+accepted START. The RTL change is the flag's reset value alone (``grade/rtl-2.1.patch``),
+and "Release 2.1" under "2.5 Gb/s grade" gives its gate-level form.
 
 In test mode the reset synchronizers are bypassed and the core reset comes straight
 from ``rst_core_n``. The mask's clear and the hold on the load then both follow the pin
@@ -679,9 +699,12 @@ pulses. ``axi_phase`` is low meanwhile, and the AXI master must follow it again 
 release. The slave takes nothing during the reset (AWREADY, WREADY and ARREADY low, BVALID
 and RVALID low). The core stops as for STOP, with a drain, from its own copies of the
 run registers, and a reset of the AXI domain alone leaves the core domain otherwise
-untouched. A timing-set access that the bridge has not started is dropped. One that has
-started runs to its end, its acknowledge is discarded, and the bridge takes no new access
-until it has ended, so an old response never answers a new request.
+untouched. STICKY reads 0 while the reset lasts. In the 2.2 Gb/s grade it shows the
+channels' bits again after the release, and in release 2.1 of the 2.5 Gb/s grade it
+reads 0 until the next accepted START ("Sticky bits"). A timing-set access that the
+bridge has not started is dropped. One that has started runs to its end, its
+acknowledge is discarded, and the bridge takes no new access until it has ended, so an
+old response never answers a new request.
 
 ``trst_n`` is synchronized to tck, so tck must run while it is low. The TAP and
 TEST_CTRL clear, which ends test mode and aborts a BIST run through the core's
@@ -1120,10 +1143,10 @@ Release 2.0 is a faster speed grade of the same formatter. Its core clock runs a
 core cycle give 2.5 Gb/s per mask, and at PERIOD 16 the formatter starts 156.25
 Mvectors/s. Release 1.2 stays the 2.2 Gb/s grade and is built and signed off as before.
 
-The function is release 1.2's, cycle for cycle. The registers and their fields, the
-STICKY behaviour of release 1.2, the merge window of 3, the ten SRAMs, the four
-partitions of two channels, the scan chains, the TAP and the BIST are all unchanged, and
-so are the names of modules, clocks, modes and ports. A vector still reaches its first
+In release 2.0 the function is release 1.2's, cycle for cycle. The registers and their
+fields, the STICKY behaviour of release 1.2, the merge window of 3, the ten SRAMs, the
+four partitions of two channels, the scan chains, the TAP and the BIST are all unchanged,
+and so are the names of modules, clocks, modes and ports. A vector still reaches its first
 mask slice 9 core cycles after issue, which is now 57.6 ns instead of 65.4 ns. Timing
 sets count in slices, so a set written for the 2.2 Gb/s grade places each edge at 0.88
 times its time there, and the merge window reaches 19.2 ns past the cycle start instead
@@ -1140,6 +1163,24 @@ about seven cycles later (39 to 50 is the grade's window), and a sweep that neve
 offset has one winner anyway. The grade's bench therefore derives the window from the
 period (exactly 32 to 43 at 7.272 ns) and fails a ``tck`` phase whose sweep never sees
 both outcomes.
+
+Release 2.1 gives the grade a base layout with spare cells at both levels and uses them
+in a metal-only ECO of the top, which makes an AXI reset clear STICKY. Besides the clock,
+the grades then differ in these points:
+
+=============================== =============================== ===============================
+item                            2.2 Gb/s grade (release 1.2)    2.5 Gb/s grade (release 2.1)
+=============================== =============================== ===============================
+STICKY after an AXI reset alone 0 while the reset lasts, then   0 until the next accepted
+                                the channels' bits again        START
+spare cells                     none                            7 islands at the top, 18 in
+                                                                each partition
+top layout                      release 1.1's routed top with   the spare base's routed top
+                                release 1.2's one added gate    with a metal-only change
+=============================== =============================== ===============================
+
+Release 2.0 has release 1.2's STICKY behaviour and no spare cells. "Sticky bits" gives
+both behaviours, and "Spare cells" and "Release 2.1" below give the base and the ECO.
 
 Clocks at 6.4 ns
 ~~~~~~~~~~~~~~~~
@@ -1255,3 +1296,104 @@ grade's partition views in ``build/2g5`` and includes none of the 2.2 Gb/s grade
 settings, which name that grade's partition and its 7.272 ns constraints. Nothing of the
 grade is written into the copies, build roots or configurations of releases 1.0.1, 1.1
 and 1.2.
+
+From release 2.1 the grade's layout in the tree is the spare base described below, and
+release 2.0's layouts without spares are built from release 2.0's commit (33a36cc).
+
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.1 and 1.2 had no spare cells to use and put their new gates into freed
+fill, so each fix needed new base layers. From release 2.1 both levels of the
+2.5 Gb/s grade carry spare cells, so that a later fix can be made in metal alone. A stage
+of the grade's flow adds them right after global placement (``flow/spares.tcl``, with
+the settings ``spares(...)`` in ``flow/2g5/fmt_top.tcl`` and ``flow/2g5/fmt_part.tcl``).
+Detailed placement, clock tree synthesis, routing and fill therefore all see them. We
+call the grade's layout with its spares the spare base.
+
+The spares stand in islands, and every island at both levels holds the same 16 cells:
+
+=================== ===== ====== ======================================================
+cell                count inputs use in a fix
+=================== ===== ====== ======================================================
+sg13g2_inv_1        2     2      a polarity (release 2.1's fix takes one)
+sg13g2_inv_4        1     1      a polarity on a long net or a fanout of eight
+sg13g2_nand2_1      3     6      any gate, with the NOR2s
+sg13g2_nor2_1       3     6      any gate, with the NAND2s
+sg13g2_and2_1       1     2      a gate of the kind releases 1.1 and 1.2 added
+sg13g2_or2_1        1     2      a gate of the kind releases 1.1 and 1.2 added
+sg13g2_a21oi_1      1     3      a term added to a next state (AOI21)
+sg13g2_o21ai_1      1     3      a term added to a next state (OAI21)
+sg13g2_mux2_1       1     3      a select
+sg13g2_xor2_1       1     2      a compare
+sg13g2_buf_4        1     1      a long net or a fanout of eight
+=================== ===== ====== ======================================================
+
+The mix starts from what the ECOs of releases 1.1 and 1.2 used, which was two OR2s, a
+NOR2 and an AND2 besides moved pins, and adds what a fix of control logic most often
+needs. NAND2 and NOR2 build any gate, the inverters fix a polarity, AOI21 and OAI21 add
+a term to a next state, the mux gives a select and the XOR2 a compare. Local control
+fixes need little drive, so the cells are single drive, except one inverter and the
+buffer. Those two are at drive 4 so that a fix can drive a long net or a fanout of
+eight.
+
+The mix holds no flop. A spare flop would be a clock pin that no clock reaches, which
+the flow's constraint checks, the clock insertion check and the scan capture check's
+pairing with the RTL's registers all reject, and a fixed flop stops the clock tree
+builder. A fix that needs a new register is therefore not metal-only on this base.
+
+The 31 inputs of an island are tied low by ``sg13g2_tielo`` cells. The kit's Liberty
+fanout limit of 8 applies to tie cells too, so each tie cell drives at most eight inputs
+and an island has four of them. The spares' outputs are left unconnected. Spares, tie
+cells and tie nets are marked dont_touch, so repair never resizes, buffers or removes
+them, and fill goes round them. A spare is named ``spare_<island>_NN``, numbered from 00
+in the order of the table, and a tie cell and its net ``spare_<island>_tieK`` (K from 0 to
+3). For example, ``spare_axi_regs_02`` is the ``sg13g2_inv_4`` of the island beside
+``axi_regs``. An island is five rows of four cells, tie cells first. The rows start at the
+island's anchor and extend east, the first in the anchor's row and the others alternately
+below and above it.
+
+At the top, each of the seven control units (``axi_regs``, ``sequencer``,
+``tsm_bridge``, ``mbist_ctrl``, ``jtag_tap``, ``clock_reset`` and ``stream_fill``) gets
+one island. Its anchor is the unit's register nearest the mean position of the unit's
+registers after global placement. Because the islands are placed after global placement,
+they follow the units wherever the placer has put them. The anchors are register places
+in the logic band, so no island lands in a channel between partitions or over an SRAM.
+The top has 7 islands, 112 spares and 28 tie cells.
+
+In the partition, a 6 by 3 grid is laid over the placed cells of both channels
+(``u_channel*``), and each of its 18 islands is anchored on the channel cell nearest the
+centre of its grid box. The island in column c and row r is ``channels_<c>_<r>``, so
+``spare_channels_3_1_07`` is a NOR2. The partition has 288 spares and 72 tie cells. The
+spares are about 2% of each level's cells, against 14,471 cells in the partition and
+5,483 at the top in release 2.0's synthesis (its release run).
+
+On this base a metal-only fix can rewire existing gates and flops and use the spares'
+gates, which includes inverting the value that a register stores. It cannot add a
+register or any other clock sink, since there is no spare flop, and it cannot use a cell
+kind that the mix lacks. A fix that needs either takes new base layers.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1's fix, an AXI reset that clears STICKY ("Sticky bits"), is a metal-only ECO
+of the spare base's routed top. In the RTL it is the reset value of
+``sticky_frozen`` alone. In the base the flag ``u_axi_regs.sticky_frozen`` is a scan flop
+with a Q output only (``sg13g2_sdfrbpq_1``), whose asynchronous reset is the AXI reset.
+The flop can only be reset to 0, and it cannot be swapped while the base layers are
+kept. The ECO therefore stores the complement of the flag in it, so that 0 after the AXI
+reset now means frozen. A spare inverter goes between the next-state logic and the
+flop's D pin, and the flag's functional loads are moved so that each still reads the
+flag in its own polarity.
+
+The scan chain still passes the flop's stored value, which is now the complement of the
+RTL register. The register keeps its synthesis name, since the ECO keeps placement and
+base layers. The ECO therefore writes the list of flops whose stored value is inverted
+beside its netlist, and the scan capture check takes their polarity from that list.
+
+The ECO has its own configuration (``fmt_top_2g5_eco``), source copy (the grade's copy
+with release 2.1's patches) and build root (``build/2g5eco``), and it reads the spare
+base's partition. Its [frozen] table starts at the spare base's routed top and keeps
+ports, pins, pin order, outline, placement, base layers and the clock tree. Its goals
+allow no cell to be added, removed, resized or moved, and the resynthesized patched RTL
+is its reference for equivalence.

@@ -76,3 +76,15 @@ grade-eco-%: grade-eco-layout
 	@$(grade_eco_make) $*
 
 .PHONY: grade-eco-route grade-eco-layout
+
+# Close view of the change: the spare inverter and the flag's flop with the four nets that
+# were routed again in red
+GRADE_ECO_WINDOW := 890 825 1000 890
+GRADE_ECO_NETS := eco_sticky_frozen_next|_04420_|u_axi_regs[.]sticky_frozen|spare_axi_regs_low0
+
+$(GRADE_ECO_TOP)/change.png: $(GRADE_ECO_TOP)/12_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+	@LEVEL=fmt_top SETTINGS_DIR=flow/2g5 PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(GRADE_ECO_BUILD) \
+	  scripts/layout_picture.sh $(GRADE_ECO_TOP)/12_eco.def $@ 1400 routed "$(GRADE_ECO_WINDOW)" '$(GRADE_ECO_NETS)'
+
+runs/fmt_top_2g5_eco-change.png: FORCE | $(GRADE_ECO_TOP)/change.png
+	$(call copy_changed,$(GRADE_ECO_TOP)/change.png)

@@ -40,3 +40,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 12
+
+# Release 2.1's bench against the spare base's function: the AXI reset clearing the freeze
+# flag again (the spare base's RTL) must fail the bench, and the spare base's routed top in
+# place of the ECO's must fail it on the netlist
+[[fault]]
+name = "eco21_freeze_cleared_by_axi_reset"
+build = "sed -i '/if (!rst_n) begin/{n;s/sticky_frozen <= 1.b1;/sticky_frozen <= 1'\"'\"'b0;/}' build/2g5eco/src/rtl/top/axi_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco21_spare_base_netlist"
+build = "cp build/2g5/fmt_top/11_eco.def build/2g5eco/fmt_top/12_eco.def"
+fails = "gatesim"
