@@ -50,6 +50,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include grade/2g5.mk
 include grade/2g5eco.mk
+include grade/spares.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs. Sums are

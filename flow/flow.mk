@@ -240,16 +240,16 @@ $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/floorplan_check.txt.inputs
 endef
 $(foreach level,fmt_part fmt_top,$(eval $(call floorplan_check,$(level))))
 
-# One picture of a level: $(call layout_picture,PICTURE,LEVEL,DATABASE,WIDTH,VIEW,WINDOW,HIGHLIGHT),
-# drawn from the database's DEF
+# One picture of a level: $(call layout_picture,PICTURE,LEVEL,DATABASE,WIDTH,VIEW,WINDOW,HIGHLIGHT[,MARK]),
+# drawn from the database's DEF, with the instances that MARK matches marked
 define layout_picture
 $(1).inputs: FORCE | $(3) $(block_lef_$(2))
 	$$(call input_sums,$(basename $(3)).def $(block_lef_$(2)) scripts/layout_picture.sh scripts/layout_picture.py \
-	  flow/kit.tcl,$(2) design,$(4) $(5) $(6) $(7))
+	  flow/kit.tcl,$(2) design,$(4) $(5) $(6) $(7)$(if $(8), mark $(8)))
 
 $(1): $(1).inputs
 	@LEVEL=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(BUILD) \
-	  scripts/layout_picture.sh $(basename $(3)).def $$@ $(4) $(5) "$(6)" '$(7)'
+	  scripts/layout_picture.sh $(basename $(3)).def $$@ $(4) $(5) "$(6)" '$(7)' '$(8)'
 endef
 
 $(foreach level,fmt_part fmt_top,$(eval $(call layout_picture,$(BUILD)/$(level)/placed.png,$(level),$(BUILD)/$(level)/7_dplace.odb,1200,cells)))

@@ -1,6 +1,7 @@
 # Layout picture of a level from its DEF and LEF views, drawn by KLayout
 # usage: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd picture=PNG -rd lefs="LEF ..."
 #   -rd width=PIXELS [-rd view=cells|routed] [-rd window="X1 Y1 X2 Y2"] [-rd highlight=NET_REGEX]
+#   [-rd mark=INSTANCE_REGEX]
 
 import re
 
@@ -8,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 routed = globals().get("view", "cells") == "routed"
+mark = globals().get("mark")
 
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -26,6 +28,8 @@ if routed:
     lefdef.via_geometry_datatype = 20
     lefdef.net_property_name = "net"
     lefdef.produce_lef_pins = False
+if mark:
+    lefdef.instance_property_name = "name"
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -36,6 +40,21 @@ view.show_layout(top, False)
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 cellview = view.active_cellview()
+
+# Cells whose pins are supplies alone (fill) are drawn paler in a marked picture of cells,
+# so that the logic stands out
+if mark and not routed:
+    filler = top.layer(db.LayerInfo("FILLER"))
+    outline_index = top.find_layer(db.LayerInfo("OUTLINE"))
+    for cell in top.each_cell():
+        if cell.cell_index() == cellview.cell.cell_index():
+            continue
+        pins = set()
+        for index in top.layer_indexes():
+            pins.update(text.text_string for text in cell.shapes(index).each(db.Shapes.STexts))
+        if pins <= {"VDD", "VSS"}:
+            cell.shapes(filler).insert(cell.shapes(outline_index))
+            cell.shapes(outline_index).clear()
 
 # Cell names and pin labels would cover the picture
 for cell in top.each_cell():
@@ -71,6 +90,24 @@ if globals().get("highlight"):
             if pattern.fullmatch(str(properties.get("net", ""))):
                 cellview.cell.shapes(marked).insert(shape)
 
+# Marked instances (spare cells, say) filled over the rest, and a frame round each group
+# of them. A group is the instances whose names differ only after their last underscore.
+if mark:
+    pattern = re.compile(mark)
+    groups = {}
+    for instance in cellview.cell.each_inst():
+        name = str(instance.property("name") or "")
+        if pattern.search(name):
+            groups.setdefault(name.rsplit("_", 1)[0], db.Region()).insert(instance.bbox())
+    if not groups:
+        raise RuntimeError(f"layout_picture: no instance matches {mark}")
+    margin = int(max(cellview.cell.bbox().width(), cellview.cell.bbox().height()) * 0.006)
+    fills = cellview.cell.shapes(top.layer(db.LayerInfo("MARK")))
+    frames = cellview.cell.shapes(top.layer(db.LayerInfo("MARK_FRAME")))
+    for region in groups.values():
+        fills.insert(region)
+        frames.insert(region.bbox().enlarged(margin, margin))
+
 view.max_hier()
 view.add_missing_layers()
 
@@ -90,6 +127,8 @@ if routed:
         "TopMetal2.GRID": (0xb0e0e0, 0x008080, 1),
         "PIN": (0x00c000, 0x006000, 0),
         "HIGHLIGHT": (0xff0000, 0xff0000, 0),
+        "MARK": (0xff00ff, 0xff00ff, 0),
+        "MARK_FRAME": (0xff00ff, 0xff00ff, 1),
     }
 else:
     styles = {
@@ -101,9 +140,21 @@ else:
         "TopMetal1": (0xf0c070, 0xf0c070, 2),
         "PIN": (0x20a040, 0x20a040, 0),
     }
+# A marked picture of cells shows the cells, the macros and the marks alone
+if mark and not routed:
+    styles = {
+        "DIE": (0x000000, 0x000000, 1),
+        "MACRO": (0x5a6a7a, 0x2a3a4a, 0),
+        "FILLER": (0xdde6f2, 0xdde6f2, 0),
+        "OUTLINE": (0x6f94c8, 0x4f74a8, 0),
+        "PLACEMENT_BLK": (0xf0a030, 0xd08010, 5),
+        "MARK": (0xff00ff, 0xff00ff, 0),
+        "MARK_FRAME": (0xff00ff, 0xff00ff, 1),
+    }
 # Drawing order, last on top
-order = ["OUTLINE", "MACRO", "PLACEMENT_BLK", "Metal5.GRID", "TopMetal1.GRID", "Metal2", "Metal3",
-         "Metal4", "Metal5", "TopMetal1", "TopMetal2.GRID", "PIN", "HIGHLIGHT", "DIE"]
+order = ["FILLER", "OUTLINE", "MACRO", "PLACEMENT_BLK", "Metal5.GRID", "TopMetal1.GRID", "Metal2", "Metal3",
+         "Metal4", "Metal5", "TopMetal1", "TopMetal2.GRID", "PIN", "HIGHLIGHT", "MARK", "MARK_FRAME",
+         "DIE"]
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
@@ -116,6 +167,8 @@ while not layers.at_end():
         node.fill_color, node.frame_color, node.dither_pattern = style
         if routed and (name == "HIGHLIGHT" or style == styles["PIN"]):
             node.width = 3
+        if name == "MARK_FRAME":
+            node.width = 4
     view.set_layer_properties(layers, node)
     layers.next()
 
@@ -127,7 +180,7 @@ def rank(node):
     return order.index(name) if name in order else -1
 
 
-if routed:
+if routed or mark:
     nodes = []
     layers = view.begin_layers()
     while not layers.at_end():
