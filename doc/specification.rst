@@ -1347,8 +1347,9 @@ fanout limit of 8 applies to tie cells too, so each tie cell drives at most eigh
 and an island has four of them. The spares' outputs are left unconnected. Spares, tie
 cells and tie nets are marked dont_touch, so repair never resizes, buffers or removes
 them, and fill goes round them. A spare is named ``spare_<island>_NN``, numbered from 00
-in the order of the table, and a tie cell and its net ``spare_<island>_tieK`` (K from 0 to
-3). For example, ``spare_axi_regs_02`` is the ``sg13g2_inv_4`` of the island beside
+in the order of the table, a tie cell ``spare_<island>_tieK`` (K from 0 to 3) and its net
+``spare_<island>_lowK``, since a netlist cannot give a cell and a net one name. For
+example, ``spare_axi_regs_02`` is the ``sg13g2_inv_4`` of the island beside
 ``axi_regs``. An island is five rows of four cells, tie cells first. The rows start at the
 island's anchor and extend east, the first in the anchor's row and the others alternately
 below and above it.
