@@ -214,3 +214,48 @@ grade-equiv-top: $(BUILD)/2g5/equivalence/ref_fmt_top/ref.v $(BUILD)/2g5/equival
 	  echo "fmt_top_11_eco: $$(tail -n 1 eqcheck.log)"; exit $$status
 
 .PHONY: grade-equiv-part grade-equiv-top
+
+# Survivors of the grade partition's mutant check against the RTL of the grade's copy.
+# The mutants come from the mutant folder of a sign-off run of fmt_part_2g5, whose design
+# picks its mutant through the module signoff_select at its end. We put a constant select
+# in its place and synthesize the result. A job is NUMBER:SCAN:VERDICT, where SCAN is off
+# (scan_en held at 0, as sign-off holds it for the inserted ports) or free, and VERDICT is
+# what the mutant record gives (equal or unequal). Number none has no mutant on. The
+# target fails when a job gives no answer or another verdict.
+GRADE_MUTANTS ?= $(BUILD)/signoff/mut_part/mutants
+GRADE_MUTANT_JOBS ?= none:off:equal 91:off:unequal 92:off:unequal 94:off:unequal 99:off:equal 99:free:unequal \
+  104:off:unequal
+GRADE_MUTANT_DIR = $(abspath $(realpath $(BUILD)))/2g5/mutants
+
+grade-mutant-equiv: grade-src
+	@test -f $(GRADE_MUTANTS)/mutated.v || { echo "no $(GRADE_MUTANTS)/mutated.v: run the mutant check of fmt_part_2g5 first"; exit 1; }
+	@rm -rf $(GRADE_MUTANT_DIR) && mkdir -p $(GRADE_MUTANT_DIR)/ref
+	$(GATESYN) ref --top fmt_part $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(GRADE_MUTANT_DIR)/ref/findings.txt -o $(GRADE_MUTANT_DIR)/ref/ref.v -f $(BUILD)/2g5/src/part.f \
+	  > $(GRADE_MUTANT_DIR)/ref/ref.log 2>&1 || { tail -n 30 $(GRADE_MUTANT_DIR)/ref/ref.log; exit 1; }
+	@high=$$(sed -n 's/^module signoff_select(output \[\([0-9]*\):0\] on);$$/\1/p' $(GRADE_MUTANTS)/mutated.v); \
+	  [ -n "$$high" ] || { echo "no select module in $(GRADE_MUTANTS)/mutated.v"; exit 1; }; \
+	  status=0; for job in $(GRADE_MUTANT_JOBS); do \
+	  number=$${job%%:*}; rest=$${job#*:}; scan=$${rest%%:*}; expected=$${rest#*:}; \
+	  shift=$$number; [ $$number = none ] && shift=$$((high + 1)); \
+	  folder=$(GRADE_MUTANT_DIR)/$${number}_scan_$$scan; mkdir -p $$folder/synth $$folder/net; \
+	  sed '/^module signoff_select/,$$d' $(GRADE_MUTANTS)/mutated.v > $$folder/synth/design.v; \
+	  printf "module signoff_select(output [%s:0] on);\n  assign on = %s'(1) << %s;\nendmodule\n" \
+	    $$high $$((high + 1)) $$shift >> $$folder/synth/design.v; \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
+	    $(GATESYN) tools/synth_mutant.tcl $$folder/synth/design.v $$folder/synth > $$folder/synth/synth.log 2>&1 \
+	    || { tail -n 30 $$folder/synth/synth.log; exit 1; }; \
+	  cp -r $(GRADE_MUTANT_DIR)/ref $$folder/ref && cp $$folder/synth/synth.v $$folder/net/netlist.v && \
+	  cp -r $$folder/synth/hints $$folder/hints; \
+	  constants='constants: {scan_en: 0}'; [ $$scan = free ] && constants=''; \
+	  sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,]|]|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	    -e "s|@CONSTANTS@|$$constants|" tools/eqcheck_mutant.yaml > $$folder/job.yaml; \
+	  ( cd $$folder && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ); result=$$?; \
+	  case $$result in 0) verdict=equal;; 1) verdict=unequal;; *) verdict=none;; esac; \
+	  line="$$number scan $$scan: $$(tail -n 1 $$folder/eqcheck.log | sed 's/^.*Verdict: //')"; \
+	  echo "$$line" | tee -a $(GRADE_MUTANT_DIR)/verdicts.txt; \
+	  grep -h 'Found difference for PO' $$folder/eqcheck.log | sed 's/^.*Found/  found/' | tee -a $(GRADE_MUTANT_DIR)/verdicts.txt; \
+	  [ $$verdict = $$expected ] || { echo "  expected $$expected"; status=1; }; \
+	done; exit $$status
+
+.PHONY: grade-mutant-equiv
