@@ -24,8 +24,8 @@ $(GRADE_ECO_TOP)/scan_chains.txt $(GRADE_ECO_TOP)/power_sources.toml: $(GRADE_EC
 	@mkdir -p $(@D)
 	@cmp -s $(GRADE_BUILD)/fmt_top/$* $@ || cp $(GRADE_BUILD)/fmt_top/$* $@
 
-grade_eco_make = $(MAKE) --no-print-directory BUILD=$(GRADE_ECO_BUILD) SETTINGS_DIR=flow/2g5 CONSTRAINTS_DIR=constraints/2g5 \
-  ROUTED_fmt_top=12_eco RTL_LIST_fmt_part="$(GRADE_ECO_SRC)/part.f" RTL_LIST_fmt_top="$(GRADE_ECO_LISTS)" \
+grade_eco_make = $(MAKE) --no-print-directory BUILD=$(GRADE_ECO_BUILD) SETTINGS_DIR=flow/2g5 CONSTRAINTS_DIR=constraints/2g5 DPLACE_INPUT=6_spares \
+  ROUTED_fmt_top=12_eco RTL_LIST_fmt_part="$(GRADE_SRC)/part.f" RTL_LIST_fmt_top="$(GRADE_ECO_LISTS)" \
   CHECK_RTL_LISTS="$(GRADE_ECO_LISTS)" ACTIVITY_BENCH="$(GRADE_ECO_BENCH)" LIMITS_SUFFIX=_2g5 \
   XPROP_NETLISTS="$(GRADE_ECO_BUILD)/fmt_part/synth.v $(GRADE_ECO_TOP)/final.v" \
   CAPTURE_INVERTED=$(CAPTURE_INVERTED_2g5eco)
