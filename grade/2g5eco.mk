@@ -77,14 +77,16 @@ grade-eco-%: grade-eco-layout
 
 .PHONY: grade-eco-route grade-eco-layout
 
-# Close view of the change: the spare inverter and the flag's flop with the four nets that
-# were routed again in red
+# Close view of the change: the four nets that were routed again in red, and the spare
+# inverter, the flag's flop and the two gates whose pins moved framed
 GRADE_ECO_WINDOW := 890 825 1000 890
 GRADE_ECO_NETS := eco_sticky_frozen_next|_04420_|u_axi_regs[.]sticky_frozen|spare_axi_regs_low0
+GRADE_ECO_CELLS := ^(spare_axi_regs_01|u_axi_regs[.]sticky_frozen.*|_07204_|_08422_)$$
 
-$(GRADE_ECO_TOP)/change.png: $(GRADE_ECO_TOP)/12_eco.odb scripts/layout_picture.sh scripts/layout_picture.py
+$(GRADE_ECO_TOP)/change.png: $(GRADE_ECO_TOP)/12_eco.odb scripts/layout_picture.sh scripts/layout_picture.py grade/2g5eco.mk
 	@LEVEL=fmt_top SETTINGS_DIR=flow/2g5 PLATFORM_DIR=$(PLATFORM_DIR) BLOCKS_DIR=$(GRADE_ECO_BUILD) \
-	  scripts/layout_picture.sh $(GRADE_ECO_TOP)/12_eco.def $@ 1400 routed "$(GRADE_ECO_WINDOW)" '$(GRADE_ECO_NETS)'
+	  scripts/layout_picture.sh $(GRADE_ECO_TOP)/12_eco.def $@ 1400 routed "$(GRADE_ECO_WINDOW)" '$(GRADE_ECO_NETS)' \
+	  '$(GRADE_ECO_CELLS)'
 
 runs/fmt_top_2g5_eco-change.png: FORCE | $(GRADE_ECO_TOP)/change.png
 	$(call copy_changed,$(GRADE_ECO_TOP)/change.png)

@@ -63,3 +63,11 @@ to_ns = "workload_end_ns"
 start = "build/fmt_part/11_eco.def"
 keep = ["ports", "outline"]
 reason = "the grade's partition takes the place of release 1.0.1's partition under the top: same ports and outline, laid out anew inside"
+
+# The spare check on a spare of the routed partition resized, which it must report
+[[fault]]
+name = "spare_resized"
+build = "sed -i 's/^\\( *- spare_channels_2_1_00 \\)sg13g2_inv_1 /\\1sg13g2_inv_2 /' build/2g5/fmt_part/11_eco.def"
+command = "python3 scripts/check_spares.py build/2g5/fmt_part/11_eco.def --settings flow/2g5/fmt_part.tcl --lef ${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+says = "spare_channels_2_1_00: master sg13g2_inv_2, expected sg13g2_inv_1 (resized)"
+needs = ["build/2g5/fmt_part/11_eco.def"]

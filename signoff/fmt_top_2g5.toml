@@ -14,3 +14,12 @@ gds = "build/2g5/fmt_top/fmt_top.gds"
 start = "build/eco2/fmt_top/13_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade's top takes the place of release 1.2's top: same ports, pins, pin order and outline, laid out anew inside"
+
+# The spare check on a spare of the routed top gone under another name, which it must
+# report missing
+[[fault]]
+name = "spare_missing"
+build = "sed -i 's/spare_sequencer_05 /renamed_sequencer_05 /g' build/2g5/fmt_top/11_eco.def"
+command = "python3 scripts/check_spares.py build/2g5/fmt_top/11_eco.def --settings flow/2g5/fmt_top.tcl --lef ${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+says = "spare_sequencer_05: missing (expected sg13g2_nand2_1)"
+needs = ["build/2g5/fmt_top/11_eco.def"]
