@@ -549,8 +549,10 @@ until a run sets bits. An AXI reset alone leaves the partitions' bits and the ma
 they are, so STICKY shows the last run's bits again once the reset ends, and a run that
 was under way shows its bits through its drain. In the 2.2 Gb/s grade an AXI reset alone
 therefore does not clear STICKY. Earlier editions of this section said that it does,
-which the RTL of no release before 2.1 does (found by reading it, not simulated), and no
-run of release 1.2's bench reads STICKY after an AXI reset alone.
+which the RTL of no release before 2.1 does. Release 1.2's bench reads STICKY after no
+AXI reset alone. Release 2.1's bench, which the 2.5 Gb/s grade's copies run, reads it
+after AXI resets alone in the run ``reset_axi`` and checks each read against the model of
+its own copy, so release 1.2's function is simulated there as well.
 
 In release 2.1 of the 2.5 Gb/s grade the AXI reset does clear STICKY. It sets the freeze
 flag instead of clearing it, while the view register is cleared as before, so STICKY
