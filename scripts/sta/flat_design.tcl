@@ -41,13 +41,30 @@ if {$with_parasitics} {
   # A parasitics file of another netlist leaves thousands of drivers bare. A few bare
   # nets are tolerated, because the extractor skips nets without wires (input ports
   # whose buffer's pin meets the port's; the top of release 1.0.1 has 10 of them).
+  # Outputs on no net at all (the spare cells' outputs, a gate that an ECO left without
+  # loads) have nothing to extract and are counted apart.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "owncheck: no parasitic annotation report"
   }
-  puts "owncheck: $bare drivers without parasitics, at most 50 tolerated"
-  if {$bare > 50} {
-    error "owncheck: $bare drivers have no parasitics, for example [lrange [regexp -all -inline -line {^ \S+$} $annotation] 0 4]"
+  set bare {}
+  set open 0
+  foreach line [regexp -all -inline -line {^ \S+$} $annotation] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : "port"}]
+    if {$net eq "" || $net eq "NULL"} {
+      incr open
+    } else {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] + $open != $listed} {
+    error "owncheck: the annotation report lists $listed drivers but names [expr {[llength $bare] + $open}]"
+  }
+  puts "owncheck: [llength $bare] drivers without parasitics, at most 50 tolerated ($open outputs on no net left out)"
+  if {[llength $bare] > 50} {
+    error "owncheck: [llength $bare] drivers have no parasitics, for example [lrange $bare 0 4]"
   }
 }
 
