@@ -311,6 +311,67 @@ core reset asserted before or during the access                SLVERR   TSM_ABOR
 
 A READ that ends with OKAY loads TSM_RDATA_LO and TSM_RDATA_HI.
 
+BIST run
+~~~~~~~~
+
+A BIST run that is accepted holds the core for a fixed number of core cycles, whatever
+the clock period. We count rising clk_core edges from the rising tck edge at which the
+TAP leaves Update-DR with TEST_CTRL selected and loads the start bit, so edge 1 is the
+first clk_core edge after it. A whole March then shows at the ports as follows:
+
+============== ===============================================================
+clk_core edge  event at the ports
+============== ===============================================================
+3              ``vec_ready`` is held low, and the run is accepted
+4 or 5         STATUS.BIST_RUNNING reads 1
+2585 or 2586   BIST_RESULT reads all ten done bits set
+2590 or 2591   STATUS.BIST_RUNNING reads 0
+2590           ``vec_ready`` is high again, if ``vec_valid`` is high
+============== ===============================================================
+
+STATUS and BIST_RESULT load the core's flags only at the core edges at which clk_axi
+falls, so they see each change at one of two edges, depending on the alignment of
+``axi_phase``. ``vec_ready`` has no such step. If ``vec_valid`` is low when the run ends,
+``vec_ready`` stays low and rises as in any stopped design, once a word is offered and
+the loop-buffer gate has opened.
+
+The 2590 edges to ``vec_ready`` are the sum of these parts:
+
+============ ====== ===============================================================
+edges        cycles part
+============ ====== ===============================================================
+1 to 2       2      start synchronizer, two flops on clk_core
+3            1      accept, which sets the run flag
+4 to 6       3      BIST root gate opens (enable register, flop beside the gate and
+                    gate), and its first edge pulses ``bist_clear``
+7 to 10      4      memory enables low before ``bist_mode`` rises
+11 to 14     4      memory enables low after ``bist_mode`` rises
+15           1      March set-up
+16 to 2575   2560   March C-, 10 operations for each of the 256 addresses
+2576 to 2579 4      memory enables low before the done pulse (``bist_last``)
+2580         1      step into the exit sequence
+2581 to 2584 4      memory enables low before ``bist_mode`` falls
+2585 to 2588 4      memory enables low after ``bist_mode`` falls
+2589         1      the run flag clears
+2590         1      ``vec_ready`` register
+total        2590
+============ ====== ===============================================================
+
+The March's six elements take 1, 2, 2, 2, 2 and 1 operations at each address, one
+operation a cycle. The done pulse reaches the loop buffer's collars at edge 2582 and the
+partitions' collars at edge 2584, which gives the BIST_RESULT edges above. The TAP's
+BIST_STATUS takes the done bits and the running bit through two-flop synchronizers on
+tck, so a Capture-DR reads a change from the third rising tck edge after it (the fourth
+when the first flop misses it).
+
+The start bit is asynchronous to clk_core. When its update falls in the setup and hold
+window of the synchronizer's first flop, that flop may take it only at edge 2, and every
+edge above then comes one later. A run therefore ends with ``vec_ready`` high at edge
+2590 or 2591 after the update, about 16.6 us at 6.4 ns and 18.8 us at 7.272 ns, and a run
+that is shorter or longer is an error. An abort (start bit cleared or ``trst_n``)
+ends the run earlier through the exit sequence, and its length depends on where the
+March stood.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
