@@ -210,3 +210,62 @@ example from the core seeing the start bit to the end of the lockout). No equiva
 was tried for 0, 14, 19 and 23. Their mutants tick an SRAM's clock pin that the design
 leaves still (0, 19, 23), or need the SRAM's read data as a free input (14), and an
 equivalence that compares the SRAMs at their pins cannot pass there.
+
+Mutant 101 killed by the BIST length check
+------------------------------------------
+
+The interface page now gives the length of a BIST run ("BIST run"). From the rising tck
+edge that loads the start bit, ``vec_ready`` is high again at the 2590th clk_core edge
+when ``vec_valid`` is held high, or the 2591st when the start synchronizer takes the bit
+one edge late. The 2590 edges are the synchronizer (2), the accept (1), the BIST gate's
+wake (3), the entry with its quiet cycles and set-up (9), March C- at 10 operations for
+each of the 256 addresses (2560), the quiet cycles before the done pulse and the exit
+(13), and the run flag and the ``vec_ready`` register (2). This is the 2590 that the
+scratch probe above measured.
+
+The bench's ``bist`` run now checks it on its whole March (``grade/bench-2.1.patch``). It
+holds ``vec_valid`` high from the lockout check on, counts core cycles from the start
+bit's Update-DR to the first cycle with ``vec_ready`` high, and fails outside 2590 to
+2591. The word is withdrawn at the next falling edge, so it is never taken, and the run
+list is unchanged. Mutant 101 ends LAST_WAIT three cycles early, and the check catches
+it. The run below is ``signoff run signoff/fmt_top_2g5.toml -j 3 --only mutants`` on this
+branch, in ``mut_base``::
+
+  BIST run: vec_ready high 2587 core cycles after the start bit's update
+  ERROR at cycle 9170 (58684800): BIST run: vec_ready high 2587 core cycles after the start bit's update, expected 2590 or 2591
+  101,control,caught,test=bist,"...mbist_ctrl.sv:216: 'quiet == 3'(QUIET_CYCLES - 1)' stuck at 1, in the logic of u_mbist_ctrl.bist_last"
+  all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+  control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+=================================== ========================= ========================= =========================
+figure                              release 2.0, fmt_top_2g5  ``mut_top_final``         ``mut_base`` (this
+                                                                                        check)
+=================================== ========================= ========================= =========================
+mutants, all                        26 of 30 (86.7%)          26 of 30 (86.7%)          26 of 30 (86.7%)
+mutants, control                    18 of 20 (90%)            19 of 20 (95%)            19 of 20 (95%)
+proved equivalent                   9, 107                    9, 106, 107               9, 107
+survivors                           0, 14, 19, 23, 101, 106   0, 14, 19, 23, 101        0, 14, 19, 23, 106
+mutant 101                          survived                  survived                  caught by ``bist``
+check time, mutants                 --                        691 s                     727 s
+=================================== ========================= ========================= =========================
+
+The sign-off bench check passes on both copies with the new check, in ``bench_base`` and
+``bench_eco`` (``--only design,bench``). The ``bist`` run reports 2590 cycles in both.
+
+====================================== ====================== ======================
+figure                                 ``fmt_top_2g5``        ``fmt_top_2g5_eco``
+====================================== ====================== ======================
+bench runs                             12 of 12 BENCH PASS    12 of 12 BENCH PASS
+bench runs in the simulator            12.08 s                8.70 s
+check time, bench                      121 s                  116 s
+====================================== ====================== ======================
+
+The run ``bist`` of the grade's copy also passed seeds 1 to 100 at 6.4 ns and seed 1 at
+7.272 ns in Verilator, each with 2590 cycles. A copy with the mutation written into the
+RTL by hand fails the same way as the sign-off's mutant (2587 cycles).
+
+The control draw's figure stays at 95%, because the sign-off's proof did not finish on
+106 this time, and 106 is the one survivor of that draw. The mutants check was not run on
+``fmt_top_2g5_eco`` with the new bench, and no run was made on a netlist. At 6.4 ns the
+bench's tck and clk_core edges never coincide, so the RTL always gives 2590 and the upper
+end of the tolerance (2591) is not exercised.
