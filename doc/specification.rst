@@ -742,13 +742,12 @@ pins.
 The March is March C- with the background bit written to every data bit, 10 operations
 for each of the 256 addresses at one operation a core cycle. Before it, ``bist_clear``
 clears the fail and done flags, and ``bist_last`` at its end sets done for each SRAM
-whose collar compared. ``mbist_ctrl`` keeps the memory enables low for four core cycles
-before and after each switch of A_BIST_EN and before ``bist_last``. A whole run therefore
-has a fixed length in core cycles, which the interface page gives with its parts under
-"BIST run".
-An SRAM whose collar never ran therefore cannot read as a pass. Clearing the start bit
-during the March, or ``trst_n``, aborts the run with the exit sequence, and the done
-flags stay low. BIST leaves the SRAM contents undefined, so vectors and timing sets must
+whose collar compared. An SRAM whose collar never ran therefore cannot read as a pass.
+``mbist_ctrl`` keeps the memory enables low for four core cycles before and after each
+switch of A_BIST_EN and before ``bist_last``, so a whole run has a fixed length in core
+cycles, which the interface page gives with its parts under "BIST run". Clearing the
+start bit during the March, or ``trst_n``, aborts the run with the exit sequence, and the
+done flags stay low. BIST leaves the SRAM contents undefined, so vectors and timing sets must
 be loaded again after it.
 
 Clock structure and gating
