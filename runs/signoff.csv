@@ -17,18 +17,18 @@ fmt_part,wire_length_um,1.03279e+06
 fmt_part_2g5,bench_mvectors_per_s,156.25
 fmt_part_2g5,bench_workload_end_ns,4972.8
 fmt_part_2g5,bench_workload_start_ns,1696
-fmt_part_2g5,cell_area_um2,307575
+fmt_part_2g5,cell_area_um2,310275
 fmt_part_2g5,core_area_um2,813067
 fmt_part_2g5,die_area_um2,841481
 fmt_part_2g5,excepted_endpoints,0
 fmt_part_2g5,exceptions,5
-fmt_part_2g5,hold_slack_ns,0.155727
+fmt_part_2g5,hold_slack_ns,0.163755
 fmt_part_2g5,period_ns,6.4
-fmt_part_2g5,power_mw,54.7566
-fmt_part_2g5,setup_slack_ns,0.121247
+fmt_part_2g5,power_mw,54.8501
+fmt_part_2g5,setup_slack_ns,0.134761
 fmt_part_2g5,synth_cells,14471
 fmt_part_2g5,timed_endpoints,28019
-fmt_part_2g5,wire_length_um,1.03585e+06
+fmt_part_2g5,wire_length_um,1.03177e+06
 fmt_top,bench_idle_end_ns,33054.9
 fmt_top,bench_idle_start_ns,928.1
 fmt_top,bench_mvectors_per_s,137.51
@@ -58,19 +58,40 @@ fmt_top_2g5,bench_two_partitions_mvectors_per_s,156.25
 fmt_top_2g5,bench_two_partitions_start_ns,28627.2
 fmt_top_2g5,bench_workload_end_ns,56595.2
 fmt_top_2g5,bench_workload_start_ns,53318.4
-fmt_top_2g5,cell_area_um2,183811
+fmt_top_2g5,cell_area_um2,188589
 fmt_top_2g5,core_area_um2,7.23692e+06
 fmt_top_2g5,die_area_um2,7.31555e+06
 fmt_top_2g5,excepted_endpoints,3178
 fmt_top_2g5,exceptions,11
-fmt_top_2g5,hold_slack_ns,0.138712
+fmt_top_2g5,hold_slack_ns,0.16078
 fmt_top_2g5,max_delays_ns,46.4
 fmt_top_2g5,period_ns,6.4
-fmt_top_2g5,power_mw,245.843
-fmt_top_2g5,setup_slack_ns,0.19753
+fmt_top_2g5,power_mw,246.381
+fmt_top_2g5,setup_slack_ns,0.10158
 fmt_top_2g5,synth_cells,5483
 fmt_top_2g5,timed_endpoints,18253
-fmt_top_2g5,wire_length_um,1.60968e+06
+fmt_top_2g5,wire_length_um,1.61372e+06
+fmt_top_2g5_eco,bench_idle_end_ns,29206.4
+fmt_top_2g5_eco,bench_idle_start_ns,928.1
+fmt_top_2g5_eco,bench_mvectors_per_s,156.25
+fmt_top_2g5_eco,bench_two_partitions_end_ns,31904
+fmt_top_2g5_eco,bench_two_partitions_mvectors_per_s,156.25
+fmt_top_2g5_eco,bench_two_partitions_start_ns,28627.2
+fmt_top_2g5_eco,bench_workload_end_ns,56595.2
+fmt_top_2g5_eco,bench_workload_start_ns,53318.4
+fmt_top_2g5_eco,cell_area_um2,188589
+fmt_top_2g5_eco,core_area_um2,7.23692e+06
+fmt_top_2g5_eco,die_area_um2,7.31555e+06
+fmt_top_2g5_eco,excepted_endpoints,3178
+fmt_top_2g5_eco,exceptions,11
+fmt_top_2g5_eco,hold_slack_ns,0.160807
+fmt_top_2g5_eco,max_delays_ns,46.4
+fmt_top_2g5_eco,period_ns,6.4
+fmt_top_2g5_eco,power_mw,246.381
+fmt_top_2g5_eco,setup_slack_ns,0.101513
+fmt_top_2g5_eco,synth_cells,5500
+fmt_top_2g5_eco,timed_endpoints,18253
+fmt_top_2g5_eco,wire_length_um,1.61392e+06
 fmt_top_eco,bench_idle_end_ns,33054.9
 fmt_top_eco,bench_idle_start_ns,928.1
 fmt_top_eco,bench_mvectors_per_s,137.51
