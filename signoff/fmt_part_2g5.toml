@@ -61,8 +61,8 @@ to_ns = "workload_end_ns"
 # The grade drops into the released partition's place at the top
 [frozen]
 start = "build/fmt_part/11_eco.def"
-keep = ["ports", "outline"]
-reason = "the grade's partition takes the place of release 1.0.1's partition under the top: same ports and outline, laid out anew inside"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade's partition takes the place of release 1.0.1's partition under the top: same ports, pins, pin order and outline, laid out anew inside"
 
 # The spare check on a spare of the routed partition resized, which it must report
 [[fault]]
