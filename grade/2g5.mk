@@ -85,14 +85,18 @@ grade-signoff-scripts: grade-layout grade-eco-layout
 	  $(MAKE) --no-print-directory check-spares || status=1; \
 	  $(grade_eco_make) -k signoff-scripts || status=1; exit $$status
 
-# The grade's sign-off: the spare base's partition first, then its top, whose [frozen]
-# table starts at release 1.2's routed top, then the ECO, whose table starts at the spare
-# base's routed top, then the grade's own checks
+# The grade's sign-off: the spare base's partition first, since both tops read its
+# result, then side by side its top, whose [frozen] table starts at release 1.2's routed
+# top, and the ECO, whose table starts at the spare base's routed top, each with
+# SIGNOFF_JOBS, then the grade's own checks
 signoff-2g5: grade-layout grade-eco-layout eco2-route
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/fmt_part_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part_2g5.status
-	signoff run signoff/fmt_top_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_2g5.status
-	signoff run signoff/fmt_top_2g5_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_2g5_eco.status
+	{ signoff run signoff/fmt_top_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5.out 2>&1; \
+	    echo $$? > $(BUILD)/signoff/fmt_top_2g5.status; } & \
+	  { signoff run signoff/fmt_top_2g5_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5_eco.out 2>&1; \
+	    echo $$? > $(BUILD)/signoff/fmt_top_2g5_eco.status; } & \
+	  wait; cat $(BUILD)/signoff/fmt_top_2g5.out $(BUILD)/signoff/fmt_top_2g5_eco.out
 	$(MAKE) -k grade-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g5.status
 
 # The grade's hand-off: the ECO top with the spare base's partition, and the grade's
