@@ -193,6 +193,13 @@ the insertion from 4.419 to 4.669 ns at one lockup latch, each within its limit.
 last change (the BIST length check), which does not touch the workload, idle and
 two-partition runs they read.
 
+CI
+--
+
+``make ci`` runs the function checks of all seven configurations and fails when one of
+them ran nothing. ``.ci/run`` passed in 18 minutes 58 seconds on a clean checkout of
+97fdce4 with an empty HOME (``runs/release-2.1-ci.rst``).
+
 Open items
 ----------
 
