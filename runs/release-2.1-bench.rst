@@ -27,7 +27,7 @@ Tests
 
 ``grade/bench-2.1.patch`` adds the cases to the run ``reset_axi``, since the top's design
 file already lists twelve runs. They are one block of tasks after ``test_reset_axi``
-(``test_sticky_axi_alone`` and its helpers), called after ``test_sticky_axi_reset``. Each
+(``test_sticky_axi_alone`` and the tasks it calls), called after ``test_sticky_axi_reset``. Each
 case places an AXI reset alone at one point, on each of the two ``axi_phase``
 alignments. The pin falls at a falling clk_core edge either in a core cycle with
 ``axi_phase`` high (offset 0) or in the cycle after it (offset 1), and is released after
