@@ -14,8 +14,9 @@ killed by a test of behaviour that the specification states. Five change nothing
 top's ports after reset under any input sequence that we could construct. The sixth (101) shows only
 as a BIST run three core cycles shorter, and the specification gives no exact length
 for a run. One of the five (106) was proved equivalent by the sign-off command's own
-proof in our final run. The bench is therefore unchanged, and every survivor is listed
-below with its reason.
+proof in our final run. Every survivor is listed below with its reason. The interface
+page has since stated the length of a BIST run, and a check of it in the ``bist`` run
+kills 101 (last section); the other five stand.
 
 Results
 -------
@@ -31,8 +32,9 @@ both                19     ``root_gate.sv:11``, ``u_vector_dist.u_gate_lbs``    
                            ``.enable_local`` never reset (all)                    a reset, and that edge changes nothing
 both                23     ``clock_gate.sv:9``, test enable of                    listed: as 0, for channel 0 of ``u_part1``
                            ``u_part1.g_channel[0].u_clock_gate`` stuck at 1 (all)
-both                101    ``mbist_ctrl.sv:216``, ``quiet == 3`` in LAST_WAIT     listed: a BIST run ends three cycles sooner,
-                           stuck at 1 (control)                                   and its length is not specified
+both                101    ``mbist_ctrl.sv:216``, ``quiet == 3`` in LAST_WAIT     killed: a BIST run ends three cycles sooner,
+                           stuck at 1 (control)                                   which the ``bist`` run's length check now
+                                                                                  catches (last section)
 both                106    ``merge_unit.sv:85``, ``edge_start`` stuck at 0 for    listed: the top never starts a run while a
                            ``u_part1.u_channel1``'s ``tail_enable`` (control)     tail is pending; proved equivalent by the
                                                                                   sign-off command in ``mut_top_final``
