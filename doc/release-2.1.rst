@@ -197,8 +197,9 @@ CI
 --
 
 ``make ci`` runs the function checks of all seven configurations and fails when one of
-them ran nothing. ``.ci/run`` passed in 18 minutes 58 seconds on a clean checkout of
-97fdce4 with an empty HOME (``runs/release-2.1-ci.rst``).
+them ran nothing. ``.ci/run`` passed in 18 minutes 39 seconds on a clean checkout of
+0bac8dc with an empty HOME and the machine idle, and in 18 minutes 58 seconds at 97fdce4
+(``runs/release-2.1-ci.rst``).
 
 Open items
 ----------

@@ -29,5 +29,9 @@ The ECO configuration's own log::
   PASS  coverage     7 of 7 items passed, 381 s
   PASS  mutants      2 of 2 items passed, 1040 s
 
+A second run at 0bac8dc, after the records and the partition's added ``[frozen]`` keeps
+(which CI does not read), passed in 1,119 s (18 minutes 39 seconds) on an idle machine,
+with the same seven lines.
+
 Release 2.0's CI took 16 minutes 55 seconds with six configurations on an idle machine,
 and the plan estimated about 21 minutes with a seventh; the limit is 25 minutes.
