@@ -1,5 +1,5 @@
-Northwich-FMT release 2.1 (in work)
-===================================
+Northwich-FMT release 2.1
+=========================
 
 Release 2.1 gives the 2.5 Gb/s grade spare cells at both levels and proves them with a
 metal-only ECO of the grade's top. The fix is the STICKY behaviour after an AXI reset
@@ -8,10 +8,14 @@ until the next accepted START. The 2.2 Gb/s grade keeps release 1.2's layouts an
 behaviour, so an AXI reset alone does not clear STICKY there, and the documents list
 this as a difference between the grades.
 
-Release 2.1 is not signed off yet. Every configuration of the grade has passed a whole
-sign-off run at commit 8d76cf8 (below), but the release run, which must give SIGNOFF
-PASS at all seven configurations with ``--release`` on a clean checkout, has not run.
-Until it has, release 2.0 (33a36cc) is the released state.
+Release 2.1 is commit a8da23b. Its release run, two runs of ``make signoff
+SIGNOFF_ARGS=--release`` on clean checkouts of that commit with empty build folders,
+split by grade and run side by side, gave SIGNOFF PASS at all seven configurations
+(``runs/release-2.1-signoff.rst``, below), with ``[frozen]`` met at both grade levels
+and at the ECO (base layers among the keeps), the ECO's goals met, every equivalence
+proved and the own checks passing on release 1.2's layout and on the ECO top. ``make
+handoff-2g2`` and ``make handoff-2g5`` then wrote both hand-off folders from the same
+builds, and ``signoff lock`` passes.
 
 The spare base
 --------------
@@ -135,22 +139,30 @@ configuration        all / control survivors and outcome
                                    run while a channel has tails; eqcheck gave no answer
 ==================== ============= ========================================================
 
-Sign-off at 8d76cf8
--------------------
+The release run
+---------------
 
-Each configuration passed a whole run with ``--record`` (``record`` not applicable in
-such a run) at commit 8d76cf8; ``runs/release-2.1-signoff.rst`` has the excerpts.
+==================== ============== ===================================================
+configuration        verdict        checks (release run at a8da23b)
+==================== ============== ===================================================
+``fmt_part``         SIGNOFF PASS   31 passed; not applicable: frozen, rebuilt, levels
+``fmt_top``          SIGNOFF PASS   32 passed; not applicable: frozen, rebuilt
+``fmt_top_eco``      SIGNOFF PASS   33 passed; not applicable: rebuilt
+``fmt_top_eco2``     SIGNOFF PASS   33 passed; not applicable: rebuilt
+``fmt_part_2g5``     SIGNOFF PASS   32 passed; not applicable: rebuilt, levels
+``fmt_top_2g5``      SIGNOFF PASS   33 passed; not applicable: rebuilt
+``fmt_top_2g5_eco``  SIGNOFF PASS   33 passed; not applicable: rebuilt
+==================== ============== ===================================================
 
-==================== ============== =================================================
-configuration        verdict        checks
-==================== ============== =================================================
-``fmt_part_2g5``     SIGNOFF PASS   31 passed; rebuilt, levels, record n/a
-``fmt_top_2g5``      SIGNOFF PASS   32 passed; rebuilt, record n/a
-``fmt_top_2g5_eco``  SIGNOFF PASS   32 passed; rebuilt, record n/a
-==================== ============== =================================================
+The 2.5 Gb/s run took 164 minutes and the 2.2 Gb/s run 284 minutes, side by side
+on one machine. Before it, each grade configuration had passed a whole run with
+``--record`` at commit 8d76cf8, which renewed ``runs/signoff.csv``; the release run's
+``record`` check compared every figure with that file and passed, and each figure of the
+grade equals that of the earlier runs.
 
-The grade's targets, release 2.0 from its release run (33a36cc) and release 2.1 from the
-runs above. The own checks ran on the ECO top with the spare base's partition.
+The grade's targets, release 2.0 from its release run (33a36cc) and release 2.1 from its
+release run (a8da23b). The own checks ran on the ECO top with the spare base's
+partition.
 
 =================================== ============= ================== ==================== ============================
 target                              limit         release 2.0        release 2.1          run
@@ -169,7 +181,7 @@ IR at 1x, top, sign-off worst node  1.1%          0.890% / 0.890%    0.892% / 0.
 IR at 1x, partition, own check      0.3%          0.089% / 0.066%    0.086% / 0.071%      check-ir
 IR at 1x, top, own check            1.1%          0.747% / 0.736%    0.749% / 0.737%      check-ir
 IR at 1.25x, both levels, own check 2%            1.045% / 1.003%    1.043% / 1.010%      check-ir
-IR at 1.25x, sign-off sum           2%            1.269% / 1.188%    1.287% / 1.187%      both sign-off runs
+IR at 1.25x, sign-off sum           2%            1.269% / 1.188%    1.287% / 1.186%      both sign-off runs
 full load, own check, typical       none          212.3 mW           212.8 mW             check-power
 idle standard cells / full load     15%           3.4%               3.4%                 check-power
 two partitions / full load          65%           50.9%              51.0%                check-power
@@ -189,35 +201,33 @@ Pairs are VDD / VSS, or slow / fast corner. Synthesis counts no spare, since the
 are added after global placement; the cell areas and every power and IR figure include
 them. The top's setup fell from +0.198 to +0.102 ns, on the bridge's state register to its
 address register in the new placement; the port skew rose from 0.274 to 0.320 ns and
-the insertion from 4.419 to 4.669 ns at one lockup latch, each within its limit. The own checks' activity runs were made before the bench patch's
-last change (the BIST length check), which does not touch the workload, idle and
-two-partition runs they read.
+the insertion from 4.419 to 4.669 ns at one lockup latch, each within its limit. The release run made the own checks' activity runs again from
+the release commit's bench, after its last change (the BIST length check), and gave the
+same figures.
 
 CI
 --
 
 ``make ci`` runs the function checks of all seven configurations and fails when one of
-them ran nothing. ``.ci/run`` passed in 18 minutes 39 seconds on a clean checkout of
-0bac8dc with an empty HOME and the machine idle, and in 18 minutes 58 seconds at 97fdce4
-(``runs/release-2.1-ci.rst``).
+them ran nothing. ``.ci/run`` passed in 21 minutes 38 seconds on a clean checkout of the
+release commit a8da23b with an empty HOME, beside both release runs while their tops
+were being filled, and in 18 minutes 39 seconds at 0bac8dc with the machine idle
+(``runs/release-2.1-ci.rst``); the limit is 25 minutes.
 
 Open items
 ----------
 
-* R-1. The release run has not been made: seven configurations with ``--release`` on a
-  clean checkout (two runs split by grade are allowed), then ``make handoff``. Until
-  then release 2.0 is the released state.
-* R-2. Six of the seven control units have registers more than 100 um from the nearest
-  island (largest 690 um for ``tsm_bridge``). Each island stands beside its unit, and no
-  further islands were added.
-* R-3. Survivors without a killing test: four in the partition (91, 92, 94, 104), four or
+* R-1. Six of the seven control units have registers more than 100 um from the nearest
+  island (largest 690 um for ``tsm_bridge``). Each island stands beside its unit, within
+  13 um of its nearest register, and no further islands were added.
+* R-2. Survivors without a killing test: four in the partition (91, 92, 94, 104), four or
   five at the tops (0, 14, 19, 23, and 106 where sign-off does not set it aside), each
   with its reason in the mutant records. 99 is proved only with ``scan_en`` low, and the
-  sign-off command still counts it a survivor.
-* R-4. The ECO stage ran once as a trial in the working tree before its goals were
+  sign-off command still counts it a survivor. The bars are met at every configuration.
+* R-3. The ECO stage ran once as a trial in the working tree before its goals were
   committed (``runs/release-2.1-eco.rst``); no sign-off figure of the ECO was read before
   the commit.
-* R-5. The ECO's inverter ``_07203_`` keeps its input on the flag's net and drives
+* R-4. The ECO's inverter ``_07203_`` keeps its input on the flag's net and drives
   nothing. It costs one load on that net and is reported apart by the flat checks.
-* R-6. The ``bist`` change and the new tests are in the grade's copy, so the spare base's
+* R-5. The ``bist`` change and the new tests are in the grade's copy, so the spare base's
   bench is no longer release 2.0's; release 1.2's run at 7.272 ns is unchanged.

@@ -1,5 +1,5 @@
-Release 2.1 in work: CI with seven configurations
-=================================================
+Release 2.1: CI with seven configurations
+=========================================
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutants checks
 on seven configurations, release 2.1's ECO of the grade's top (``fmt_top_2g5_eco``) now
@@ -32,6 +32,12 @@ The ECO configuration's own log::
 A second run at 0bac8dc, after the records and the partition's added ``[frozen]`` keeps
 (which CI does not read), passed in 1,119 s (18 minutes 39 seconds) on an idle machine,
 with the same seven lines.
+
+At the release commit a8da23b, on a clean clone with an empty HOME and an empty build
+folder, ``.ci/run`` passed in 1,298 s (21 minutes 38 seconds). It ran beside both release
+runs of that commit, while their tops were being filled (each fill runs on one core, so
+the machine had about 13 cores for CI), and every one of the seven logs showed the five
+checks judged, as above.
 
 Release 2.0's CI took 16 minutes 55 seconds with six configurations on an idle machine,
 and the plan estimated about 21 minutes with a seventh; the limit is 25 minutes.
