@@ -211,7 +211,8 @@ CI
 ``make ci`` runs the function checks of all seven configurations and fails when one of
 them ran nothing. ``.ci/run`` passed in 21 minutes 38 seconds on a clean checkout of the
 release commit a8da23b with an empty HOME, beside both release runs while their tops
-were being filled, and in 18 minutes 39 seconds at 0bac8dc with the machine idle
+were being filled, and in 17 minutes 17 seconds at 563549b, the release records'
+commit, with the machine idle
 (``runs/release-2.1-ci.rst``); the limit is 25 minutes.
 
 Open items

@@ -37,7 +37,9 @@ At the release commit a8da23b, on a clean clone with an empty HOME and an empty 
 folder, ``.ci/run`` passed in 1,298 s (21 minutes 38 seconds). It ran beside both release
 runs of that commit, while their tops were being filled (each fill runs on one core, so
 the machine had about 13 cores for CI), and every one of the seven logs showed the five
-checks judged, as above.
+checks judged, as above. At 563549b, the commit of the release records (documents and
+run records only), it passed in 1,037 s (17 minutes 17 seconds) with the machine idle,
+again with all seven lines.
 
 Release 2.0's CI took 16 minutes 55 seconds with six configurations on an idle machine,
 and the plan estimated about 21 minutes with a seventh; the limit is 25 minutes.
