@@ -215,8 +215,9 @@ All test control goes through the TAP (IEEE 1149.1, 4-bit instruction register, 
    mode, bit 1 BIST start). The bit takes effect on Update-DR.
 3. Wait a few core cycles, then load BIST_STATUS (0011) and check that bit 22 reads 1,
    which is test mode as the core sees it.
-4. Raise ``scan_en`` and shift. ``scan_in`` may change in the low phase of ``clk_core``,
-   and ``scan_out`` is taken there too.
+4. Raise ``scan_en`` and shift. Change ``scan_in`` and ``scan_en`` within 16 ns after a
+   rising ``clk_core`` edge, and take ``scan_out`` from 24 ns after it up to the next
+   rising edge.
 
 ``scan_en`` does nothing outside test mode. In test mode the reset pins act directly on
 the registers, without their synchronizers, and every clock gate follows ``scan_en``, so

@@ -71,11 +71,12 @@ AXI4-Lite
 ~~~~~~~~~
 
 All ``s_axi_`` ports are timed against ``clk_axi``. The slave has one transaction in
-flight at a time. If a write (address and data) and a read are both valid in the same
-``clk_axi`` cycle, the write is taken first and the read returns the value after it.
-AWVALID and WVALID may arrive in any order. Addresses are byte addresses of 32-bit
-registers; bits 1:0 are ignored. ``s_axi_wstrb`` selects bytes of every read-write
-register; a command register acts only if byte 0 is written.
+flight at a time. In a ``clk_axi`` cycle in which it is idle the slave picks a write if
+AWVALID or WVALID is high, otherwise a read, and raises the READY signals of what it
+picked in the next cycle. A read that it has picked goes ahead of a write that becomes
+valid while ARREADY is high. AWVALID and WVALID may arrive in any order. Addresses are
+byte addresses of 32-bit registers; bits 1:0 are ignored. ``s_axi_wstrb`` selects bytes
+of every read-write register; a command register acts only if byte 0 is written.
 
 ============== ==== ===== ==========================================
 port           dir  width
@@ -131,7 +132,8 @@ code      instruction  length data register
 SRAM k of the fail and done fields is 0 and 1 for the loop buffer (channels 0 to 3,
 then 4 to 7) and 2 + c for the timing-set SRAM of channel c. TEST_CTRL clears and the
 instruction register selects IDCODE when ``trst_n`` is low or the TAP passes
-Test-Logic-Reset. ``trst_n`` clears the TAP at once, without tck.
+Test-Logic-Reset. ``trst_n`` clears the TAP at once, without tck. The TAP leaves reset at
+the second rising tck edge after ``trst_n`` rises. Hold TMS high until then.
 
 Serializer outputs
 ~~~~~~~~~~~~~~~~~~
@@ -216,7 +218,8 @@ Register map
 
 All registers are on ``clk_axi`` and cleared by the AXI reset to the value given.
 Reads of an unmapped address return zero with SLVERR; writes to one are ignored with
-SLVERR.
+SLVERR. A write to a read-only register is answered OKAY and changes nothing. Bits
+outside the fields read 0, and writes to them are ignored.
 
 ====== ============== ====== ========== =============================================================
 offset name           access reset      fields
@@ -224,7 +227,8 @@ offset name           access reset      fields
 0x00   CONTROL        W      --         bit 0 START, bit 1 STOP; reads zero
 0x04   STATUS         R      0          bit 0 RUNNING, 1 DRAINING, 2 FILL_PARTIAL (a triple is
                                         incomplete), 3 TSM_BUSY, 4 BIST_RUNNING, 5 CORE_RESET
-0x08   PERIOD         RW     16         bits 15:0 tester period in slices; a write below 16 is
+0x08   PERIOD         RW     16         bits 15:0 tester period in slices; a write that would
+                                        leave a value below 16, after the byte strobes, is
                                         refused with SLVERR and leaves the register unchanged
 0x0C   LOOP_START     RW     0          bits 7:0 first loop-buffer address of the loop
 0x10   LOOP_END       RW     255        bits 7:0 last loop-buffer address of the loop
@@ -378,9 +382,14 @@ Requests that meet
 ========================================= ===============================================================
 case                                      outcome
 ========================================= ===============================================================
+START accepted while stopped              With b the first core cycle in which BVALID of the START write
+                                          is high, stream words are still taken in cycles b+1 and b+2,
+                                          vec_ready is low from b+3, the first vector issues in cycle
+                                          b+10 and its first slice is on the ``ser_`` ports in cycle b+19
 START while a stream vector is being      START waits until that loop-buffer write and any timing-set
-written or a timing-set access is in      access have ended (a few cycles), then the run starts; vec_ready
-flight                                    is low from the START on
+written or a timing-set access is in      access have ended, then the run starts. The first vector and
+flight                                    its first slice come later than in the row above by the cycles
+                                          of that wait
 START while BIST runs                     refused: START_REFUSED is set and nothing starts
 START while running or draining           ignored
 STOP while stopped                        ignored
@@ -397,7 +406,7 @@ BIST start while stopped and idle         accepted; the March runs on all ten SR
 BIST start bit cleared mid-March, or      BIST aborts with the SRAM enable sequence of an exit; the done
 trst_n low                                flags of SRAMs not finished stay low
 CHANNEL_EN written while running          stored; the run goes on with the channels latched at START
-same-cycle AXI read and write             write first, then the read (see AXI4-Lite)
+AXI read and write valid together         taken in the order given in "AXI4-Lite"
 START in test mode while stopped          refused: START_REFUSED is set and nothing starts. The run
                                           settings, STICKY and the gates are untouched.
 START in test mode while running or       ignored, as in functional mode, and no ERROR bit is set
@@ -439,8 +448,8 @@ trst_n          The TAP and TEST_CTRL clear, so test mode ends and a BIST run ab
                 else changes.
 =============== ===================================================================================
 
-The first access after each reset is released (one stream word, one AXI transaction,
-one TAP shift) is taken normally.
+The first access after each reset is released is taken normally: one stream word, one
+AXI transaction, or one TAP shift that starts once the TAP has left reset (see "TAP").
 
 Partition ``fmt_part``
 ----------------------

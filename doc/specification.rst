@@ -196,8 +196,9 @@ Sequencer
 At START the sequencer loads the loop-buffer address with LOOP_START. Each issued vector
 reads the current address, which then steps by one (255 wraps to 0). The vector at
 LOOP_END ends a pass: the address returns to LOOP_START, and when LOOP_COUNT passes are
-done (LOOP_COUNT non-zero) the run ends after that vector. STOP ends the run at once: no
-further vector issues. In both cases the pipeline then drains.
+done (LOOP_COUNT non-zero) the run ends after that vector. STOP ends the run, and with b
+the first core cycle in which BVALID of the STOP write is high, no vector issues after
+cycle b+2. In both cases the pipeline then drains.
 
 A loop may wrap. With LOOP_START 250 and LOOP_END 3, a pass reads 250 to 255 and then
 0 to 3, which is ten vectors.
@@ -365,13 +366,13 @@ So a later vector takes over a mask from its first event on it, the earlier tail
 before that point, and the final level of a vector holds after its last event.
 
 Strobe cut: where a vector V takes over the data mask at slice F (its data-mask F), an
-earlier vector's strobe that is still high at F is forced low from F onward, until V's
-own strobe events (or a later vector's) take over the strobe mask. The cut bit of the
-channel is set when this forces low at least one slice at which the strobe left by the
-earlier vectors is high, judged when V is merged. It is set even if a still later
-vector's strobe then takes that slice over, because the earlier vector has lost its
-compare either way. A fall made by a cut has
-vernier 0. A strobe therefore never compares against a later vector's expected level.
+earlier vector's strobe is forced low at every slice from F onward, whether it is high
+at F or opens later, until V's own strobe events (or a later vector's) take over the
+strobe mask. The cut bit of the channel is set when this forces low at least one slice
+at which the strobe left by the earlier vectors is high, judged when V is merged. It is
+set even if a still later vector's strobe then takes that slice over, because the
+earlier vector has lost its compare either way. A fall made by a cut has vernier 0. A
+strobe therefore never compares against a later vector's expected level.
 
 A START clears every pending tail. Enable and strobe restart at 0 and the data mask at its
 idle level.
@@ -682,7 +683,8 @@ Each reset pin is asynchronous and acts on its own domain. Assertion and release
 both synchronized, so that registers clear just after a clock edge and never inside an
 SRAM's setup window. The synchronizer has three stages. When a reset pin falls before
 clock edge k, the quiesce signal falls after edge k+1 and the registers clear after edge
-k+2. In the quiesce cycle new requests are blocked and every memory enable is held low,
+k+2. The partitions, and with them the ``ser_`` outputs, clear one edge later, after edge
+k+3. In the quiesce cycle new requests are blocked and every memory enable is held low,
 so no SRAM access is cut by the clear. Release is timed the same way. A reset pin must
 stay low for at least two cycles of its synchronizer's clock.
 
