@@ -294,3 +294,37 @@ grade-mutant-equiv: grade-src
 	done; exit $$status
 
 .PHONY: grade-mutant-equiv
+
+# Equivalence of a top laid out anew in a build root of its own (releases 1.3 and 2.2)
+# with the RTL of that root's copy, on the terms of grade-equiv-top: ROOT, TARGET
+define top_equivalence
+$(BUILD)/$(1)/equivalence/fmt_top_11_eco.v.inputs: FORCE | $(BUILD)/$(1)/fmt_top/11_eco.odb
+	$$(call input_sums,$(BUILD)/$(1)/fmt_top/11_eco.odb tools/eqcheck_netlist.tcl)
+
+$(BUILD)/$(1)/equivalence/fmt_top_11_eco.v: $(BUILD)/$(1)/equivalence/fmt_top_11_eco.v.inputs
+	INPUT_DB=$(BUILD)/$(1)/fmt_top/11_eco.odb OUTPUT_VERILOG=$$@ $$(PNR) tools/eqcheck_netlist.tcl > $$@.log 2>&1 \
+	  || { tail -n 30 $$@.log; exit 1; }
+
+$(BUILD)/$(1)/equivalence/ref_fmt_top.inputs: FORCE | $(BUILD)/$(1)/src/.applied
+	$$(call input_sums,$(BUILD)/$(1)/src/part.f $(BUILD)/$(1)/src/top.f \
+	  $$$$(sed -e 's@//.*@@' $(BUILD)/$(1)/src/part.f $(BUILD)/$(1)/src/top.f),,$(SYNTH_VERSION) $(SLOW_LIBS),$$(@D)/ref_fmt_top/ref.v)
+
+$(BUILD)/$(1)/equivalence/ref_fmt_top/ref.v: $(BUILD)/$(1)/equivalence/ref_fmt_top.inputs
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(GATESYN) ref --top fmt_top $$(addprefix --lib ,$$(SLOW_LIBS)) --blackbox fmt_part --remove-port scan_out \
+	  --findings $$(@D)/findings.txt -o $$@ -f $(BUILD)/$(1)/src/part.f -f $(BUILD)/$(1)/src/top.f \
+	  > $$(@D)/ref.log 2>&1 || { tail -n 30 $$(@D)/ref.log; exit 1; }
+
+$(2): $(BUILD)/$(1)/equivalence/ref_fmt_top/ref.v $(BUILD)/$(1)/equivalence/fmt_top_11_eco.v tools/eqcheck_eco.yaml
+	@folder=$$(abspath $$(realpath $$(BUILD)))/$(1)/equivalence/fmt_top_11_eco; \
+	  rm -rf $$$$folder && mkdir -p $$$$folder/net && \
+	  cp $(BUILD)/$(1)/equivalence/fmt_top_11_eco.v $$$$folder/net/netlist.v && \
+	  cp -r $(BUILD)/$(1)/equivalence/ref_fmt_top $$$$folder/ref && \
+	  cd $$$$folder && $$(call grade_equivalence_job,eqcheck_eco); status=$$$$?; \
+	  echo "$(1) fmt_top_11_eco: $$$$(tail -n 1 eqcheck.log)"; exit $$$$status
+
+.PHONY: $(2)
+endef
+
+$(eval $(call top_equivalence,r13,r13-equiv-top))
+$(eval $(call top_equivalence,2g5r22,r22-equiv-top))
