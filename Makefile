@@ -51,6 +51,8 @@ include eco/eco2.mk
 include grade/2g5.mk
 include grade/2g5eco.mk
 include grade/spares.mk
+include eco/r13.mk
+include grade/2g5r22.mk
 
 # Synthesis reruns when the content of its inputs changes, not their dates. The sum of
 # the inputs stands beside the netlist and is replaced only when it differs. Sums are

@@ -1,0 +1,1 @@
+../2g5/fmt_part.tcl
