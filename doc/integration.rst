@@ -127,10 +127,10 @@ and 6.30 um on the north edge.
 Clocks and insertion
 --------------------
 
-``clk_core`` (137.5 MHz) is the only functional clock port. ``clk_axi`` is generated
-inside and is not a port. ``tck`` (20 MHz) is asynchronous and reaches only the TAP. In
-scan shift the tester drives ``clk_core`` at 25 MHz, and it then clocks every scanned
-register, the AXI domain included.
+``clk_core`` (137.5 MHz) is the only functional clock port. ``clk_axi`` is ``clk_core``
+behind a clock gate inside the block and is not a port. ``tck`` (20 MHz) is asynchronous
+and reaches only the TAP. In scan shift the tester drives ``clk_core`` at 25 MHz, and it
+then clocks every scanned register, the AXI domain included.
 
 Every port budget of the block counts from the mean clock arrival at its registers, so
 the serializers' clock must arrive at that mean, and the chip balances its own tree to
@@ -147,12 +147,14 @@ largest insertion, flat                         4.452                          `
 ``ser_drive[0]`` clock to output at 10 fF, min  4.728        2.984    2.039    view check
 =============================================== ============ ======== ======== ====================
 
-These come from the same layout as the tables above. The first row is the sign-off command's
-``clock_arrival_clk_core_func_CORNER_ns`` on the top, whose registers the port budgets
-count from. The flat figures read both netlists with the hand-off parasitics at the slow
-corner. The clock-to-output figures are from the top's timing views, which agree with
-full timing of the layout to within 9 ps (8.5 ps at the slow corner, 5.1 ps at the
-typical and 1.8 ps at the fast one).
+These come from the same layout as the tables above, release 1.0.1's. They have not been
+measured again on the tops of releases 1.3 and 2.2, whose AXI branch starts at a clock
+gate in place of the divider and the test clock mux. The first row is the sign-off
+command's ``clock_arrival_clk_core_func_CORNER_ns`` on the top, whose registers the port
+budgets count from. The flat figures read both netlists with the hand-off parasitics at
+the slow corner. The clock-to-output figures are from the top's timing views, which
+agree with full timing of the layout to within 9 ps (8.5 ps at the slow corner, 5.1 ps
+at the typical and 1.8 ps at the fast one).
 
 Port budgets and loads
 ----------------------
@@ -184,11 +186,12 @@ The AXI phase
 -------------
 
 The AXI4-Lite port runs at half the core rate on the internal ``clk_axi``. The AXI
-master must run on ``clk_core`` and use ``axi_phase`` as its clock enable. ``axi_phase``
-is high in the core cycle at whose end ``clk_axi`` rises, and the master samples the
-block's outputs and changes its own outputs only on the core edges that end those
-cycles. The AXI ports have 6.5 ns against ``clk_axi``, and ``axi_phase`` itself has the
-stream's 3.6 ns against ``clk_core``.
+master must run on ``clk_core`` and use ``axi_phase`` as its clock enable, in functional
+and test mode alike. ``clk_axi`` rises at the end of each core cycle in which
+``axi_phase`` is high, and the master samples the block's outputs and changes its own
+outputs only on those core edges. The interface page gives the rule in full (sections
+"Clocks and resets" and "Test mode"). The AXI ports have 6.5 ns against ``clk_axi``, and
+``axi_phase`` itself has the stream's 3.6 ns against ``clk_core``.
 
 ``clk_axi`` stops low while ``axi_rst_n`` is asserted and restarts after the release.
 The master must take the phase from ``axi_phase`` again after every AXI reset and never
@@ -219,10 +222,12 @@ All test control goes through the TAP (IEEE 1149.1, 4-bit instruction register, 
    rising ``clk_core`` edge, and take ``scan_out`` from 24 ns after it up to the next
    rising edge.
 
-``scan_en`` does nothing outside test mode. In test mode the reset pins act directly on
-the registers, without their synchronizers, and every clock gate follows ``scan_en``, so
-a shift clocks every chain. The ten chains are listed below, taken from the layout.
-Chains 0 and 1 are the top's, and chains 2 + 2p and 3 + 2p run through partition p.
+``scan_en`` must be low whenever test mode changes, so it is raised only in step 4 and is
+low again before scan is ended (interface page, section "Test mode"). It does nothing
+outside test mode. In test mode the reset pins act directly on the registers, without
+their synchronizers, and every clock gate follows ``scan_en``, so a shift clocks every
+chain. The ten chains are listed below, taken from the layout. Chains 0 and 1 are the
+top's, and chains 2 + 2p and 3 + 2p run through partition p.
 
 .. include:: integration_layout.rst
    :start-after: .. fmt_top chains start
@@ -248,9 +253,9 @@ The ``ser_`` outputs carry no meaning in test mode. Shift leaves the sequencer a
 output registers in whatever state the last pattern loaded, and a capture can issue a
 vector to the ``ser_`` ports, so the serializers must ignore them until scan has ended.
 The SRAMs' enables come from scanned registers as well, so their contents are undefined
-after scan. The core runs no pattern in test mode. A CONTROL write there acts only if
-``axi_phase`` is high in the first core cycle in which BVALID is high, and a START that
-acts starts no run (interface page, sections "Test mode" and "Requests that meet").
+after scan. The core runs no pattern in test mode. With ``scan_en`` low the AXI port works
+there as in functional mode, but a START is refused (interface page, sections "Test
+mode" and "Requests that meet").
 
 Scan is ended as follows:
 
@@ -259,8 +264,7 @@ Scan is ended as follows:
    sequencer, the pipeline and the AXI registers are cleared whatever the last pattern
    left in them.
 2. Shift 00 into TEST_CTRL (0010), or pulse ``trst_n``, to clear test mode.
-3. Load BIST_STATUS (0011) and check that bit 22 reads 0. ``clk_axi`` then runs from the
-   divider again, and the AXI master follows ``axi_phase``.
+3. Load BIST_STATUS (0011) and check that bit 22 reads 0.
 
 The core is then stopped and stays stopped until the next START. The AXI registers are
 back at their reset values and the SRAM contents are undefined, so the run registers, the

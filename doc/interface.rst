@@ -7,10 +7,14 @@ specification (section "Edge placement and masks"). Bit 0 of every mask is the f
 slice of its core cycle. Channel c of the top uses bits 16c+15 to 16c of each mask port
 and bits 4c+3 to 4c of each vernier port. ``MERGE_WINDOW`` is written W below.
 
-Both speed grades have these ports and registers. The clocks below are the 2.2 Gb/s
-grade's, and the 2.5 Gb/s grade's are in the specification (section "2.5 Gb/s grade").
-The grades behave alike at every port and register except STICKY after an AXI reset,
-which release 2.1 of the 2.5 Gb/s grade changes (see "STICKY").
+Both speed grades have these ports and registers, and this page gives their current
+releases, 1.3 of the 2.2 Gb/s grade and 2.2 of the 2.5 Gb/s grade. The clocks below are
+the 2.2 Gb/s grade's, and the 2.5 Gb/s grade's are in the specification (section "2.5
+Gb/s grade"). The grades behave alike at every port and register except STICKY after an
+AXI reset, which release 2.1 of the 2.5 Gb/s grade changes (see "STICKY"). In releases
+before 1.3 and 2.2 a test clock mux made ``clk_axi`` equal to ``clk_core`` in test mode.
+The mux was switched by the TAP's test mode bit, asynchronously to ``clk_core``, so a
+change of test mode during AXI traffic could add or cut a ``clk_axi`` edge.
 
 Top level ``fmt_top``
 ---------------------
@@ -30,9 +34,13 @@ trst_n       in   1     TAP reset, asynchronous, active low
 
 Each reset is synchronized inside, in assertion and in release, to the clock of its own
 domain, so that registers are cleared a known number of cycles after the pin falls and
-never inside an SRAM's setup window. ``clk_axi`` is ``clk_core`` divided by two inside the
-design. ``axi_phase`` is high in the core cycle at whose end ``clk_axi`` rises, so the AXI
-master samples and drives on the core edges that end those cycles.
+never inside an SRAM's setup window.
+
+``clk_axi`` is ``clk_core`` behind a clock gate inside the design. It rises exactly at the
+rising ``clk_core`` edges that end a core cycle in which ``axi_phase`` is high, in
+functional mode and in test mode alike, and it is high for half a core cycle. The AXI
+master drives and samples the ``s_axi_`` ports at those edges, in every mode and across
+every change of test mode. Scan shift is the exception (see "Test mode").
 
 Vector stream
 ~~~~~~~~~~~~~
@@ -43,7 +51,7 @@ port         dir  width description
 vec_valid    in   1     stream word valid, clk_core
 vec_ready    out  1     stream word accepted when both are high at a clk_core edge
 vec_data     in   64    stream word
-axi_phase    out  1     high in the core cycle that ends with a rising clk_axi
+axi_phase    out  1     high in every second core cycle outside an AXI reset
 ============ ==== ===== =========================================================
 
 Two 96-bit vectors are packed into three stream words, low bits first: the first
@@ -174,29 +182,23 @@ Test mode
 Test mode (TEST_CTRL bit 0) is meant for scan at the 40 ns test clock, and the core runs
 no pattern in it. The core acts on its own copy of the bit, which follows TEST_CTRL within
 three core cycles and reads as BIST_STATUS bit 22, and "test mode" below means that copy.
-While ``scan_en`` is low every register loads its functional input, so the AXI slave
-still answers. ``clk_axi`` is then ``clk_core`` itself, and the AXI master
-drives and samples on every ``clk_core`` edge. Handshakes, responses, register contents
-and timing-set accesses are as in functional mode, with these differences:
+While ``scan_en`` is low every register loads its functional input, and ``clk_axi`` and
+``axi_phase`` run as in functional mode, so the AXI slave still answers. Handshakes,
+responses, register contents and timing-set accesses are as in functional mode, and
+writes to FILL_ADDR and CONTROL act as they do there. A START is refused, as "Requests
+that meet" gives. The other differences are these:
 
 ============================== ==================================================================
 case                           outcome in test mode
 ============================== ==================================================================
-``axi_phase``                  still high in every second core cycle, because the divider keeps
-                               running, although ``clk_axi`` now rises on every edge
-write to FILL_ADDR             acts only if ``axi_phase`` is high in the first core cycle in which
-                               BVALID is high; otherwise it is answered OKAY and changes nothing
-write to CONTROL               acts only if ``axi_phase`` is high in the first core cycle in which
-                               BVALID is high, exactly as a write to FILL_ADDR. Otherwise it is
-                               answered OKAY and changes nothing. A write that acts is taken as
-                               given in "Requests that meet".
 ``axi_rst_n`` low              bypasses its synchronizer: AWREADY, WREADY, ARREADY, BVALID and
                                RVALID fall at once, without a ``clk_core`` edge, and every AXI
                                register returns to its reset value. ``axi_phase`` is low from
                                the next edge.
-``axi_rst_n`` rising           no synchronizer delay, and the first request after it is taken
-                               normally. ``axi_phase`` is high again in the cycle after the
-                               second ``clk_core`` edge that follows.
+``axi_rst_n`` rising           no synchronizer delay. ``axi_phase`` is high again in the
+                               cycle after the second ``clk_core`` edge that follows, and
+                               the first request after it is taken normally, at the end of
+                               that cycle.
 ``rst_core_n`` low             acts from the pin without its synchronizer. STICKY keeps the last
                                run's bits if the pin falls outside the setup and hold window of
                                a ``clk_core`` rising edge and stays low across at least one
@@ -206,12 +208,15 @@ write to CONTROL               acts only if ``axi_phase`` is high in the first c
                                cycle can issue a vector to the ports.
 ============================== ==================================================================
 
-When test mode is cleared through the TAP or by ``trst_n``, ``clk_axi`` returns to the
-divider with the registers unchanged, and the master follows ``axi_phase`` again.
+A change of test mode, through TEST_CTRL or by ``trst_n``, changes neither ``clk_axi`` nor
+``axi_phase``. A transaction in flight across the change therefore completes once, with
+the right data, as in functional mode. The AXI master does nothing special across a
+change of test mode and keeps following ``axi_phase``.
 
-The CONTROL row is the behaviour of release 1.1. Release 1.0.1 left a CONTROL write in
-test mode unspecified, and its core would start a pattern on a START there, with
-``clk_axi`` on ``clk_core`` and the reset synchronizers bypassed.
+Only scan shift (test mode with ``scan_en`` high) clocks ``clk_axi`` on every ``clk_core``
+edge. Test mode reaches the AXI clock gate through the shift enable alone, so ``scan_en``
+must be low whenever test mode changes. Set test mode before raising ``scan_en``, and
+lower ``scan_en`` before clearing test mode or pulsing ``trst_n``.
 
 Register map
 ~~~~~~~~~~~~
@@ -333,11 +338,11 @@ clk_core edge  event at the ports
 2590           ``vec_ready`` is high again, if ``vec_valid`` is high
 ============== ===============================================================
 
-STATUS and BIST_RESULT load the core's flags only at the core edges at which clk_axi
-falls, so they see each change at one of two edges, depending on the alignment of
-``axi_phase``. ``vec_ready`` has no such step. If ``vec_valid`` is low when the run ends,
-``vec_ready`` stays low and rises as in any stopped design, once a word is offered and
-the loop-buffer gate has opened.
+STATUS and BIST_RESULT load the core's flags only at the core edges that end a cycle
+with ``axi_phase`` low, so they see each change at one of two edges, depending on the
+alignment of ``axi_phase``. ``vec_ready`` has no such step. If ``vec_valid`` is low when
+the run ends, ``vec_ready`` stays low and rises as in any stopped design, once a word is
+offered and the loop-buffer gate has opened.
 
 The 2590 edges to ``vec_ready`` are the sum of these parts:
 

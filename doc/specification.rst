@@ -57,7 +57,7 @@ unit                      level     job
 ``tsm_bridge``            top       timing-set reads and writes to the partitions
 ``mbist_ctrl``            top       March C- on all ten SRAMs through their BIST ports
 ``jtag_tap``              top       IEEE 1149.1 TAP with test control and BIST status
-``clock_reset``           top       AXI clock divider, test clock mux, reset synchronizers
+``clock_reset``           top       AXI clock gate and its divider, reset synchronizers
 ``channel``               partition timing-set SRAM, ``edge_unit``, ``merge_unit``, ``output_stage``
 ``bist_collar``           partition compares both SRAMs' read data during BIST
 ========================= ========= =============================================================
@@ -638,12 +638,16 @@ Clocks
 clock      period    source
 ========== ========= =========================================================================
 clk_core   7.272 ns  port on the west edge
-clk_axi    14.544 ns clk_core divided by two in ``clock_reset``, generated after the divider
+clk_axi    14.544 ns clk_core behind the AXI clock gate in ``clock_reset``, which opens in
+                     every second core cycle, generated at the gate's output
 tck        50 ns     port, asynchronous to clk_core, drives only the TAP
 ========== ========= =========================================================================
 
-``clk_axi`` is synchronous to ``clk_core``. The master of the AXI port runs on the core
-clock and uses ``axi_phase`` to find the core edges on which ``clk_axi`` rises.
+``clk_axi`` is synchronous to ``clk_core``. The AXI clock gate
+(``u_clock_reset.u_axi_clock_gate``) takes its enable from the AXI phase register, a copy
+of ``axi_phase`` that the divider drives, and its test enable is the shift enable (test
+mode and ``scan_en``). The master of the AXI port runs on the core clock and uses
+``axi_phase`` to find the core edges on which ``clk_axi`` rises.
 ``axi_phase`` is a core-clock output with the vector stream's 3.6 ns budget. Every signal
 between ``tck`` and the core passes a two-flop synchronizer or is static in the mode that
 reads it.
@@ -659,10 +663,11 @@ shift  scan shift and capture, clk_core at 40 ns (25 MHz) on every scanned regis
 mbist  March on all ten SRAMs through their BIST ports, clk_core at 7.272 ns
 ====== ================================================================================
 
-In ``shift`` the TAP's test mode bit switches the AXI domain onto clk_core through the
-test clock mux, bypasses the reset synchronizers (the reset pins then act directly), and
-lets every clock gate's test enable follow ``scan_en``. The capture cycle of a scan
-pattern runs in the same mode at the same 40 ns clock, so this mode is timed with
+In ``shift`` the TAP's test mode bit bypasses the reset synchronizers (the reset pins then
+act directly) and lets every clock gate's test enable follow ``scan_en``, the AXI clock
+gate's included. Test mode reaches that gate through the shift enable alone, so with
+``scan_en`` low ``clk_axi`` and ``axi_phase`` run as in ``func``. The capture cycle of a
+scan pattern runs in the same mode at the same 40 ns clock, so this mode is timed with
 ``scan_en`` free and covers shift and capture paths at both corners.
 
 The core sees the test mode bit through a two-flop synchronizer on ``clk_core``
@@ -696,13 +701,14 @@ bits until the next accepted START, as "Sticky bits" describes. A timing-set acc
 flight ends with SLVERR and TSM_ABORTED. ``vec_ready`` stays low until the reset has been
 released for one cycle.
 
-``axi_rst_n`` is synchronized to clk_core as well, because the divider that makes clk_axi
-is a clk_core register. Its synchronized copy clears the AXI registers and holds the
-divider cleared, so clk_axi stays low while the reset lasts and restarts with whole
-pulses. ``axi_phase`` is low meanwhile, and the AXI master must follow it again after the
-release. The slave takes nothing during the reset (AWREADY, WREADY and ARREADY low, BVALID
-and RVALID low). The core stops as for STOP, with a drain, from its own copies of the
-run registers, and a reset of the AXI domain alone leaves the core domain otherwise
+``axi_rst_n`` is synchronized to clk_core as well, because the divider and the AXI phase
+register that enables the AXI clock gate are clk_core registers. Its synchronized copy
+clears the AXI registers, holds the divider cleared and the phase low, and so keeps the
+gate closed. clk_axi stays low while the reset lasts and restarts with whole pulses.
+``axi_phase`` is low meanwhile, and the AXI master must follow it again after the
+release. The slave takes nothing during the reset (AWREADY, WREADY and ARREADY low,
+BVALID and RVALID low). The core stops as for STOP, with a drain, from its own copies of
+the run registers, and a reset of the AXI domain alone leaves the core domain otherwise
 untouched. STICKY reads 0 while the reset lasts. In the 2.2 Gb/s grade it shows the
 channels' bits again after the release, and in release 2.1 of the 2.5 Gb/s grade it
 reads 0 until the next accepted START ("Sticky bits"). A timing-set access that the
@@ -771,10 +777,11 @@ clock. The long hop across the die ends at an ordinary flop, where it has about 
 of slack (estimate). The cost is wake time. The enable register, the flop beside the gate
 and the gate take three core cycles from a request to the first gated clock edge.
 
-The divider register is clocked from a tap near the west edge at about 2.8 ns, earlier
-than the core registers. The AXI branch after it (divider, test clock mux, gates and its
-own tree) takes about 1.8 ns, so AXI registers are clocked together with the core
-registers at about 4.6 ns.
+The AXI branch starts at the AXI clock gate, whose clock pin is tapped from the tree near
+the west edge at about 1.3 ns, earlier than the core registers (``cts(taps)`` in
+``flow/r13/fmt_top.tcl`` and ``flow/2g5r22/fmt_top.tcl``). The gate and the AXI tree
+behind it then bring the AXI registers in with the core registers. The divider is an
+ordinary core register on the tree.
 
 Gating
 ~~~~~~
@@ -803,15 +810,17 @@ Test
 ----
 
 Scan uses mux-D flops in ten chains. Chains 0 and 1 are the top's, and chains 2 + 2p and
-3 + 2p belong to partition p. Shift runs at 25 MHz from clk_core, with the AXI domain
-switched onto clk_core by the test clock mux. The TAP's test mode bit (TEST_CTRL bit 0)
-puts the design into test mode, and ``scan_en`` acts only in test mode. Every clock
-gate's test enable follows ``scan_en`` there, so a shift clocks every chain.
+3 + 2p belong to partition p. Shift runs at 25 MHz from clk_core. The TAP's test mode
+bit (TEST_CTRL bit 0) puts the design into test mode, and ``scan_en`` acts only in test
+mode. Every clock gate's test enable follows ``scan_en`` there, the AXI clock gate's
+included, so a shift clocks every chain.
 
 A stuck-at pattern captures at the test clock too, never at the functional clock. After
 the last shift the tester lowers ``scan_en`` for one 40 ns cycle of clk_core, in which
-every flop loads its functional input (the AXI registers included, since they stay on
-clk_core), and then raises it for the next shift. In test mode the reset pins bypass
+every flop that gets a clock edge loads its functional input, and then raises it for the
+next shift. Gate enables come from scanned registers, so the pattern sets them. The AXI
+clock gate follows the AXI phase register in that cycle, so the AXI registers capture
+only in a pattern that leaves that register high. In test mode the reset pins bypass
 their synchronizers through a kit multiplexer in each synchronizer and act directly on
 the clears, so the tester holds ``rst_core_n`` and ``axi_rst_n`` high through shift and
 capture. Shift leaves the sequencer and the output registers in whatever state the last
@@ -1047,11 +1056,13 @@ Clock insertion
 The limit of 5.1 ns from the clk_core port to any register or SRAM clock pin, at the slow
 corner, exists to balance with the serializers. We plan 2.6 ns for the spine and a root
 gate, 2.0 ns inside a partition and 0.5 ns of margin. The top's registers are balanced to
-the partitions' internal arrival, about 4.6 ns. Clocking the divider at that point would
-put the AXI registers at 4.6 + 1.8 = 6.4 ns, over the limit. The divider is therefore
-clocked from the early tap at about 2.8 ns, and the AXI branch brings its registers in at
-2.8 + 1.8 = 4.6 ns. The insertion-delay script reports clk_core and clk_axi sinks apart,
-flat, at the slow corner.
+the partitions' internal arrival, about 4.6 ns in the plan. The AXI branch behind its
+head adds about 1.8 ns in the plan, so a head clocked at that point would put the AXI
+registers at 4.6 + 1.8 = 6.4 ns, over the limit. The head of the branch is therefore
+clocked from an early tap, about one branch delay ahead of the core registers, so that
+the AXI registers come in with them. The head is the AXI clock gate, tapped at about
+1.3 ns (see "Clock tree"). The insertion-delay script reports clk_core and clk_axi sinks
+apart, flat, at the slow corner.
 
 IR drop
 ~~~~~~~
