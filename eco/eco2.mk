@@ -101,15 +101,4 @@ $(eval $(call layout_picture,$(ECO2_TOP)/change.png,fmt_top,$(ECO2_TOP)/13_eco.o
 runs/fmt_top_eco2-change.png: FORCE | $(ECO2_TOP)/change.png
 	$(call copy_changed,$(ECO2_TOP)/change.png)
 
-# The hand-off of release 1.2: its top with the partition of release 1.0.1, and the
-# verdicts of all four configurations of the 2.2 Gb/s grade. The 2.5 Gb/s grade's goes into
-# a folder of its own.
-handoff: handoff-2g2 handoff-2g5
-
-handoff-2g2: eco2-layout
-	@$(eco2_make) HANDOFF=$(BUILD)/handoff HANDOFF_SIGNOFF=$(BUILD)/signoff \
-	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS_2g2)" \
-	  HANDOFF_ORIGINS='fmt_part {the partition of release 1.0.1 (build/fmt_part), signed off as fmt_part} fmt_top {the release 1.2 ECO (build/eco2/fmt_top) of release 1.1'"'"'s routed top (build/eco/fmt_top, signed off as fmt_top_eco), which is itself the release 1.1 ECO of release 1.0.1'"'"'s routed top (build/fmt_top, signed off as fmt_top); release 1.2'"'"'s top is signed off as fmt_top_eco2}' \
-	  handoff-folder
-
-.PHONY: eco2-src eco2-synth eco2-route eco2-layout eco2-activity eco2-signoff-scripts eco2-reset-paths handoff handoff-2g2
+.PHONY: eco2-src eco2-synth eco2-route eco2-layout eco2-activity eco2-signoff-scripts eco2-reset-paths

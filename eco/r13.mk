@@ -45,4 +45,15 @@ r13-same-partition: r13-layout gds-part
 r13-%: r13-src
 	@$(r13_make) $*
 
-.PHONY: r13-src r13-synth r13-layout r13-activity r13-signoff-scripts r13-same-partition
+# The hand-off of the 2.2 Gb/s grade: release 1.3's top with the partition of release
+# 1.0.1, and the verdicts of every configuration of the grade. The 2.5 Gb/s grade's goes
+# into a folder of its own.
+handoff: handoff-2g2 handoff-2g5
+
+handoff-2g2: r13-layout
+	@$(r13_make) HANDOFF=$(BUILD)/handoff HANDOFF_SIGNOFF=$(BUILD)/signoff \
+	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS_2g2)" \
+	  HANDOFF_ORIGINS='fmt_part {the partition of release 1.0.1 (build/fmt_part, rebuilt byte for byte in build/r13/fmt_part), signed off as fmt_part} fmt_top {the top of release 1.3 (build/r13/fmt_top), laid out anew at 7.272 ns from release 1.2'"'"'s twice-patched RTL with clk_axi from a clock gate, signed off as fmt_top_r13}' \
+	  handoff-folder
+
+.PHONY: r13-src r13-synth r13-layout r13-activity r13-signoff-scripts r13-same-partition handoff handoff-2g2

@@ -305,7 +305,8 @@ FORCE:
 # Sign-off of both grades. The 2.2 Gb/s grade: both levels from the netlists to GDS and
 # the release 1.1 and 1.2 ECOs of the top, then the checks: the partition first, because
 # the top reads its views and the result of its run, then release 1.0.1's top, then each
-# ECO. Its own checks and both ECO equivalences run on release 1.2's layout, which is the
+# ECO, then release 1.3's top. Its own checks and both ECO equivalences run on release
+# 1.2's layout, and the equivalence and own checks of release 1.3 on its top, which is the
 # top that goes out. The 2.5 Gb/s grade (grade/2g5.mk) follows with its own. A failed
 # configuration does not stop the others; the target fails at the end if any did.
 # SIGNOFF_GRADES=2g5 (or 2g2) signs off one grade, for a release run split in two.
@@ -316,8 +317,8 @@ SIGNOFF_GRADES ?= 2g2 2g5
 # and IR checks that read them
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir check-outline
-SIGNOFF_CONFIGS_2g2 := fmt_part fmt_top fmt_top_eco fmt_top_eco2
-SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco
+SIGNOFF_CONFIGS_2g2 := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_top_r13
+SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco fmt_top_2g5_r22
 SIGNOFF_CONFIGS := $(foreach grade,$(SIGNOFF_GRADES),$(SIGNOFF_CONFIGS_$(grade)))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_GRADES))
@@ -326,7 +327,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_GRADES))
 
 # The activity dumps come first as well, since the faults of the power and IR checks read
 # them in the sign-off command's copies of the project.
-signoff-2g2: gds-part views-part gds-top views-top eco-layout eco2-layout
+signoff-2g2: gds-part views-part gds-top views-top eco-layout eco2-layout r13-layout
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) activity
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
@@ -335,7 +336,8 @@ signoff-2g2: gds-part views-part gds-top views-top eco-layout eco2-layout
 	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco.status
 	$(MAKE) eco2-activity
 	signoff run signoff/fmt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco2.status
-	$(MAKE) -k eco2-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g2.status
+	signoff run signoff/fmt_top_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_r13.status
+	$(MAKE) -k eco2-signoff-scripts r13-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g2.status
 
 # Release 1.0.1's own checks, on its top
 signoff-scripts: $(SIGNOFF_SCRIPTS)

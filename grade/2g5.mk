@@ -87,25 +87,19 @@ grade-signoff-scripts: grade-layout grade-eco-layout
 
 # The grade's sign-off: the spare base's partition first, since both tops read its
 # result, then side by side its top, whose [frozen] table starts at release 1.2's routed
-# top, and the ECO, whose table starts at the spare base's routed top, each with
-# SIGNOFF_JOBS, then the grade's own checks
-signoff-2g5: grade-layout grade-eco-layout eco2-route
+# top, the ECO, whose table starts at the spare base's routed top, and release 2.2's top,
+# each with SIGNOFF_JOBS, then the grade's own checks and release 2.2's
+signoff-2g5: grade-layout grade-eco-layout eco2-route r22-layout
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/fmt_part_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part_2g5.status
 	{ signoff run signoff/fmt_top_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5.out 2>&1; \
 	    echo $$? > $(BUILD)/signoff/fmt_top_2g5.status; } & \
 	  { signoff run signoff/fmt_top_2g5_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5_eco.out 2>&1; \
 	    echo $$? > $(BUILD)/signoff/fmt_top_2g5_eco.status; } & \
-	  wait; cat $(BUILD)/signoff/fmt_top_2g5.out $(BUILD)/signoff/fmt_top_2g5_eco.out
-	$(MAKE) -k grade-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g5.status
-
-# The grade's hand-off: the ECO top with the spare base's partition, and the grade's
-# verdicts
-handoff-2g5: grade-eco-layout
-	@$(grade_eco_make) HANDOFF=$(BUILD)/handoff-2g5 HANDOFF_SIGNOFF=$(BUILD)/signoff \
-	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS_2g5)" \
-	  HANDOFF_ORIGINS='fmt_part {the spare base partition of the 2.5 Gb/s grade (build/2g5/fmt_part), laid out at 6.4 ns from release 1.2'"'"'s RTL with 288 spare cells, signed off as fmt_part_2g5} fmt_top {the release 2.1 metal-only ECO (build/2g5eco/fmt_top) of the spare base top (build/2g5/fmt_top, laid out at 6.4 ns from release 1.2'"'"'s twice-patched RTL with 112 spare cells, signed off as fmt_top_2g5), signed off as fmt_top_2g5_eco}' \
-	  handoff-folder
+	  { signoff run signoff/fmt_top_2g5_r22.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5_r22.out 2>&1; \
+	    echo $$? > $(BUILD)/signoff/fmt_top_2g5_r22.status; } & \
+	  wait; cat $(BUILD)/signoff/fmt_top_2g5.out $(BUILD)/signoff/fmt_top_2g5_eco.out $(BUILD)/signoff/fmt_top_2g5_r22.out
+	$(MAKE) -k grade-signoff-scripts r22-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g5.status
 
 grade-%: grade-src
 	@$(grade_make) $*
@@ -117,4 +111,4 @@ runs/%_2g5-routed.png: FORCE
 
 grade-pictures: runs/fmt_part_2g5-routed.png runs/fmt_top_2g5-routed.png
 
-.PHONY: grade-pictures grade-released-paths grade-src grade-pins grade-synth grade-trial grade-layout grade-activity grade-signoff-scripts signoff-2g5 handoff-2g5
+.PHONY: grade-pictures grade-released-paths grade-src grade-pins grade-synth grade-trial grade-layout grade-activity grade-signoff-scripts signoff-2g5

@@ -51,4 +51,12 @@ $(eval $(call spare_check,$(R22_TOP)/spares_check.txt,fmt_top,$(R22_TOP)/11_eco.
 r22-%: r22-src
 	@$(r22_make) $*
 
-.PHONY: r22-src r22-synth r22-layout r22-activity r22-signoff-scripts r22-same-partition
+# The hand-off of the 2.5 Gb/s grade: release 2.2's top with the spare base's partition,
+# and the grade's verdicts
+handoff-2g5: r22-layout
+	@$(r22_make) HANDOFF=$(BUILD)/handoff-2g5 HANDOFF_SIGNOFF=$(BUILD)/signoff \
+	  HANDOFF_VERDICTS="$(SIGNOFF_CONFIGS_2g5)" \
+	  HANDOFF_ORIGINS='fmt_part {the spare base partition of the 2.5 Gb/s grade (build/2g5/fmt_part, rebuilt byte for byte in build/2g5r22/fmt_part), laid out at 6.4 ns from release 1.2'"'"'s RTL with 288 spare cells, signed off as fmt_part_2g5} fmt_top {the top of release 2.2 (build/2g5r22/fmt_top), laid out anew at 6.4 ns with spare cells from release 2.1'"'"'s patched RTL with clk_axi from a clock gate, signed off as fmt_top_2g5_r22}' \
+	  handoff-folder
+
+.PHONY: r22-src r22-synth r22-layout r22-activity r22-signoff-scripts r22-same-partition handoff-2g5
