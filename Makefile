@@ -89,24 +89,26 @@ FORCE:
 
 # Continuous integration: the sign-off command on sources (with the release 1.1 and 1.2
 # patches applied for the ECOs' configurations, and the grade's copy for the 2.5 Gb/s
-# grade), the partition's flow through global placement with its equivalence proof, early
-# constraint checks on both placed levels, and the floorplan rules of both levels.
+# grade), the partition's flow through global placement with its equivalence proof, the
+# floorplan rules of both levels, the 2.5 Gb/s grade's flow through global placement of
+# both levels, and early constraint checks on every level of both grades.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco
-# The function checks of the seven configurations all start at once beside the layout.
-# Each top takes about half an hour of one core, so with fewer slots the last top to start
-# runs on alone for minutes after the rest are done.
-CI_PARALLEL ?= 8
+CI_LAYOUT_TARGETS := ci-layout ci-layout-2g5
+# The function checks of the seven configurations all start at once beside the layout
+# targets of both grades. Each top takes about half an hour of one core, so with fewer
+# slots the last top to start runs on alone for minutes after the rest are done.
+CI_PARALLEL ?= 9
 CI_SIGNOFF_JOBS ?= 4
 
 # The logs of an earlier run are removed first, so that only this run's logs can pass the
 # check that follows the function jobs
 ci:
 	rm -f $(CI_FUNCTION_LOGS)
-	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $(CI_FUNCTION_TARGETS) ci-layout
+	$(MAKE) -j $(CI_PARALLEL) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $(CI_FUNCTION_TARGETS) $(CI_LAYOUT_TARGETS)
 	$(MAKE) --no-print-directory ci-function-check
-	$(MAKE) --no-print-directory ci-early
+	$(MAKE) -k --no-print-directory ci-early
 
 CI_FUNCTION_TARGETS := $(foreach config,$(CI_CONFIGS),ci-function-$(config))
 CI_FUNCTION_LOGS := $(foreach config,$(CI_CONFIGS),$(BUILD)/signoff/ci_$(config).log)
@@ -133,11 +135,33 @@ ci-layout:
 	$(MAKE) equiv-part
 	$(MAKE) place-part views-part place-top
 
-ci-early: ci-layout
-	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_part/6_gplace.def --out $(BUILD)/signoff/early_fmt_part
-	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/fmt_top/6_gplace.def --out $(BUILD)/signoff/early_fmt_top
+# The grade's levels with its own constraints and layout settings. The top is placed
+# against the partition's views, which come from the partition's routed layout.
+ci-layout-2g5: grade-src grade-eco-synth
+	@$(grade_make) $(GRADE_BUILD)/fmt_part/6_gplace.odb
+	@$(grade_make) views-part
+	@$(grade_make) $(GRADE_BUILD)/fmt_top/6_gplace.odb
 
-.PHONY: ci ci-function ci-function-check ci-layout ci-early $(CI_FUNCTION_TARGETS)
+# Early constraint checks, one CONFIG:INPUT pair a level, each with its own output folder.
+# Release 2.1's ECO top is checked on its own synthesized netlist. Its layout is a
+# metal-only change of the grade's routed top, with the same placement and constraint
+# files, which fmt_top_2g5's check already covers on the placed top. The ECO's netlist
+# carries the changed logic, which the grade's placed top does not.
+CI_EARLY_CHECKS := \
+  fmt_part:$(BUILD)/fmt_part/6_gplace.def \
+  fmt_top:$(BUILD)/fmt_top/6_gplace.def \
+  fmt_part_2g5:$(GRADE_BUILD)/fmt_part/6_gplace.def \
+  fmt_top_2g5:$(GRADE_BUILD)/fmt_top/6_gplace.def \
+  fmt_top_2g5_eco:$(GRADE_ECO_TOP)/synth.v
+CI_EARLY_TARGETS := $(foreach check,$(CI_EARLY_CHECKS),ci-early-$(firstword $(subst :, ,$(check))))
+early_input = $(lastword $(subst :, ,$(filter $(1):%,$(CI_EARLY_CHECKS))))
+
+ci-early: $(CI_EARLY_TARGETS)
+
+$(CI_EARLY_TARGETS): ci-early-%: $(CI_LAYOUT_TARGETS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(call early_input,$*) --out $(BUILD)/signoff/early_$*
+
+.PHONY: ci ci-function ci-function-check ci-early $(CI_LAYOUT_TARGETS) $(CI_EARLY_TARGETS) $(CI_FUNCTION_TARGETS)
 
 # Views of both levels and the hand-off folder
 include flow/handoff.mk
