@@ -23,6 +23,11 @@ ports, pins, outline and clock tree are those of release 1.0.1, so the tables ta
 the layout hold for both releases. The timing and IR figures were measured on release
 1.0.1.
 
+Releases 1.3 and 2.2 lay the top out anew, with the AXI clock gate, on the same outline,
+ports and pins. The tables taken from the layout and the figures of timing, scan chains
+and IR drop below are still those of release 1.0.1 and were not taken again from the new
+tops. The run records in ``runs/`` give the new tops' own figures.
+
 Outline
 -------
 

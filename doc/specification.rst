@@ -1038,7 +1038,7 @@ D and the 0.22 ns setup uncertainty for our side of the path.
 budget                          value
 =============================== ========================================================
 clock insertion at slow         5.1 ns (spine and root gate 2.6, partition 2.0, margin 0.5)
-AXI branch                      tap at about 2.8 ns, then about 1.8 ns to the registers
+AXI branch                      gate tapped near 1.3 ns, then 1.0 to 1.4 ns to the registers
 static IR drop at 1x full load  top 0.9%, partition 0.5% (1.75% at 1.25x against 2%)
 partition inputs                the top spends up to 60% of the period (4.36 ns)
 partition non-mask outputs      the top spends up to 60% of the period (4.36 ns)
@@ -1187,18 +1187,22 @@ in a metal-only ECO of the top, which makes an AXI reset clear STICKY. Besides t
 the grades then differ in these points:
 
 =============================== =============================== ===============================
-item                            2.2 Gb/s grade (release 1.2)    2.5 Gb/s grade (release 2.1)
+item                            2.2 Gb/s grade (release 1.3)    2.5 Gb/s grade (release 2.2)
 =============================== =============================== ===============================
 STICKY after an AXI reset alone 0 while the reset lasts, then   0 until the next accepted
                                 the channels' bits again        START
 spare cells                     none                            7 islands at the top, 18 in
                                                                 each partition
-top layout                      release 1.1's routed top with   the spare base's routed top
-                                release 1.2's one added gate    with a metal-only change
+top layout                      laid out anew from release      laid out anew from release
+                                1.2's RTL with the AXI clock    2.1's RTL with the AXI clock
+                                gate, at 7.272 ns               gate and the spare cells
 =============================== =============================== ===============================
 
-Release 2.0 has release 1.2's STICKY behaviour and no spare cells. "Sticky bits" gives
-both behaviours, and "Spare cells" and "Release 2.1" below give the base and the ECO.
+Release 2.0 has release 1.2's STICKY behaviour and no spare cells. Releases 1.2 and 2.1
+have the STICKY behaviour of 1.3 and 2.2 in the table, release 1.2's top as an ECO of
+release 1.1's and release 2.1's as a metal-only change of the spare base. "Sticky bits"
+gives both behaviours, and "Spare cells" and "Release 2.1" below give the base and the
+ECO.
 
 Clocks at 6.4 ns
 ~~~~~~~~~~~~~~~~
@@ -1212,8 +1216,9 @@ clk_core in ``shift``           40 ns, 25 MHz           40 ns, 25 MHz
 tck                             50 ns, 20 MHz           50 ns, 20 MHz
 =============================== ======================= =======================
 
-The clocks come from the same ports as in "Clocks" above. clk_axi is clk_core divided by
-two and synchronous to it, and tck is asynchronous and drives only the TAP.
+The clocks come from the same ports as in "Clocks" above. clk_axi is clk_core behind the
+AXI clock gate, open every second cycle, so it is synchronous to clk_core at half its
+rate, and tck is asynchronous and drives only the TAP.
 
 Uncertainty (0.22 ns for setup, 0.05 ns for hold), the 5% OCV derates, the corners and
 the 5.1 ns clock insertion limit are the same in both grades. The insertion limit
