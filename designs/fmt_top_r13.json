@@ -80,8 +80,7 @@
       "+test=reset_tap",
       "+test=bist",
       "+test=test_mode",
-      "+test=test_mode_reset",
-      "+test=axi_test_mode"
+      "+test=test_mode_reset +axi_test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -868,18 +868,29 @@ eco/model-1.3.patch.
      fill_words = 0;
      fill_triple = '0;
      rst_core_n = 1'b1;
-@@ -3152,9 +3408,17 @@
- 
-   initial begin
+@@ -3146,6 +3402,20 @@
      wait (bench_started);
-+    if (test_name == "axi_test_mode") begin
-+      test_axi_test_mode();
+     if (test_name == "test_mode_reset") begin
+       test_test_mode_reset();
++      // Sign-off takes twelve runs at most, so its list runs the AXI traffic across
++      // changes of test mode after this test, from a fresh reset
++      if ($test$plusargs("axi_test_mode")) begin
++        reset_all();
++        test_axi_test_mode();
++      end
 +      end_of_test();
 +    end
 +  end
 +
 +  initial begin
 +    wait (bench_started);
++    if (test_name == "axi_test_mode") begin
++      test_axi_test_mode();
+       end_of_test();
+     end
+   end
+@@ -3154,7 +3424,7 @@
+     wait (bench_started);
      case (test_name)
        "workload", "two_partitions", "idle", "control", "edges", "random", "reset_core", "reset_axi",
 -      "reset_tap", "bist", "test_mode", "test_mode_reset": ;
