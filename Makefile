@@ -94,12 +94,13 @@ FORCE:
 # both levels, and early constraint checks on every level of both grades.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco
-CI_LAYOUT_TARGETS := ci-layout ci-layout-2g5
-# The function checks of the seven configurations all start at once beside the layout
-# targets of both grades. Each top takes about half an hour of one core, so with fewer
+CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_top_r13 fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco \
+  fmt_top_2g5_r22
+CI_LAYOUT_TARGETS := ci-layout ci-layout-2g5 ci-layout-r13 ci-layout-r22
+# The function checks of the nine configurations all start at once beside the layout
+# targets of both grades and of releases 1.3 and 2.2. Each top takes about half an hour of one core, so with fewer
 # slots the last top to start runs on alone for minutes after the rest are done.
-CI_PARALLEL ?= 9
+CI_PARALLEL ?= 13
 CI_SIGNOFF_JOBS ?= 4
 
 # The logs of an earlier run are removed first, so that only this run's logs can pass the
@@ -125,6 +126,8 @@ $(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 # The grade's design files name the sources of its own patched copies
 ci-function-fmt_part_2g5 ci-function-fmt_top_2g5: grade-src
 ci-function-fmt_top_2g5_eco: grade-eco-src
+ci-function-fmt_top_r13: r13-src
+ci-function-fmt_top_2g5_r22: r22-src
 
 # Every configuration's log must show each function check judged and the final verdict
 ci-function-check:
@@ -142,6 +145,16 @@ ci-layout-2g5: grade-src grade-eco-synth
 	@$(grade_make) views-part
 	@$(grade_make) $(GRADE_BUILD)/fmt_top/6_gplace.odb
 
+# The tops of releases 1.3 and 2.2 in their own build roots, each placed against the
+# views of the root's own partition
+ci-layout-r13: r13-src
+	@$(r13_make) views-part
+	@$(r13_make) $(R13_BUILD)/fmt_top/6_gplace.odb
+
+ci-layout-r22: r22-src
+	@$(r22_make) views-part
+	@$(r22_make) $(R22_BUILD)/fmt_top/6_gplace.odb
+
 # Early constraint checks, one CONFIG:INPUT pair a level, each with its own output folder.
 # Release 2.1's ECO top is checked on its own synthesized netlist. Its layout is a
 # metal-only change of the grade's routed top, with the same placement and constraint
@@ -152,7 +165,9 @@ CI_EARLY_CHECKS := \
   fmt_top:$(BUILD)/fmt_top/6_gplace.def \
   fmt_part_2g5:$(GRADE_BUILD)/fmt_part/6_gplace.def \
   fmt_top_2g5:$(GRADE_BUILD)/fmt_top/6_gplace.def \
-  fmt_top_2g5_eco:$(GRADE_ECO_TOP)/synth.v
+  fmt_top_2g5_eco:$(GRADE_ECO_TOP)/synth.v \
+  fmt_top_r13:$(R13_BUILD)/fmt_top/6_gplace.def \
+  fmt_top_2g5_r22:$(R22_BUILD)/fmt_top/6_gplace.def
 CI_EARLY_TARGETS := $(foreach check,$(CI_EARLY_CHECKS),ci-early-$(firstword $(subst :, ,$(check))))
 early_input = $(lastword $(subst :, ,$(filter $(1):%,$(CI_EARLY_CHECKS))))
 
