@@ -57,3 +57,8 @@ handoff-2g2: r13-layout
 	  handoff-folder
 
 .PHONY: r13-src r13-synth r13-layout r13-activity r13-signoff-scripts r13-same-partition handoff handoff-2g2
+
+# Picture of the new top in runs/
+runs/fmt_top_r13-routed.png: FORCE
+	@$(r13_make) $(R13_TOP)/routed.png
+	$(call copy_changed,$(R13_TOP)/routed.png)

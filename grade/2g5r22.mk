@@ -60,3 +60,8 @@ handoff-2g5: r22-layout
 	  handoff-folder
 
 .PHONY: r22-src r22-synth r22-layout r22-activity r22-signoff-scripts r22-same-partition handoff-2g5
+
+# Picture of the new top in runs/
+runs/fmt_top_2g5_r22-routed.png: FORCE
+	@$(r22_make) $(R22_TOP)/routed.png
+	$(call copy_changed,$(R22_TOP)/routed.png)
