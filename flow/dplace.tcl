@@ -20,6 +20,39 @@ if {[info exists dplace(keep_port_nets)] && $dplace(keep_port_nets)} {
     }
   }
 }
+# Case analysis holds test mode constant in every mode, so repair leaves the slew of its
+# nets alone, although test mode does switch. Each net of a pin that dplace(held_nets)
+# names gets a buffer at the centre of its loads.
+if {[info exists dplace(held_nets)]} {
+  set held 0
+  foreach {pattern cell} $dplace(held_nets) {
+    set nets {}
+    foreach pin [get_pins $pattern] {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+    foreach net_name $nets {
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr loads
+        }
+      }
+      set location [list [microns [expr {$sum_x / $loads}]] [microns [expr {$sum_y / $loads}]]]
+      incr held
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -location $location \
+        -buffer_name held_net_buffer_$held
+      puts "dplace: net $net_name of $pattern buffered at $location for $loads loads"
+    }
+  }
+}
 repair_design
 
 detailed_placement -max_displacement $dplace(max_displacement)
