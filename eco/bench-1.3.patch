@@ -425,7 +425,7 @@ eco/model-1.3.patch.
      expect_error_bits();
      check_kept_sticky(sticky);
      clear_errors();
-@@ -2980,6 +2811,432 @@
+@@ -2980,6 +2811,447 @@
      check_register_image();
    endtask
  
@@ -855,10 +855,25 @@ eco/model-1.3.patch.
 +    if (changes_in_flight < 3) fail("fewer than three test mode changes met a transaction in flight");
 +  endtask
 +
++  // The state of a new run for a second test in the same run: every reset pin pulsed, the
++  // register image at its reset values and a fresh model, which a core and AXI reset
++  // together leave with STICKY at 0 in both grades
++  task automatic fresh_start();
++    fmt_candidate fresh_candidate;
++    reset_all();
++    reset_register_image();
++    fresh_candidate = new();
++    candidates.delete();
++    candidates.push_back(fresh_candidate);
++    test_mode_set = 1'b0;
++    fill_words = 0;
++    fill_triple = '0;
++  endtask
++
    // Main
    initial begin
      errors = 0;
-@@ -2992,8 +3249,7 @@
+@@ -2992,8 +3264,7 @@
      read_waiting = 1'b0;
      axi_steady = 1'b0;
      write_handshake_cycle = 0;
@@ -868,14 +883,14 @@ eco/model-1.3.patch.
      fill_words = 0;
      fill_triple = '0;
      rst_core_n = 1'b1;
-@@ -3146,6 +3402,20 @@
+@@ -3146,6 +3417,20 @@
      wait (bench_started);
      if (test_name == "test_mode_reset") begin
        test_test_mode_reset();
 +      // Sign-off takes twelve runs at most, so its list runs the AXI traffic across
 +      // changes of test mode after this test, from a fresh reset
 +      if ($test$plusargs("axi_test_mode")) begin
-+        reset_all();
++        fresh_start();
 +        test_axi_test_mode();
 +      end
 +      end_of_test();
@@ -889,7 +904,7 @@ eco/model-1.3.patch.
        end_of_test();
      end
    end
-@@ -3154,7 +3424,7 @@
+@@ -3154,7 +3439,7 @@
      wait (bench_started);
      case (test_name)
        "workload", "two_partitions", "idle", "control", "edges", "random", "reset_core", "reset_axi",
