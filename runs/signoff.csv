@@ -92,6 +92,27 @@ fmt_top_2g5_eco,setup_slack_ns,0.101513
 fmt_top_2g5_eco,synth_cells,5500
 fmt_top_2g5_eco,timed_endpoints,18253
 fmt_top_2g5_eco,wire_length_um,1.61392e+06
+fmt_top_2g5_r22,bench_idle_end_ns,29206.4
+fmt_top_2g5_r22,bench_idle_start_ns,928.1
+fmt_top_2g5_r22,bench_mvectors_per_s,156.25
+fmt_top_2g5_r22,bench_two_partitions_end_ns,31904
+fmt_top_2g5_r22,bench_two_partitions_mvectors_per_s,156.25
+fmt_top_2g5_r22,bench_two_partitions_start_ns,28627.2
+fmt_top_2g5_r22,bench_workload_end_ns,56595.2
+fmt_top_2g5_r22,bench_workload_start_ns,53318.4
+fmt_top_2g5_r22,cell_area_um2,192698
+fmt_top_2g5_r22,core_area_um2,7.23692e+06
+fmt_top_2g5_r22,die_area_um2,7.31555e+06
+fmt_top_2g5_r22,excepted_endpoints,3178
+fmt_top_2g5_r22,exceptions,11
+fmt_top_2g5_r22,hold_slack_ns,0.160047
+fmt_top_2g5_r22,max_delays_ns,46.4
+fmt_top_2g5_r22,period_ns,6.4
+fmt_top_2g5_r22,power_mw,246.566
+fmt_top_2g5_r22,setup_slack_ns,0.021779
+fmt_top_2g5_r22,synth_cells,5481
+fmt_top_2g5_r22,timed_endpoints,18254
+fmt_top_2g5_r22,wire_length_um,1.61797e+06
 fmt_top_eco,bench_idle_end_ns,33054.9
 fmt_top_eco,bench_idle_start_ns,928.1
 fmt_top_eco,bench_mvectors_per_s,137.51
@@ -134,3 +155,24 @@ fmt_top_eco2,setup_slack_ns,0.408612
 fmt_top_eco2,synth_cells,5487
 fmt_top_eco2,timed_endpoints,18253
 fmt_top_eco2,wire_length_um,1.61494e+06
+fmt_top_r13,bench_idle_end_ns,33054.9
+fmt_top_r13,bench_idle_start_ns,928.1
+fmt_top_r13,bench_mvectors_per_s,137.51
+fmt_top_r13,bench_two_partitions_end_ns,36120
+fmt_top_r13,bench_two_partitions_mvectors_per_s,137.51
+fmt_top_r13,bench_two_partitions_start_ns,32396.8
+fmt_top_r13,bench_workload_end_ns,64175.4
+fmt_top_r13,bench_workload_start_ns,60452.1
+fmt_top_r13,cell_area_um2,186956
+fmt_top_r13,core_area_um2,7.23692e+06
+fmt_top_r13,die_area_um2,7.31555e+06
+fmt_top_r13,excepted_endpoints,3178
+fmt_top_r13,exceptions,11
+fmt_top_r13,hold_slack_ns,0.146329
+fmt_top_r13,max_delays_ns,47.272
+fmt_top_r13,period_ns,7.272
+fmt_top_r13,power_mw,217.297
+fmt_top_r13,setup_slack_ns,0.758742
+fmt_top_r13,synth_cells,5484
+fmt_top_r13,timed_endpoints,18254
+fmt_top_r13,wire_length_um,1.59052e+06
