@@ -94,13 +94,14 @@ FORCE:
 # both levels, and early constraint checks on every level of both grades.
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CONFIGS := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_top_r13 fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco \
-  fmt_top_2g5_r22
+# The ECO configurations of releases 1.1, 1.2 and 2.1 (fmt_top_eco, fmt_top_eco2,
+# fmt_top_2g5_eco) stay outside CI, as outside make signoff (flow/flow.mk)
+CI_CONFIGS := fmt_part fmt_top fmt_top_r13 fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_r22
 CI_LAYOUT_TARGETS := ci-layout ci-layout-2g5 ci-layout-r13 ci-layout-r22
-# The function checks of the nine configurations all start at once beside the layout
+# The function checks of the six configurations all start at once beside the layout
 # targets of both grades and of releases 1.3 and 2.2. Each top takes about half an hour of one core, so with fewer
 # slots the last top to start runs on alone for minutes after the rest are done.
-CI_PARALLEL ?= 13
+CI_PARALLEL ?= 10
 CI_SIGNOFF_JOBS ?= 4
 
 # The logs of an earlier run are removed first, so that only this run's logs can pass the
@@ -125,7 +126,6 @@ $(CI_FUNCTION_TARGETS): ci-function-%: eco-src eco2-src
 
 # The grade's design files name the sources of its own patched copies
 ci-function-fmt_part_2g5 ci-function-fmt_top_2g5: grade-src
-ci-function-fmt_top_2g5_eco: grade-eco-src
 ci-function-fmt_top_r13: r13-src
 ci-function-fmt_top_2g5_r22: r22-src
 
@@ -140,7 +140,7 @@ ci-layout:
 
 # The grade's levels with its own constraints and layout settings. The top is placed
 # against the partition's views, which come from the partition's routed layout.
-ci-layout-2g5: grade-src grade-eco-synth
+ci-layout-2g5: grade-src
 	@$(grade_make) $(GRADE_BUILD)/fmt_part/6_gplace.odb
 	@$(grade_make) views-part
 	@$(grade_make) $(GRADE_BUILD)/fmt_top/6_gplace.odb
@@ -155,17 +155,12 @@ ci-layout-r22: r22-src
 	@$(r22_make) views-part
 	@$(r22_make) $(R22_BUILD)/fmt_top/6_gplace.odb
 
-# Early constraint checks, one CONFIG:INPUT pair a level, each with its own output folder.
-# Release 2.1's ECO top is checked on its own synthesized netlist. Its layout is a
-# metal-only change of the grade's routed top, with the same placement and constraint
-# files, which fmt_top_2g5's check already covers on the placed top. The ECO's netlist
-# carries the changed logic, which the grade's placed top does not.
+# Early constraint checks, one CONFIG:INPUT pair a level, each with its own output folder
 CI_EARLY_CHECKS := \
   fmt_part:$(BUILD)/fmt_part/6_gplace.def \
   fmt_top:$(BUILD)/fmt_top/6_gplace.def \
   fmt_part_2g5:$(GRADE_BUILD)/fmt_part/6_gplace.def \
   fmt_top_2g5:$(GRADE_BUILD)/fmt_top/6_gplace.def \
-  fmt_top_2g5_eco:$(GRADE_ECO_TOP)/synth.v \
   fmt_top_r13:$(R13_BUILD)/fmt_top/6_gplace.def \
   fmt_top_2g5_r22:$(R22_BUILD)/fmt_top/6_gplace.def
 CI_EARLY_TARGETS := $(foreach check,$(CI_EARLY_CHECKS),ci-early-$(firstword $(subst :, ,$(check))))

@@ -302,14 +302,16 @@ run-pictures: $(foreach level,fmt_part fmt_top,runs/$(level)-routed.png) runs/fm
 .PHONY: route-part gds-part route-top gds-top routed-pictures run-pictures
 FORCE:
 
-# Sign-off of both grades. The 2.2 Gb/s grade: both levels from the netlists to GDS and
-# the release 1.1 and 1.2 ECOs of the top, then the checks: the partition first, because
-# the top reads its views and the result of its run, then release 1.0.1's top, then each
-# ECO, then release 1.3's top. Its own checks and both ECO equivalences run on release
-# 1.2's layout, and the equivalence and own checks of release 1.3 on its top, which is the
-# top that goes out. The 2.5 Gb/s grade (grade/2g5.mk) follows with its own. A failed
-# configuration does not stop the others; the target fails at the end if any did.
-# SIGNOFF_GRADES=2g5 (or 2g2) signs off one grade, for a release run split in two.
+# Sign-off of both grades. The 2.2 Gb/s grade: both levels of release 1.0.1 from the
+# netlists to GDS and release 1.3's top, then the checks: the partition first, because
+# the tops read its views and the result of its run, then release 1.0.1's top, which is
+# also the start of the new top's [frozen] table, then release 1.3's top and its own
+# checks, the top that goes out. The ECO stages of releases 1.1, 1.2 and 2.1, which the
+# new tops no longer need, stay in the tree outside this target and CI; they run at
+# release 2.1's commit, a8da23b. The 2.5 Gb/s grade (grade/2g5.mk) follows with its
+# own. A failed configuration does not stop the others; the target fails at the end if
+# any did. SIGNOFF_GRADES=2g5 (or 2g2) signs off one grade, for a release run split in
+# two.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADES ?= 2g2 2g5
@@ -317,8 +319,8 @@ SIGNOFF_GRADES ?= 2g2 2g5
 # and IR checks that read them
 SIGNOFF_SCRIPTS ?= check-xprop check-scan check-capture check-bist activity check-insertion check-gating \
   check-flat-timing check-power check-ir check-outline
-SIGNOFF_CONFIGS_2g2 := fmt_part fmt_top fmt_top_eco fmt_top_eco2 fmt_top_r13
-SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_eco fmt_top_2g5_r22
+SIGNOFF_CONFIGS_2g2 := fmt_part fmt_top fmt_top_r13
+SIGNOFF_CONFIGS_2g5 := fmt_part_2g5 fmt_top_2g5 fmt_top_2g5_r22
 SIGNOFF_CONFIGS := $(foreach grade,$(SIGNOFF_GRADES),$(SIGNOFF_CONFIGS_$(grade)))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_GRADES))
@@ -327,17 +329,13 @@ signoff: $(addprefix signoff-,$(SIGNOFF_GRADES))
 
 # The activity dumps come first as well, since the faults of the power and IR checks read
 # them in the sign-off command's copies of the project.
-signoff-2g2: gds-part views-part gds-top views-top eco-layout eco2-layout r13-layout
+signoff-2g2: gds-part views-part gds-top views-top r13-layout
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) activity
 	signoff run signoff/fmt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part.status
 	signoff run signoff/fmt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top.status
-	$(MAKE) eco-activity
-	signoff run signoff/fmt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco.status
-	$(MAKE) eco2-activity
-	signoff run signoff/fmt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_eco2.status
 	signoff run signoff/fmt_top_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_top_r13.status
-	$(MAKE) -k eco2-signoff-scripts r13-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g2.status
+	$(MAKE) -k r13-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g2.status
 
 # Release 1.0.1's own checks, on its top
 signoff-scripts: $(SIGNOFF_SCRIPTS)

@@ -75,30 +75,25 @@ grade-layout: grade-src
 grade-activity: grade-src
 	@$(grade_make) activity
 
-# The spare base's equivalences with release 1.2's RTL, the ECO's with its patched RTL, the
-# spare count of every routed level, then every own check on the grade's shipped layout:
-# the ECO top with the spare base's partition
-grade-signoff-scripts: grade-layout grade-eco-layout
+# The spare base's equivalences with release 1.2's RTL and the spare count of its routed
+# levels. The own checks run on release 2.2's top, the grade's layout that goes out
+grade-signoff-scripts: grade-layout
 	@status=0; $(MAKE) --no-print-directory grade-equiv-part || status=1; \
 	  $(MAKE) --no-print-directory grade-equiv-top || status=1; \
-	  $(MAKE) --no-print-directory grade-equiv-eco || status=1; \
-	  $(MAKE) --no-print-directory check-spares || status=1; \
-	  $(grade_eco_make) -k signoff-scripts || status=1; exit $$status
+	  $(MAKE) --no-print-directory check-spares || status=1; exit $$status
 
 # The grade's sign-off: the spare base's partition first, since both tops read its
-# result, then side by side its top, whose [frozen] table starts at release 1.2's routed
-# top, the ECO, whose table starts at the spare base's routed top, and release 2.2's top,
-# each with SIGNOFF_JOBS, then the grade's own checks and release 2.2's
-signoff-2g5: grade-layout grade-eco-layout eco2-route r22-layout
+# result, then side by side the spare base's top and release 2.2's top, whose [frozen]
+# tables start at release 1.0.1's routed top, each with SIGNOFF_JOBS, then the grade's
+# own checks and release 2.2's. Release 2.1's ECO stays outside (flow/flow.mk).
+signoff-2g5: grade-layout route-top r22-layout
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/fmt_part_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/fmt_part_2g5.status
 	{ signoff run signoff/fmt_top_2g5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5.out 2>&1; \
 	    echo $$? > $(BUILD)/signoff/fmt_top_2g5.status; } & \
-	  { signoff run signoff/fmt_top_2g5_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5_eco.out 2>&1; \
-	    echo $$? > $(BUILD)/signoff/fmt_top_2g5_eco.status; } & \
 	  { signoff run signoff/fmt_top_2g5_r22.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/fmt_top_2g5_r22.out 2>&1; \
 	    echo $$? > $(BUILD)/signoff/fmt_top_2g5_r22.status; } & \
-	  wait; cat $(BUILD)/signoff/fmt_top_2g5.out $(BUILD)/signoff/fmt_top_2g5_eco.out $(BUILD)/signoff/fmt_top_2g5_r22.out
+	  wait; cat $(BUILD)/signoff/fmt_top_2g5.out $(BUILD)/signoff/fmt_top_2g5_r22.out
 	$(MAKE) -k grade-signoff-scripts r22-signoff-scripts; echo $$? > $(BUILD)/signoff/scripts_2g5.status
 
 grade-%: grade-src

@@ -9,12 +9,13 @@ synth = "build/2g5r22/fmt_top/synth.v"
 def = "build/2g5r22/fmt_top/11_eco.def"
 gds = "build/2g5r22/fmt_top/fmt_top.gds"
 
-# The grade drops into release 1.2's place beside the serializers and the pattern
-# generator
+# The top drops into release 1.2's place. The table starts at release 1.0.1's routed
+# top, whose ports, pins, pin order and outline the ECOs of releases 1.1 and 1.2 kept
+# (their [frozen] tables), since those ECO stages are no longer built in main
 [frozen]
-start = "build/eco2/fmt_top/13_eco.def"
+start = "build/fmt_top/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2's top takes the place of release 1.2's top, as release 2.1's does: same ports, pins, pin order and outline, laid out anew inside"
+reason = "release 2.2's top takes the place of release 1.2's top, as release 2.1's does: same ports, pins, pin order and outline, laid out anew inside; checked against release 1.0.1's routed top, whose ports, pins, pin order and outline release 1.2 kept"
 
 # The test clock mux of release 2.1 in place of the clock gate, with the same select, must
 # fail the bench on its new test of AXI traffic across changes of test mode

@@ -8,11 +8,13 @@ synth = "build/r13/fmt_top/synth.v"
 def = "build/r13/fmt_top/11_eco.def"
 gds = "build/r13/fmt_top/fmt_top.gds"
 
-# The new top drops into release 1.2's place
+# The top drops into release 1.2's place. The table starts at release 1.0.1's routed
+# top, whose ports, pins, pin order and outline the ECOs of releases 1.1 and 1.2 kept
+# (their [frozen] tables), since those ECO stages are no longer built in main
 [frozen]
-start = "build/eco2/fmt_top/13_eco.def"
+start = "build/fmt_top/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3's top takes the place of release 1.2's top: same ports, pins, pin order and outline, laid out anew inside"
+reason = "release 1.3's top takes the place of release 1.2's top: same ports, pins, pin order and outline, laid out anew inside; checked against release 1.0.1's routed top, whose ports, pins, pin order and outline release 1.2 kept"
 
 # Carried from release 1.1: the test-mode synchronizer is cleared by the TAP's reset (tck)
 # in place of the core's. Test mode is a TAP register cleared by the same reset, so the
