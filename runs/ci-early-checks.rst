@@ -51,4 +51,7 @@ fmt_top_2g5      the TAP's input delays removed       ``fail input_delay/func: 2
 fmt_top_2g5_eco  clk_axi declared on a missing pin    ``Error: ... empty ports/pins/nets argument.``
 ================ ==================================== ============================================================
 
-The whole CI time with these steps is in ``runs/release-1.3-2.2-ci.rst``.
+The ECO configuration fmt_top_2g5_eco, with fmt_top_eco and fmt_top_eco2, later left CI
+and ``make signoff`` once the tops of releases 1.3 and 2.2 carried their changes in the
+RTL, so its early check went with it; the other six rows stand. The whole CI times with
+these steps are in ``runs/release-1.3-2.2-ci.rst``.
