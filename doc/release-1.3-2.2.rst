@@ -50,5 +50,8 @@ mutants, all / control             86.7% / 95%          86.7% / 100%
 ================================== ==================== ====================
 
 Release 2.2's setup margin of 0.022 ns is thin: the release 2.1 top kept 0.102 ns.
+The ECO stages of releases 1.1, 1.2 and 2.1, which the new tops no longer need, left
+``make signoff`` and CI; they stay in the tree and run at release 2.1's commit, a8da23b.
 The records are ``runs/release-1.3-2.2-clock.rst`` (cause, fix and the bench) and
-``runs/release-1.3-2.2-signoff.rst`` (sign-off and own checks).
+``runs/release-1.3-2.2-signoff.rst`` (sign-off and own checks). No release run has been
+made yet.

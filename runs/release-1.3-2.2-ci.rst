@@ -19,3 +19,8 @@ From the log:
 
 The last line is the early check of release 2.2's placed top. With seven configurations and no early checks of the 2.5 Gb/s grade, CI took
 17 minutes 17 seconds at 563549b (``runs/release-2.1-ci.rst``).
+
+With the ECO configurations out of CI (six configurations, four layout parts and early
+checks of six levels), ``.ci/run`` passed again on a clean clone of commit a3dd7b7 in the
+same way, in 727 s, 12 minutes 7 seconds, beside a sign-off run of release 1.0.1's top
+with three jobs.

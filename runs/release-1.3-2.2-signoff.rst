@@ -83,14 +83,31 @@ fell to +0.003 ns and then, with the AXI reset's last stage tapped early, to +0.
 a clk_core to clk_axi path, and the AXI gate's tap at 1.7 ns in place of 1.3 ns gave the
 signed-off layout.
 
-Not run here
-------------
+After the ECO stages left the build
+-----------------------------------
 
-The configurations of releases 1.0.1 to 2.1 (fmt_top, fmt_top_eco, fmt_top_eco2,
-fmt_top_2g5, fmt_top_2g5_eco) were not signed off again in this build; their verdicts
-stand from release 2.1's release runs at a8da23b. Their inputs are unchanged but for
-``flow/dplace.tcl``, whose new setting they do not use: rebuilt from an empty folder at
-a4c20a9, every one of their routed DEFs (both partitions, release 1.0.1's top, both ECOs
-of the 2.2 Gb/s grade, the spare base's top and release 2.1's ECO) and both partitions'
-GDS equalled byte for byte those built before the change. No ``--release`` run and no
-``make handoff`` ran for releases 1.3 and 2.2.
+Commit ed11307 took the ECO stages of releases 1.1, 1.2 and 2.1 out of ``make signoff``
+and CI and moved the ``[frozen]`` tables of the spare base's top and both new tops to
+release 1.0.1's routed top. All the configurations that ``make signoff`` now runs were
+then signed off again in the same build folder, the tops side by side with ``-j 3``:
+
+==================== ==================================================
+configuration        verdict at ed11307
+==================== ==================================================
+fmt_part             SIGNOFF PASS (the run above; its inputs unchanged)
+fmt_top              SIGNOFF PASS, 32 passed; N/A frozen, rebuilt
+fmt_top_r13          SIGNOFF PASS, 33 passed; N/A rebuilt
+fmt_part_2g5         SIGNOFF PASS (the run above; its inputs unchanged)
+fmt_top_2g5          SIGNOFF PASS, 33 passed; N/A rebuilt
+fmt_top_2g5_r22      SIGNOFF PASS, 33 passed; N/A rebuilt
+==================== ==================================================
+
+``record`` passed at both new tops against the rows written above, and ``frozen``
+found 0 changes of ports, pins, pin order and outline at the three tops against release
+1.0.1's routed top. Rebuilt from an empty folder at a4c20a9, every routed DEF of releases
+1.0.1 to 2.1 (both partitions, release 1.0.1's top, both ECOs of the 2.2 Gb/s grade, the
+spare base's top and release 2.1's ECO) and both partitions' GDS equalled byte for byte
+those built before ``flow/dplace.tcl`` changed. The ECO configurations (fmt_top_eco,
+fmt_top_eco2, fmt_top_2g5_eco) were not run: their verdicts stand from release 2.1's
+release runs at a8da23b, where they are built. No ``--release`` run has been made of
+releases 1.3 and 2.2.
