@@ -206,10 +206,10 @@ Resets
 ------
 
 The three reset pins (``rst_core_n``, ``axi_rst_n``, ``trst_n``) are asynchronous and
-active low, and each is synchronized inside to its own clock. Each must stay low for at
-least two cycles of that clock while the clock runs, so ``tck`` must run while
-``trst_n`` is low. At power-up all three are asserted, and no order of release is needed.
-Each reset acts on its own domain only. The interface page lists what each does, and the
+active low, and each is synchronized inside to its own clock. ``rst_core_n`` and
+``axi_rst_n`` must each stay low for at least two ``clk_core`` cycles while ``clk_core``
+runs. ``trst_n`` acts at once and needs no tck. At power-up all three are asserted, and
+no order of release is needed. Each reset acts on its own domain only. The interface page lists what each does, and the
 specification, section "Resets", gives the timing.
 
 Test mode and scan

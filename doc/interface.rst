@@ -11,10 +11,7 @@ Both speed grades have these ports and registers, and this page gives their curr
 releases, 1.3 of the 2.2 Gb/s grade and 2.2 of the 2.5 Gb/s grade. The clocks below are
 the 2.2 Gb/s grade's, and the 2.5 Gb/s grade's are in the specification (section "2.5
 Gb/s grade"). The grades behave alike at every port and register except STICKY after an
-AXI reset, which release 2.1 of the 2.5 Gb/s grade changes (see "STICKY"). In releases
-before 1.3 and 2.2 a test clock mux made ``clk_axi`` equal to ``clk_core`` in test mode.
-The mux was switched by the TAP's test mode bit, asynchronously to ``clk_core``, so a
-change of test mode during AXI traffic could add or cut a ``clk_axi`` edge.
+AXI reset, which release 2.1 of the 2.5 Gb/s grade changes (see "STICKY").
 
 Top level ``fmt_top``
 ---------------------
@@ -32,9 +29,10 @@ tck          in   1     TAP clock, 20 MHz, asynchronous to clk_core
 trst_n       in   1     TAP reset, asynchronous, active low
 ============ ==== ===== =========================================================
 
-Each reset is synchronized inside, in assertion and in release, to the clock of its own
-domain, so that registers are cleared a known number of cycles after the pin falls and
-never inside an SRAM's setup window.
+``rst_core_n`` and ``axi_rst_n`` are synchronized inside, in assertion and in release, to
+``clk_core``, so that registers are cleared a known number of cycles after the pin falls
+and never inside an SRAM's setup window. ``trst_n`` acts at once and is released on tck
+(see "TAP").
 
 ``clk_axi`` is ``clk_core`` behind a clock gate inside the design. It rises exactly at the
 rising ``clk_core`` edges that end a core cycle in which ``axi_phase`` is high, in

@@ -684,14 +684,14 @@ so a release close to a ``clk_core`` edge cannot change what the flops hold.
 Resets
 ~~~~~~
 
-Each reset pin is asynchronous and acts on its own domain. Assertion and release are
-both synchronized, so that registers clear just after a clock edge and never inside an
-SRAM's setup window. The synchronizer has three stages. When a reset pin falls before
-clock edge k, the quiesce signal falls after edge k+1 and the registers clear after edge
-k+2. The partitions, and with them the ``ser_`` outputs, clear one edge later, after edge
-k+3. In the quiesce cycle new requests are blocked and every memory enable is held low,
-so no SRAM access is cut by the clear. Release is timed the same way. A reset pin must
-stay low for at least two cycles of its synchronizer's clock.
+Each reset pin is asynchronous and acts on its own domain. For ``rst_core_n`` and
+``axi_rst_n``, assertion and release are both synchronized, so that registers clear just
+after a clock edge and never inside an SRAM's setup window. The synchronizer has three
+stages. When a reset pin falls before clock edge k, the quiesce signal falls after edge
+k+1 and the registers clear after edge k+2. The partitions, and with them the ``ser_``
+outputs, clear one edge later, after edge k+3. In the quiesce cycle new requests are blocked and every memory enable is held low,
+so no SRAM access is cut by the clear. Release is timed the same way. ``rst_core_n`` and
+``axi_rst_n`` must stay low for at least two ``clk_core`` cycles.
 
 ``rst_core_n`` is synchronized to clk_core. The pattern stops at once, without a drain.
 The pipeline, the pending tails and the stream packer clear, every ``ser_`` output goes
@@ -716,10 +716,10 @@ bridge has not started is dropped. One that has started runs to its end, its
 acknowledge is discarded, and the bridge takes no new access until it has ended, so an
 old response never answers a new request.
 
-``trst_n`` is synchronized to tck, so tck must run while it is low. The TAP and
-TEST_CTRL clear, which ends test mode and aborts a BIST run through the core's
-synchronizers. The test-mode synchronizer is cleared directly, as described in "Modes".
-Nothing else changes.
+``trst_n`` clears the TAP at once, without tck, and only its release is synchronized to
+tck. The TAP and TEST_CTRL clear, which ends test mode and aborts a BIST run through the
+core's synchronizers. The test-mode synchronizer is cleared directly, as described in
+"Modes". Nothing else changes.
 
 Memory BIST
 ~~~~~~~~~~~
