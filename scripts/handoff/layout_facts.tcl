@@ -201,6 +201,57 @@ if {[dict size $outside] > 0} {
 }
 part keepouts $lines
 
+# Lowest shapes above the south edge: each layer's lowest supply shape (wires, not vias)
+# in the tech's layer order, the lowest signal pin, and the lowest cell
+set lowest {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set name [[$box getTechLayer] getName]
+      set y [microns [$box yMin]]
+      if {![dict exists $lowest $name] || $y < [dict get $lowest $name]} {
+        dict set lowest $name $y
+      }
+    }
+  }
+}
+if {[dict size $lowest] == 0} {
+  error "facts: no supply shape in the layout"
+}
+set rows {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[dict exists $lowest [$layer getName]]} {
+    lappend rows [list [$layer getName] [um [expr {[dict get $lowest [$layer getName]] - $die_bottom}]]]
+  }
+}
+set pin_low {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set y [microns [$box yMin]]
+      set pin_low [expr {$pin_low eq "" ? $y : min($pin_low, $y)}]
+    }
+  }
+}
+set cell_low {}
+foreach inst [$block getInsts] {
+  set y [microns [[$inst getBBox] yMin]]
+  set cell_low [expr {$cell_low eq "" ? $y : min($cell_low, $y)}]
+}
+set lines [table {layer "lowest supply shape, y (um)"} $rows]
+lappend lines "" "Measured from the south edge of the outline. The lowest signal pin shape starts at y\
+  [um [expr {$pin_low - $die_bottom}]] um" "and the lowest cell at y [um [expr {$cell_low - $die_bottom}]] um."
+part south_edge $lines
+
 # Scan chains in shift order, with their lengths in shift cycles
 if {[info exists ::env(CHAINS)] && $::env(CHAINS) ne ""} {
   set lengths {}
