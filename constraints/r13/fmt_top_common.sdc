@@ -40,7 +40,8 @@ set mask_outputs [get_ports ser_*]
 set_output_delay {*}$core_arrival -max 2.6 $mask_outputs
 set_output_delay {*}$core_arrival -min 0.0 $mask_outputs
 
-# AXI4-Lite, on clk_core in shift, where the test clock mux replaces clk_axi
+# AXI4-Lite, on clk_core in shift, whose constraints define no clk_axi, since the AXI
+# clock gate passes clk_core on every edge while scan_en is high
 set axi_clock clk_axi
 if {![llength [get_clocks -quiet clk_axi]]} {
   set axi_clock clk_core
