@@ -8,25 +8,20 @@ edge. Inside it, four ``fmt_part`` partitions stand in a row along the south edg
 SRAMs lie against the north edge at the west end. Ports and registers are defined in the
 interface page, and sizes and budgets in the specification.
 
+These notes serve both hand-off folders: ``build/handoff`` holds the top of release 1.3,
+laid out at 7.272 ns for the 2.2 Gb/s grade, and ``build/handoff-2g5`` the top of release
+2.2, laid out at 6.4 ns with spare cells for the 2.5 Gb/s grade, each with its grade's
+partition. The two tops have the same outline, ports, pins and supply grid. The clocks and
+port budgets below are the 2.2 Gb/s grade's; the 2.5 Gb/s grade's are in the
+specification, section "2.5 Gb/s grade".
+
 The tables below marked as taken from the layout are written by
-``scripts/handoff/layout_facts.tcl`` into ``doc/integration_layout.rst`` (``make
-layout-facts``), from the routed database and the abstract of each level. The commit
-they were taken from stands at the head of that file. Figures of timing are given with
-the run that measured them. All figures here are from the layout of release 1.0.1,
-whose commit the README names; the layout facts were taken from commit 781e670, whose
-layout the release commit rebuilds unchanged.
-
-Release 1.1 keeps the core from running a pattern in test mode. Its top is an ECO of
-release 1.0.1's routed top, which adds a few gates in free sites beside the sequencer's
-start and stop logic and rewires the clear of the test-mode synchronizer. The partitions,
-ports, pins, outline and clock tree are those of release 1.0.1, so the tables taken from
-the layout hold for both releases. The timing and IR figures were measured on release
-1.0.1.
-
-Releases 1.3 and 2.2 lay the top out anew, with the AXI clock gate, on the same outline,
-ports and pins. The tables taken from the layout and the figures of timing, scan chains
-and IR drop below are still those of release 1.0.1 and were not taken again from the new
-tops. The run records in ``runs/`` give the new tops' own figures.
+``scripts/handoff/layout_facts.tcl`` (``make layout-facts``) from the routed database and
+the abstract of each level: into ``doc/integration_layout.rst`` from release 1.3's top
+and partition, and into ``doc/integration_layout_2g5.rst`` from release 2.2's. The commit
+they were taken from stands at the head of each file. The two files' tables are the same
+line for line, so the notes include release 1.3's. Figures of timing, scan and IR drop
+are given for both tops, each with the run that measured it.
 
 Outline
 -------
@@ -80,8 +75,7 @@ The narrow pair (4.5 um) lies over the port-buffer rows at the south edge, and t
 stripes (10 um, 50 um pitch) cover the rest. The block's IR analysis feeds the grid at
 six taps per net, three on the north edge and three on the south edge, at a sixth, half
 and five sixths of the width, on the northmost and southmost wide stripe of the net.
-Release 1.0.1 moved them 3.78 um north with the grid. The chip must connect each of
-them:
+The chip must connect each of them:
 
 .. include:: integration_layout.rst
    :start-after: .. fmt_top taps start
@@ -89,24 +83,32 @@ them:
 
 The block's static IR limit (2% at 1.25 times full-load power) counts from these taps
 inward. The drop of the chip's grid up to the taps is the chip's own. Of the block's 2%,
-the top takes at most 0.9% at full load and a partition 0.5%; the worst point of the top
-is at a partition's supply pins, where the partition's own drop adds to the feed:
+the top takes at most 0.9% at full load and a partition 0.5% in the 2.2 Gb/s grade, and
+1.1% and 0.3% in the 2.5 Gb/s grade; the worst point of the top is at a partition's
+supply pins, where the partition's own drop adds to the feed:
 
-================================================= ============ ============ ==================
-figure, full load at the typical corner           VDD          VSS          run
-================================================= ============ ============ ==================
-top, at the partitions' pins, 217.5 mW            0.787%       0.787%       sign-off ``fmt_top``
-top, at the partitions' pins, 188.1 mW            0.662%       0.652%       ``check-ir``
-a partition's own drop, 48.43 mW                  0.105%       0.055%       sign-off ``fmt_part``
-a partition's own drop, 42.1 mW                   0.085%       0.070%       ``check-ir``
-both levels at 1.25 times, sign-off readings      1.116%       1.052%       the two above
-both levels at 1.25 times, own check              0.934%       0.903%       ``check-ir``
-================================================= ============ ============ ==================
+======= ============================================ ====== ====== ============================
+release figure, full load at the typical corner      VDD    VSS    run
+======= ============================================ ====== ====== ============================
+1.3     top, at the partitions' pins, 217.3 mW       0.787% 0.787% sign-off ``fmt_top_r13``
+1.3     top, at the partitions' pins, 187.6 mW       0.657% 0.648% ``check-ir``
+1.3     a partition's own drop, 48.43 mW             0.105% 0.055% sign-off ``fmt_part``
+1.3     a partition's own drop, 41.9 mW              0.082% 0.069% ``check-ir``
+1.3     both levels at 1.25 times, sign-off readings 1.116% 1.052% the two above
+1.3     both levels at 1.25 times, own check         0.924% 0.896% ``check-ir``
+2.2     top, at the partitions' pins, 246.6 mW       0.892% 0.892% sign-off ``fmt_top_2g5_r22``
+2.2     top, at the partitions' pins, 212.8 mW       0.744% 0.733% ``check-ir``
+2.2     a partition's own drop, 54.85 mW             0.138% 0.058% sign-off ``fmt_part_2g5``
+2.2     a partition's own drop, 47.4 mW              0.084% 0.071% ``check-ir``
+2.2     both levels at 1.25 times, sign-off readings 1.288% 1.187% the two above
+2.2     both levels at 1.25 times, own check         1.036% 1.005% ``check-ir``
+======= ============================================ ====== ====== ============================
 
 The sign-off command reads the flops' clock power twice and so takes 48.43 mW for a
-partition where the own check, which reads the kit's tables once, takes 42.1 mW
-(runs/release-1.0.1-edge-ir.rst). Both sums stay inside the plan's 1.75% and the limit
-of 2%; the chip's grid up to the taps is not part of them.
+partition of the 2.2 Gb/s grade and 54.85 mW for one of the 2.5 Gb/s grade, where the own
+check, which reads the kit's tables once, takes 41.9 mW and 47.4 mW
+(runs/release-1.0.1-edge-ir.rst gives the cause). All four sums stay inside the plan's
+1.75% and the limit of 2%; the chip's grid up to the taps is not part of them.
 
 Keep-outs
 ---------
@@ -122,12 +124,15 @@ abstract:
 No shape of the block lies outside its outline, on any layer, in the DEF, the GDS or the
 LEF (``make check-outline``). On the south edge, where the serializers abut, the only
 shapes on the edge itself are the ``ser_`` pins on Metal4. The core starts one row
-(3.78 um) above the edge, and the lowest shapes above it are the grid's: TopMetal1 at
-3.15 um, Metal5 at 3.47 um and the Metal1 rail at 3.56 um, with the signal wires from
-the pins to their buffers in between (runs/release-1.0.1-edge-ir.rst). In release 1.0
-the VSS rail of the bottom row lay on the edge, and the grid's shapes reached 0.63 um
-past it. The block keeps 10.08 um of core inset free of cells on the west and east edges
-and 6.30 um on the north edge.
+(3.78 um) above the edge, and the lowest shapes above it are the grid's, with the signal
+wires from the pins to their buffers in between. Taken from the layout:
+
+.. include:: integration_layout.rst
+   :start-after: .. fmt_top south_edge start
+   :end-before: .. fmt_top south_edge end
+
+The block keeps 10.08 um of core inset free of cells on the west and east edges and
+6.30 um on the north edge.
 
 Clocks and insertion
 --------------------
@@ -139,27 +144,40 @@ then clocks every scanned register, the AXI domain included.
 
 Every port budget of the block counts from the mean clock arrival at its registers, so
 the serializers' clock must arrive at that mean, and the chip balances its own tree to
-the figures below. The insertion delay from the ``clk_core`` port to any register or
-SRAM clock pin is at most 5.1 ns at the slow corner.
+the figures below of the top that it takes. The insertion delay from the ``clk_core``
+port to any register or SRAM clock pin is at most 5.1 ns at the slow corner.
 
-=============================================== ============ ======== ======== ====================
-figure (ns)                                     slow         typical  fast     measured by
-=============================================== ============ ======== ======== ====================
-mean arrival at the top's registers             3.645        2.281    1.543    sign-off, clocks
-arrival at the ``ser_`` launching registers     4.19 to 4.41                   ``check-insertion``
-largest insertion, flat                         4.452                          ``check-insertion``
-``ser_drive[0]`` clock to output at 10 fF, max  5.265        3.320    2.262    view check
-``ser_drive[0]`` clock to output at 10 fF, min  4.728        2.984    2.039    view check
-=============================================== ============ ======== ======== ====================
+======= ===================================================== ============ ======= ===== ===================
+release figure (ns)                                           slow         typical fast  measured by
+======= ===================================================== ============ ======= ===== ===================
+1.3     mean arrival at the top's ``clk_core`` port registers 3.957        2.392   1.534 sign-off, clocks
+2.2     mean arrival at the top's ``clk_core`` port registers 3.717        2.328   1.573 sign-off, clocks
+1.3     mean arrival at the top's AXI port registers          2.642        1.595   1.020 sign-off, clocks
+2.2     mean arrival at the top's AXI port registers          2.718        1.736   1.206 sign-off, clocks
+1.3     arrival at the ``ser_`` launching registers           4.16 to 4.35               ``check-insertion``
+2.2     arrival at the ``ser_`` launching registers           3.70 to 4.06               ``check-insertion``
+1.3     arrival at the AXI registers, flat                    2.74 to 2.81               ``check-insertion``
+2.2     arrival at the AXI registers, flat                    2.82 to 2.88               ``check-insertion``
+1.3     largest insertion, flat                               4.771                      ``check-insertion``
+2.2     largest insertion, flat                               4.766                      ``check-insertion``
+1.3     ``ser_drive[0]`` clock to output at 10 fF, max        5.395        3.297   2.150 view check
+2.2     ``ser_drive[0]`` clock to output at 10 fF, max        4.875        3.066   2.081 view check
+1.3     ``ser_drive[0]`` clock to output at 10 fF, min        4.847        2.966   1.937 view check
+2.2     ``ser_drive[0]`` clock to output at 10 fF, min        4.373        2.754   1.874 view check
+======= ===================================================== ============ ======= ===== ===================
 
-These come from the same layout as the tables above, release 1.0.1's. They have not been
-measured again on the tops of releases 1.3 and 2.2, whose AXI branch starts at a clock
-gate in place of the divider and the test clock mux. The first row is the sign-off
-command's ``clock_arrival_clk_core_func_CORNER_ns`` on the top, whose registers the port
-budgets count from. The flat figures read both netlists with the hand-off parasitics at
-the slow corner. The clock-to-output figures are from the top's timing views, which
-agree with full timing of the layout to within 9 ps (8.5 ps at the slow corner, 5.1 ps
-at the typical and 1.8 ps at the fast one).
+These come from the routed tops that the hand-off folders carry. The mean arrivals are
+the sign-off command's ``clock_arrival_CLOCK_func_CORNER_ns`` on the top, the mean over
+the registers that the ports of each clock reach, from which the constraints count the
+port budgets. The AXI ports count from the AXI registers, which the AXI clock gate's
+branch clocks ahead of the core registers (by 1.3 ns in release 1.3 and 1.0 ns in
+release 2.2 at the slow corner), and every other ``clk_core`` port from the core
+registers. The flat figures read both netlists with the hand-off parasitics at the slow
+corner; the ``ser_`` rows span the 576 output-stage registers of the four partitions in
+the check's list of every clock sink. The clock-to-output figures are from the top's
+timing views, which agree with full timing of the layout to within 7.2 ps in release 1.3
+(7.2 ps at the slow corner, 1.9 ps at the typical and 1.2 ps at the fast one) and 5.8 ps
+in release 2.2 (5.8, 2.2 and 2.2 ps).
 
 Port budgets and loads
 ----------------------
@@ -383,8 +401,9 @@ abstract blocks Metal1 to TopMetal1 over the whole outline:
 Open items
 ----------
 
-* The block's sign-off IR reading at the partitions' supply pins is 0.787% against
-  the top's 0.9% share at full load (0.886% in release 1.0). The chip's own grid up to
-  the taps is outside the block's 2% limit and must be budgeted by the chip.
+* The block's sign-off IR reading at the partitions' supply pins is 0.787% in release 1.3
+  against the top's 0.9% share at full load, and 0.892% in release 2.2 against its 1.1%.
+  The chip's own grid up to the taps is outside the block's 2% limit and must be
+  budgeted by the chip.
 * The README of the repository lists the other known weaknesses, none of which fails a
   check.
