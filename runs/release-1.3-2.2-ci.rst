@@ -24,3 +24,8 @@ With the ECO configurations out of CI (six configurations, four layout parts and
 checks of six levels), ``.ci/run`` passed again on a clean clone of commit a3dd7b7 in the
 same way, in 727 s, 12 minutes 7 seconds, beside a sign-off run of release 1.0.1's top
 with three jobs.
+
+After the integration notes took the new tops' figures, ``.ci/run`` passed on a clean
+clone of commit e82dd71, in the same environment, in 532 s, 8 minutes 52 seconds, with
+the machine otherwise idle. Its last line was the early check of release 2.2's placed
+top, SIGNOFF PARTIAL with its four checks passed.
